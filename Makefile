@@ -1,0 +1,45 @@
+# ============================================================================
+# Makefile  Barrow-CP build, checks and sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+TOP         := barrow_cp
+CONFIG      := signoff/$(TOP).toml
+BUILD       := build
+PYTHON      ?= python3
+
+.PHONY: all ci bench mutants early cases fourstate signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Flow stages and protocol models
+# ----------------------------------------------------------------------------
+include flow/flow.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+fourstate:
+	bash scripts/fourstate.sh
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+early: $(FLOW_PLACED)
+	signoff run $(CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
+
+ci: mutants gpl_checks early check_floorplan fourstate
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -286,17 +286,20 @@ Cycle    Action
          loaded with the release state of every fence's next count.
 2        Each waiting queue tests the release bit of its fence. A released queue leaves its wait, and its next
          packet's argument request takes its lane's request slot ahead of the partner queue.
-2 or 3   The argument request is granted and the bank is read.
-4 or 5   The record reaches the queue's record register.
+2 to 5   The argument request is granted and the bank is read.
+4 to 7   The record reaches the queue's record register.
 =======  =====================================================================================================
 
 A lane waiting on a fence therefore reads its argument at most 5 cycles after the fence's last write is accepted, and
-it reads the new data, because the write reaches the bank in cycle 1, before any read that the release allows.
+it reads the new data, because the write reaches the bank in cycle 1, before any read that the release allows. The
+read comes as late as cycle 5 when the WAIT is decoded in the cycle of the last decrement and the partner queue is
+busy, since the waiting queue must still read and decode its next packet. The bound holds when no other lane and no
+later write contends for the bank. Waiting is level-sensitive, so a WAIT that begins in the cycle of the last
+decrement still wakes one cycle later.
+
 The bound can be seen at the ports. A second write to the same record accepted in cycle 5 reaches the bank in cycle
 6, which blocks a read in that cycle, so a read in cycle 5 or earlier returns the first write's data and a read in
-cycle 7 or later returns the second's. This
-holds when no other lane and no later write contends for the bank. Waiting is level-sensitive, so a WAIT that begins
-in the cycle of the last decrement still wakes one cycle later.
+cycle 7 or later returns the second's.
 
 7. Queues, Fill and Parsing
 ===========================
@@ -318,7 +321,8 @@ Code     State      Meaning
 
 Setting a queue's enable from 0 to 1 starts it at the line address in its Q_BASE registers, taken at that moment. The
 dispatch sequence number restarts at 0. Writing Q_BASE while the queue is enabled changes nothing until the next
-enable. Clearing the enable stops the queue at the next packet boundary. A DISPATCH whose argument request was already
+enable. Clearing the enable stops the queue at the next packet boundary. Fence counts are not changed, so software must
+not reuse a fence that a disabled queue armed until the producer's writes have arrived. A DISPATCH whose argument request was already
 granted completes, so after the enable is cleared the queue sends at most one more descriptor. A waiting queue leaves its wait. If the queue is enabled again before that last descriptor has left the lane, the
 old stream's descriptor is sent first with its old sequence number, and the new stream follows from 0.
 
@@ -345,9 +349,15 @@ beats into the lane's output buffer. The lane overlaps the ring read, decode and
 with the patch and beats of the current one, and each queue has its own record register, so that a woken queue's
 record never displaces its partner's.
 
-A waiting queue holds its next packet already read and decoded. When its fence is released, its argument request (a
-DISPATCH's record or a COND's predicate) takes the lane's next request cycle ahead of the partner queue, whether or
-not the output buffer has room.
+A queue enters its wait only once its record register is free, that is once its previous DISPATCH has been patched
+into the lane's descriptor register, so a waiting queue always has room for the record that its wake requests. A
+waiting queue then reads and decodes its next packet once, holds it, and is skipped by the alternation until its
+fence is released. Its argument request (a DISPATCH's record or a COND's predicate) then takes the lane's next request
+cycle ahead of the partner queue, whether or not the output buffer has room.
+
+The lane chooses its argument request afresh in every cycle, the woken queue first. After every request, granted or
+refused, the lane's turn passes to the other queue, and a woken queue whose request was refused loses its priority,
+so that two woken queues cannot starve each other or push each other past the bound.
 
 7.4 Errors
 ----------
@@ -553,7 +563,8 @@ workload's power with 3 mW per macro. Drop is linear in current, so the limit at
 
 The signals between units are listed here so that each unit can be built and tested on its own. All are on
 ``core_clk`` except where noted. A request that waits for a grant holds its payload unchanged, and does not depend
-combinationally on the grant.
+combinationally on the grant. The lane's argument request is the one exception, since the lane chooses it afresh in
+every cycle (section 7.3).
 
 13.1 Fetch and rings
 --------------------

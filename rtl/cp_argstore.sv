@@ -42,7 +42,6 @@ module cp_argstore #(
   // Registers
   // ==========================================================================
 
-  logic                   ready_q;
   logic                   write_valid_q;
   logic [8:0]             write_addr_q;
   logic [5:0]             write_fence_q;
@@ -68,10 +67,8 @@ module cp_argstore #(
   logic store_enable;
   logic accept;
 
-  assign accept       = argw_valid && ready_q;
-  assign store_enable = rst || bist_active || ready_q == bist_active || argw_valid
-                        || write_valid_q || |arg_req_valid || |bank_read_q
-                        || |stage_valid_q || |rsp_valid_q;
+  assign store_enable = rst || bist_active || argw_valid || write_valid_q || |arg_req_valid
+                        || |bank_read_q || |stage_valid_q || |rsp_valid_q;
 
   cp_clock_gate u_store_gate (
     .clk       (clk),
@@ -105,12 +102,15 @@ module cp_argstore #(
   // Write port
   // ==========================================================================
 
+  // Ready follows the reset and BIST registers directly, so a write can be
+  // taken in the first cycle after reset and none in the first BIST cycle
+  assign argw_ready = !rst && !bist_active;
+  assign accept     = argw_valid && argw_ready;
+
   always_ff @(posedge store_clk) begin
     if (rst) begin
-      ready_q       <= 1'b0;
       write_valid_q <= 1'b0;
     end else begin
-      ready_q       <= !bist_active;
       write_valid_q <= accept;
     end
   end
@@ -269,7 +269,6 @@ module cp_argstore #(
 
   assign arg_rsp_valid   = rsp_valid_q;
   assign arg_rsp_queue   = rsp_queue_q;
-  assign argw_ready      = ready_q;
   assign fence_dec_valid = write_valid_q;
   assign fence_dec_id    = write_fence_q;
 

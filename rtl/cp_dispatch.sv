@@ -57,9 +57,10 @@ module cp_dispatch #(
   // Next beat
   // ==========================================================================
 
-  // The output register loads when it is empty or its beat is taken. After
-  // beat 0 comes beat 1 of the same lane, otherwise beat 0 of the next full
-  // buffer in round-robin order.
+  // The output stage loads when it is empty or its beat is taken. After beat
+  // 0 comes beat 1 of the same lane, otherwise beat 0 of the next full buffer
+  // in round-robin order. disp_ready arrives late, so it only enables clock
+  // gates and never enters the next-state logic of a wide register.
   logic                out_load;
   logic                second_beat;
   logic [LANES-1:0]    pick;
@@ -68,32 +69,61 @@ module cp_dispatch #(
   logic [255:0]        next_data;
   logic [LANES-1:0]    take;
   logic [LANES-1:0]    release_buffer;
+  logic                accept_last;
+  logic                stage_clk;
+  logic                out_clk;
+  logic                count_clk;
 
   assign out_load     = !out_valid_q || disp_ready;
   assign second_beat  = out_valid_q && !out_last_q;
   assign pick_request = second_beat ? '0 : full_q;
+  assign accept_last  = out_valid_q && out_last_q && disp_ready;
+
+  cp_clock_gate u_stage_gate (
+    .clk       (dispatch_clk),
+    .enable    (rst || out_load),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  cp_clock_gate u_out_gate (
+    .clk       (dispatch_clk),
+    .enable    (rst || (out_load && next_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  cp_clock_gate u_count_gate (
+    .clk       (dispatch_clk),
+    .enable    (rst || accept_last),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
 
   cp_rr_arbiter #(
     .WIDTH (LANES)
   ) u_lane_arbiter (
-    .clk     (dispatch_clk),
+    .clk     (stage_clk),
     .rst     (rst),
     .request (pick_request),
-    .advance (out_load),
+    .advance (1'b1),
     .grant   (pick)
   );
 
+  logic [255:0] pick_beat0;
+  logic [143:0] lane_beat1;
+
   always_comb begin
-    next_data = '0;
+    pick_beat0 = '0;
+    lane_beat1 = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (second_beat) begin
-        next_data[143:0] = next_data[143:0] | ({144{out_lane_q[l]}} & buffer_beat1[l]);
-      end else begin
-        next_data = next_data | ({256{pick[l]}} & buffer_beat0[l]);
-      end
+      pick_beat0 = pick_beat0 | ({256{pick[l]}} & buffer_beat0[l]);
+      lane_beat1 = lane_beat1 | ({144{out_lane_q[l]}} & buffer_beat1[l]);
     end
-    next_valid = second_beat || |full_q;
   end
+
+  assign next_data  = second_beat ? {112'd0, lane_beat1} : pick_beat0;
+  assign next_valid = second_beat || |full_q;
 
   // Beat 1 moves to the output register, so its buffer is free again
   always_comb begin
@@ -109,23 +139,31 @@ module cp_dispatch #(
 
   always_ff @(posedge dispatch_clk) begin
     if (rst) begin
-      full_q      <= '0;
+      full_q <= '0;
+    end else begin
+      full_q <= (full_q & ~release_buffer) | take;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (rst) begin
       out_valid_q <= 1'b0;
       out_last_q  <= 1'b0;
       out_lane_q  <= '0;
-      count_q     <= '0;
     end else begin
-      full_q <= (full_q & ~release_buffer) | take;
-      if (out_load) begin
-        out_valid_q <= next_valid;
-        out_last_q  <= second_beat;
-        if (!second_beat) begin
-          out_lane_q <= pick;
-        end
+      out_valid_q <= next_valid;
+      out_last_q  <= second_beat;
+      if (!second_beat) begin
+        out_lane_q <= pick;
       end
-      if (out_valid_q && out_last_q && disp_ready) begin
-        count_q <= count_q + 32'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      count_q <= '0;
+    end else begin
+      count_q <= count_q + 32'd1;
     end
   end
 
@@ -154,15 +192,6 @@ module cp_dispatch #(
     assign buffer_beat1[l] = beat1_q;
   end
 
-  logic out_clk;
-
-  cp_clock_gate u_out_gate (
-    .clk       (dispatch_clk),
-    .enable    (rst || (out_load && next_valid)),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
   always_ff @(posedge out_clk) begin
     out_data_q <= next_data;
   end
@@ -172,7 +201,9 @@ module cp_dispatch #(
   // ==========================================================================
 
   assign desc_ready     = ~full_q;
-  assign disp_valid     = out_valid_q;
+  // The port falls silent with the reset register, one edge before the
+  // synchronous reset clears the output stage
+  assign disp_valid     = out_valid_q && !rst;
   assign disp_last      = out_last_q;
   assign disp_data      = out_data_q;
   assign dispatch_count = count_q;

@@ -66,6 +66,7 @@ module cp_lane #(
   localparam logic [2:0] QUEUE_BASE = 3'(2 * LANE);
 
   logic               lane_clk;
+  logic               bist_q;
   logic [1:0]         enabled;
   logic [1:0]         busy;
   logic [1:0]         request_ready;
@@ -91,7 +92,7 @@ module cp_lane #(
     .clk             (lane_clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .bist_active     (bist_active),
+    .bist_active     (bist_q),
     .queue_enable    (queue_enable[0]),
     .queue_state     (queue_state[0]),
     .queue_error     (queue_error[0]),
@@ -133,7 +134,7 @@ module cp_lane #(
     .clk             (lane_clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .bist_active     (bist_active),
+    .bist_active     (bist_q),
     .queue_enable    (queue_enable[1]),
     .queue_state     (queue_state[1]),
     .queue_error     (queue_error[1]),
@@ -202,11 +203,11 @@ module cp_lane #(
   logic [1:0] arg_pick;
   logic       arg_load;
 
-  assign arg_withdraw = arg_valid_q && (bist_active || !enabled[arg_queue_q]);
+  assign arg_withdraw = arg_valid_q && (bist_q || !enabled[arg_queue_q]);
   assign arg_open     = !arg_valid_q || arg_req_grant || arg_withdraw;
   assign arg_pick     = (|request_urgent) ? pick_one(request_urgent, arg_last_q)
                                           : pick_one(request_ready, arg_last_q);
-  assign arg_load     = arg_open && |arg_pick && !bist_active;
+  assign arg_load     = arg_open && |arg_pick && !bist_q;
 
   assign request_load    = arg_load ? arg_pick : 2'b00;
   assign request_granted = (arg_valid_q && arg_req_grant) ? {arg_queue_q, !arg_queue_q} : 2'b00;
@@ -218,10 +219,10 @@ module cp_lane #(
   logic [1:0] arm_pick;
   logic       arm_load_any;
 
-  assign arm_withdraw = arm_valid_q && (bist_active || !enabled[arm_queue_q]);
+  assign arm_withdraw = arm_valid_q && (bist_q || !enabled[arm_queue_q]);
   assign arm_open     = !arm_valid_q || arm_grant || arm_withdraw;
   assign arm_pick     = pick_one(arm_ready, arm_last_q);
-  assign arm_load_any = arm_open && |arm_pick && !bist_active;
+  assign arm_load_any = arm_open && |arm_pick && !bist_q;
 
   assign arm_load    = arm_load_any ? arm_pick : 2'b00;
   assign arm_granted = (arm_valid_q && arm_grant) ? {arm_queue_q, !arm_queue_q} : 2'b00;
@@ -244,7 +245,8 @@ module cp_lane #(
   logic lane_enable;
   logic desc_clk;
 
-  assign lane_enable = rst || bist_active || |busy || arg_valid_q || arm_valid_q || desc_valid_q;
+  assign lane_enable = rst || bist_active || bist_q || |busy || arg_valid_q || arm_valid_q
+                       || desc_valid_q;
 
   cp_clock_gate u_lane_gate (
     .clk       (clk),
@@ -264,6 +266,16 @@ module cp_lane #(
   // Port registers
   // ==========================================================================
 
+  // BIST active comes from the far corner of the die and reaches most of the
+  // lane, so the lane stops one cycle after it rises
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      bist_q <= 1'b0;
+    end else begin
+      bist_q <= bist_active;
+    end
+  end
+
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       arg_valid_q  <= 1'b0;
@@ -280,7 +292,7 @@ module cp_lane #(
     end else begin
       arg_valid_q  <= (arg_valid_q && !arg_open) || arg_load;
       arm_valid_q  <= (arm_valid_q && !arm_open) || arm_load_any;
-      desc_valid_q <= ((desc_valid_q && !desc_ready) || patch_load) && !bist_active;
+      desc_valid_q <= ((desc_valid_q && !desc_ready) || patch_load) && !bist_q;
       if (arg_load) begin
         arg_queue_q <= arg_pick[1];
         arg_addr_q  <= arg_pick[1] ? line1[24:16] : line0[24:16];

@@ -213,25 +213,25 @@ module cp_lane_queue (
 
   logic [63:0] predicate;
   logic [63:0] immediate;
-  logic        pred_equal;
-  logic        pred_below;
-  logic        pred_less;
+  logic        predicate_equal;
+  logic        predicate_below;
+  logic        predicate_less;
   logic        cond_true;
 
-  assign predicate  = record_q[63:0];
-  assign immediate  = line_q[127:64];
-  assign pred_equal = predicate == immediate;
-  assign pred_below = predicate < immediate;
-  assign pred_less  = (predicate[63] != immediate[63]) ? predicate[63] : pred_below;
+  assign predicate       = record_q[63:0];
+  assign immediate       = line_q[127:64];
+  assign predicate_equal = predicate == immediate;
+  assign predicate_below = predicate < immediate;
+  assign predicate_less  = (predicate[63] != immediate[63]) ? predicate[63] : predicate_below;
 
   always_comb begin
     case (line_q[10:8])
-      3'd0:    cond_true = pred_equal;
-      3'd1:    cond_true = !pred_equal;
-      3'd2:    cond_true = pred_below;
-      3'd3:    cond_true = !pred_below;
-      3'd4:    cond_true = pred_less;
-      3'd5:    cond_true = !pred_less;
+      3'd0:    cond_true = predicate_equal;
+      3'd1:    cond_true = !predicate_equal;
+      3'd2:    cond_true = predicate_below;
+      3'd3:    cond_true = !predicate_below;
+      3'd4:    cond_true = predicate_less;
+      3'd5:    cond_true = !predicate_less;
       default: cond_true = 1'b1;
     endcase
   end
@@ -370,7 +370,9 @@ module cp_lane_queue (
       line_phase_d = PHASE_RECORD;
     end
 
-    // ARM
+    // ARM. No line is read behind an ARM before its grant, so a WAIT that
+    // follows tests its fence five cycles after the grant at the earliest,
+    // when the scoreboard has added the count three cycles after the grant.
     if (arm_load) begin
       line_phase_d = PHASE_REQUESTED;
       line_fresh_d = 1'b0;
@@ -410,7 +412,8 @@ module cp_lane_queue (
     read_req_d    = (read_req_q && !read_grant && !bist_active) || can_read;
     read_slot_d   = can_read ? head_q[5:0] : read_slot_q;
 
-    // Enable cleared: stop at the packet boundary, finish a granted read
+    // Enable cleared: stop at the packet boundary, but let a packet whose
+    // record read was granted finish
     if (falling) begin
       state_d       = STATE_IDLE;
       read_req_d    = 1'b0;

@@ -16,6 +16,8 @@ all: place
 # Flow stages and protocol models
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include flow/scan.mk
+include flow/backend.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,21 @@
+# ============================================================================
+# barrow_cp_bist.sdc  March test of the macros at mission rate
+# ============================================================================
+
+source constraints/clocks_functional.sdc
+source constraints/common.sdc
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Scan enable is low outside scan shift, so every flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+# Scan mode is low while BIST runs, so the ring enables follow the BIST
+# controller and the TAP reset follows trst_n.
+set_case_analysis 0 [get_ports scan_mode]
+# BIST owns the macros in this mode, so the wrappers' multiplexers are held
+# on the BIST side. The select is a register, so the case is set on its
+# output, and QN low means the register holds 1.
+set_case_analysis 0 [get_pins {u_mbist.bist_active_q_reg/QN}]
+
+source constraints/ports_functional.sdc

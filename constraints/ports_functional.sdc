@@ -1,0 +1,84 @@
+# ============================================================================
+# ports_functional.sdc  Port budgets at mission rates
+# ============================================================================
+# Sourced after clocks, loads and case analysis, as the mean clock arrival
+# at the registers needs all three.
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# core_clk interfaces
+# ----------------------------------------------------------------------------
+set core_outside [at_mean_arrival core_clk]
+
+set l2_in  [get_ports {fetch_ready fill_valid fill_tag[*] fill_data[*]}]
+set l2_out [get_ports {fetch_valid fetch_addr[*] fetch_tag[*] fill_ready}]
+set_input_delay  {*}$core_outside -max 640 $l2_in
+set_input_delay  {*}$core_outside -min 0   $l2_in
+set_output_delay {*}$core_outside -max 640 $l2_out
+set_output_delay {*}$core_outside -min 0   $l2_out
+
+set argw_in  [get_ports {argw_valid argw_addr[*] argw_fence[*] argw_data[*]}]
+set argw_out [get_ports {argw_ready}]
+set_input_delay  {*}$core_outside -max 590 $argw_in
+set_input_delay  {*}$core_outside -min 0   $argw_in
+set_output_delay {*}$core_outside -max 590 $argw_out
+set_output_delay {*}$core_outside -min 0   $argw_out
+
+set disp_in  [get_ports {disp_ready}]
+set disp_out [get_ports {disp_valid disp_last disp_data[*]}]
+set_input_delay  {*}$core_outside -max 470 $disp_in
+set_input_delay  {*}$core_outside -min 0   $disp_in
+set_output_delay {*}$core_outside -max 470 $disp_out
+set_output_delay {*}$core_outside -min 0   $disp_out
+
+# Scan pins carry no mission traffic. They are held to the dispatch budget
+# so that a path from the chain ends is still timed.
+set scan_in_ports  [get_ports {scan_en scan_mode scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_outside -max 470 $scan_in_ports
+set_input_delay  {*}$core_outside -min 0   $scan_in_ports
+set_output_delay {*}$core_outside -max 470 $scan_out_ports
+set_output_delay {*}$core_outside -min 0   $scan_out_ports
+
+# ----------------------------------------------------------------------------
+# reg_clk interface
+# ----------------------------------------------------------------------------
+set reg_outside [at_mean_arrival reg_clk]
+
+set reg_in  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay  {*}$reg_outside -max 4000 $reg_in
+set_input_delay  {*}$reg_outside -min 0    $reg_in
+set_output_delay {*}$reg_outside -max 4000 $reg_out
+set_output_delay {*}$reg_outside -min 0    $reg_out
+
+# ----------------------------------------------------------------------------
+# tck interface
+# ----------------------------------------------------------------------------
+set tap_outside [at_mean_arrival tck]
+
+set tap_in  [get_ports {tap_tms tap_tdi}]
+set tap_out [get_ports {tap_tdo tap_tdo_en}]
+set_input_delay  {*}$tap_outside -max 18000 $tap_in
+set_input_delay  {*}$tap_outside -min 0     $tap_in
+set_output_delay {*}$tap_outside -max 18000 $tap_out
+set_output_delay {*}$tap_outside -min 0     $tap_out
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$reg_outside  0 [get_ports rst_reg_n]
+set_input_delay {*}$tap_outside  0 [get_ports trst_n]
+
+# Each reset is asserted at any time and released through its domain's
+# two-flop synchronizer, so only the delay to the first stage is bounded.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# An asynchronous input has no clock edge to hold against.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+# trst_n clears the TAP group directly, as 1149.1 requires, so its recovery
+# is bounded like a crossing instead of timed against tck.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports trst_n]
+# An asynchronous input has no clock edge to hold against.
+set_false_path -hold -from [get_ports trst_n]

@@ -1,0 +1,124 @@
+# ============================================================================
+# backend.mk  Clock tree, routing, final database and hand-off views
+# ============================================================================
+# Included from the repository root after flow.mk. Targets:
+#   cts grt route final    stages, each one checkpoint in FLOW_BUILD
+#   eco                    timing ECO on the final database
+#   views                  LEF, Liberty per corner, netlist, SPEF and SDC
+# A stage is redone when the content of its inputs changes (flow/stamp.py).
+
+KLAYOUT        ?= klayout
+PYTHON_EXE     ?= $(PYTHON)
+
+# The scan stage's database once that stage exists, else the placed one.
+BACKEND_INPUT  ?= $(if $(wildcard flow/scan.tcl),$(FLOW_BUILD)/5_scan.odb,$(FLOW_PLACED))
+
+BACKEND_CTS    := $(FLOW_BUILD)/6_cts.odb
+BACKEND_GRT    := $(FLOW_BUILD)/7_grt.odb
+BACKEND_ROUTE  := $(FLOW_BUILD)/8_route.odb
+BACKEND_FINAL  := $(FLOW_BUILD)/9_final.odb
+BACKEND_ECO    := $(FLOW_BUILD)/10_eco.odb
+
+# The views and the hand-off GDS come from the ECO database; set
+# BACKEND_HANDOFF = 9_final to take them from the final stage instead.
+BACKEND_HANDOFF ?= 10_eco
+BACKEND_VIEWS  := $(FLOW_BUILD)/views/barrow_cp.lef
+BACKEND_COMMON := flow/backend_common.tcl $(FLOW_KIT)
+BACKEND_ENV    := FLOW_THREADS=$(FLOW_THREADS)
+
+# Streaming reads the kit's cell and macro LEFs and merges the cells' GDS.
+# The fakeram macros ship no GDS in the kit, so they stay empty cells.
+BACKEND_KIT    := $(FLOW_HOME)/platforms/asap7
+BACKEND_LEFS   := $(BACKEND_KIT)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(BACKEND_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(BACKEND_KIT)/lef/fakeram7_64x256.lef $(BACKEND_KIT)/lef/fakeram_256x128.lef
+BACKEND_GDS    := $(foreach vt,R L SL,$(BACKEND_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BACKEND_EMPTY  := fakeram.*
+
+.PHONY: cts grt route final eco views
+
+cts:   $(BACKEND_CTS)
+grt:   $(BACKEND_GRT)
+route: $(BACKEND_ROUTE)
+final: $(BACKEND_FINAL) $(FLOW_BUILD)/9_final.gds
+eco:   $(BACKEND_ECO) $(FLOW_BUILD)/10_eco.gds
+views: $(BACKEND_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/stamps/cts: $(BACKEND_INPUT) flow_force
+	@$(FLOW_STAMP) $@ $(BACKEND_INPUT) flow/cts.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Clock tree'
+
+$(FLOW_BUILD)/stamps/grt: $(BACKEND_CTS) flow_force
+	@$(FLOW_STAMP) $@ $(BACKEND_CTS) flow/grt.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Clock tree' flow/backend_settings.tcl@'Global route'
+
+$(FLOW_BUILD)/stamps/route: $(BACKEND_GRT) flow_force
+	@$(FLOW_STAMP) $@ $(BACKEND_GRT) flow/route.tcl $(BACKEND_COMMON) flow/backend_settings.tcl@'Detailed route'
+
+$(FLOW_BUILD)/stamps/final: $(BACKEND_ROUTE) flow_force
+	@$(FLOW_STAMP) $@ $(BACKEND_ROUTE) flow/final.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	    flow/backend_settings.tcl@Final
+
+$(FLOW_BUILD)/stamps/eco: $(BACKEND_FINAL) flow_force
+	@$(FLOW_STAMP) $@ $(BACKEND_FINAL) flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Detailed route' flow/backend_settings.tcl@ECO
+
+$(FLOW_BUILD)/stamps/views: $(FLOW_BUILD)/$(BACKEND_HANDOFF).odb flow_force
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/$(BACKEND_HANDOFF).odb flow/views.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	    flow/backend_settings.tcl@Views
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(BACKEND_CTS): $(FLOW_BUILD)/stamps/cts
+	$(call flow_openroad,cts,6_cts,$(BACKEND_ENV) FLOW_CHECKPOINT=$(BACKEND_INPUT))
+	@cat $(FLOW_BUILD)/reports/cts_summary.txt
+
+$(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
+	$(call flow_openroad,grt,7_grt,$(BACKEND_ENV))
+	@cat $(FLOW_BUILD)/reports/grt_summary.txt
+
+$(BACKEND_ROUTE): $(FLOW_BUILD)/stamps/route
+	$(call flow_openroad,route,8_route,$(BACKEND_ENV))
+	@cat $(FLOW_BUILD)/reports/route_summary.txt
+
+$(BACKEND_FINAL): $(FLOW_BUILD)/stamps/final
+	$(call flow_openroad,final,9_final,$(BACKEND_ENV) QT_QPA_PLATFORM=offscreen)
+	@cat $(FLOW_BUILD)/reports/final_summary.txt
+
+$(BACKEND_ECO): $(FLOW_BUILD)/stamps/eco
+	$(call flow_openroad,eco,10_eco,$(BACKEND_ENV))
+	@cat $(FLOW_BUILD)/reports/eco_summary.txt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The technology file is a run-time copy of the kit's, whose LEF paths count
+# from the DEF's folder. Standard cells stay cell instances.
+$(FLOW_BUILD)/klayout.lyt: $(BACKEND_KIT)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(BACKEND_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/klayout.lyt
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $*.gds"
+	@GDS_ALLOW_EMPTY='$(BACKEND_EMPTY)' QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz \
+	    -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_BUILD)/$*.def \
+	    -rd in_files="$(BACKEND_GDS)" -rd seal_file="" -rd layer_map="" \
+	    -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/$*_gds.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/$*_gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+$(BACKEND_VIEWS): $(FLOW_BUILD)/stamps/views $(FLOW_BUILD)/$(BACKEND_HANDOFF).gds
+	$(call flow_openroad,views,views_abstract,$(BACKEND_ENV) FLOW_VIEW=abstract FLOW_CHECKPOINT=$(FLOW_BUILD)/$(BACKEND_HANDOFF).odb)
+	$(call flow_openroad,views,views_slow,$(BACKEND_ENV) FLOW_VIEW=slow FLOW_CHECKPOINT=$(FLOW_BUILD)/$(BACKEND_HANDOFF).odb)
+	$(call flow_openroad,views,views_typical,$(BACKEND_ENV) FLOW_VIEW=typical FLOW_CHECKPOINT=$(FLOW_BUILD)/$(BACKEND_HANDOFF).odb)
+	$(call flow_openroad,views,views_fast,$(BACKEND_ENV) FLOW_VIEW=fast FLOW_CHECKPOINT=$(FLOW_BUILD)/$(BACKEND_HANDOFF).odb)
+	@cp $(FLOW_BUILD)/$(BACKEND_HANDOFF).gds $(FLOW_BUILD)/views/barrow_cp.gds
+	@ls -l $(FLOW_BUILD)/views

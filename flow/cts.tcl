@@ -1,0 +1,114 @@
+# ============================================================================
+# cts.tcl  Clock trees, timing repair and legalization
+# ============================================================================
+
+source [file join [file dirname [info script]] backend_common.tcl]
+
+# The scan stage's database, or the placed one before scan stitching exists.
+set checkpoint $build_dir/5_scan.odb
+if {[info exists ::env(FLOW_CHECKPOINT)]} {
+    set checkpoint $::env(FLOW_CHECKPOINT)
+}
+load_stage $checkpoint $flow_sdc
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock gate sizing
+# ----------------------------------------------------------------------------
+# The RTL's gates are the smallest ICG. Each one drives the root of its own
+# subtree, and two levels of them stand between the root and most flops, so
+# the larger gate takes about 190 ps off the insertion delay.
+set gate_master [[ord::get_db] findMaster $cts_gate_cell]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um, nearly three times the
+# M5 and M6 wires that the trunks take.
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The dummy loads are left out, because with both corners loaded the tree
+# builder finds no master for them (CTS-0118).
+repair_clock_inverters
+clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+detailed_placement
+estimate_parasitics -placement
+read_built_sdc
+
+# ----------------------------------------------------------------------------
+# Balance across clocks
+# ----------------------------------------------------------------------------
+# In shift and capture all three clocks come from one tester source, so the
+# short reg_clk and tck trees are delayed at their roots to the mean
+# arrival of core_clk. Otherwise every crossing in capture would need
+# hold buffers for the whole difference.
+proc delay_root {clock count} {
+    global block cts_delay_buffer
+    set port [$block findBTerm $clock]
+    set bbox [[lindex [$port getBPins] 0] getBBox]
+    set location [list [ord::dbu_to_microns [$bbox xCenter]] [ord::dbu_to_microns [$bbox yCenter]]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $cts_delay_buffer \
+            -location $location -buffer_name clkdelay_${clock}_
+    }
+    estimate_parasitics -placement
+    return [mean_clock_arrival $clock slow]
+}
+
+set target [mean_clock_arrival $cts_reference_clock slow]
+foreach clock $cts_balanced_clocks {
+    set start [mean_clock_arrival $clock slow]
+    if {$start >= $target} continue
+    set first [delay_root $clock 1]
+    set second [delay_root $clock 1]
+    set step [expr {$second - $first}]
+    set count [expr {int(round(($target - $second) / $step))}]
+    if {$count > 0} {
+        delay_root $clock $count
+    }
+    puts [format "cts: %s mean arrival %.1f ps to %.1f ps, %d delay buffers" $clock $start \
+        [mean_clock_arrival $clock slow] [expr {$count + 2}]]
+}
+detailed_placement
+estimate_parasitics -placement
+read_built_sdc
+
+report_to cts_pre_repair.txt {
+    report_clock_latency -digits 1
+    report_tns -digits 1
+    report_wns -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -verbose
+repair_timing -hold -hold_margin $cts_hold_margin -verbose
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+write_summary cts
+write_timing_reports cts
+
+write_stage 6_cts

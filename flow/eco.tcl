@@ -1,0 +1,138 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] backend_common.tcl]
+load_stage $build_dir/9_final.odb
+
+set block [ord::get_db_block]
+set spef $build_dir/10_eco.spef
+lassign [split $signal_layers -] bottom_layer top_layer
+
+proc timing_met {} {
+    return [expr {[sta::worst_slack -max -corner slow] >= 0.0
+                  && [sta::worst_slack -min -corner slow] >= 0.0
+                  && [sta::worst_slack -min -corner fast] >= 0.0}]
+}
+
+# Master and place of every instance, and the pins of every signal net.
+proc layout_state {} {
+    global block
+    set instances [dict create]
+    foreach inst [$block getInsts] {
+        dict set instances [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $instances $nets]
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the final stage's parasitics
+# ----------------------------------------------------------------------------
+# Extraction in this session would drop the router's patches from the
+# database that is written below, so the final stage's SPEF is read instead.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/9_final.spef
+}
+read_built_sdc
+report_to eco_before.txt {
+    report_tns -digits 1
+    report_wns -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+set repaired 0
+if {![timing_met]} {
+    set repaired 1
+    lassign [layout_state] instances_before nets_before
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+    # Cells that repair left alone are locked through legalization, so only
+    # new and resized cells move.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set kept [expr {[dict exists $instances_before $name]
+                        && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]}]
+        if {$kept && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        } elseif {!$kept} {
+            lappend changed $inst
+        }
+    }
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # Nets on new or resized cells, and nets whose pins changed, lose their
+    # wires and are routed again.
+    set rewire [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set rewire [$net getName] $net }
+        }
+    }
+    lassign [layout_state] instances_after nets_after
+    dict for {name pins} $nets_after {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set rewire $name [$block findNet $name]
+        }
+    }
+    dict for {name net} $rewire {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [llength $changed] new or resized cells, [dict size $rewire] nets routed again"
+
+    global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+    detailed_route \
+        -output_drc $build_dir/reports/eco_drc.rpt \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
+        -droute_end_iter $drt_end_iteration \
+        -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    filler_placement $filler_masters
+    global_connect
+}
+
+# ----------------------------------------------------------------------------
+# ECO database, DEF and netlist
+# ----------------------------------------------------------------------------
+check_placement -verbose
+if {![design_is_routed]} {
+    error "eco: some nets are not routed"
+}
+
+write_stage 10_eco
+write_def $build_dir/10_eco.def
+write_verilog -remove_cells [physical_only_masters] $build_dir/10_eco.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+read_extracted $spef
+write_summary eco
+write_timing_reports eco
+set summary [open $build_dir/reports/eco_summary.txt a]
+puts $summary [format "%-30s %12s" "repaired" [expr {$repaired ? "yes" : "no, timing met"}]]
+if {$repaired} {
+    puts $summary [format "%-30s %12d" "router violations" $violations]
+}
+close $summary

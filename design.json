@@ -74,6 +74,7 @@
       "+test=reset_reg",
       "+test=reset_tap",
       "+test=bist",
+      "+test=bist_fault +ram_fault=2,5,9",
       "+test=regs",
       "+test=idle"
     ]
@@ -88,7 +89,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/barrow_cp_func.sdc"
+      "constraints/barrow_cp_flow.sdc"
     ]
   },
   "goal": {

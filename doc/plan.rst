@@ -225,8 +225,8 @@ the queue with error code 4.
 4.6 WAIT and ARM
 ----------------
 
-WAIT stalls the queue until its fence is released, that is until the fence count is zero or less (section 6). ARM adds
-its count to the fence count. Packets of one queue take effect in order, so an ARM is applied before any later WAIT
+WAIT stalls the queue until its fence is released, that is until the fence count is zero or less (section 6). ARM adds its count to the fence count. The count and the release bit change three cycles after the scoreboard
+takes the ARM, and the lane parses no later WAIT of that queue before then. Packets of one queue take effect in order, so an ARM is applied before any later WAIT
 of the same queue tests its fence. Between the two queues of a lane, and between lanes, the order of ARMs and WAITs
 follows parse order and is not otherwise defined.
 
@@ -322,8 +322,9 @@ Code     State      Meaning
 Setting a queue's enable from 0 to 1 starts it at the line address in its Q_BASE registers, taken at that moment. The
 dispatch sequence number restarts at 0. Writing Q_BASE while the queue is enabled changes nothing until the next
 enable. Clearing the enable stops the queue at the next packet boundary. Fence counts are not changed, so software must
-not reuse a fence that a disabled queue armed until the producer's writes have arrived. A DISPATCH whose argument request was already
-granted completes, so after the enable is cleared the queue sends at most one more descriptor. A waiting queue leaves its wait. If the queue is enabled again before that last descriptor has left the lane, the
+not reuse a fence that a disabled queue armed until the producer's writes have arrived. A DISPATCH whose argument request was already granted completes, so after the enable is cleared the queue forms at
+most one more descriptor, besides those already in the lane's descriptor register and the dispatch buffers. A COND
+whose request was granted has no effect, and requests not yet granted are withdrawn. A waiting queue leaves its wait. If the queue is enabled again before that last descriptor has left the lane, the
 old stream's descriptor is sent first with its old sequence number, and the new stream follows from 0.
 
 7.2 Fetch and staging rings
@@ -465,7 +466,7 @@ BYPASS         1111    1         Zero
 =============  ======  ========  ==============================================================================
 
 Data shift out least significant bit first. ``tap_tdo`` changes on the falling edge of ``tck``, and ``tap_tdo_en`` is
-high in Shift-IR and Shift-DR. Capture-IR loads 0001. MBIST_CTRL captures the current run bit and sets it at
+high in Shift-IR and Shift-DR. ``tap_tdo`` is 0 outside those states. Capture-IR loads 0001. MBIST_CTRL captures the current run bit and sets it at
 Update-DR. The run bit is cleared asynchronously by ``trst_n`` and synchronously in Test-Logic-Reset. It reaches
 ``core_clk`` through a synchronizer driven straight from the run flop, with no logic between them.
 
@@ -478,9 +479,10 @@ A run starts when the synchronized run bit rises while the controller is armed. 
 waits until no fill is outstanding, then drops ``fill_ready`` and ``argw_ready``, stops the lanes and takes the
 macros. It runs March C- at 850 MHz, ⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇑(r0), with all-zero and all-one
 words. The even rings are tested in a first pass and the odd rings in a second, because the two rings of one lane
-share a comparator after the lane select. Both argument banks run in parallel with the first pass. A fail bit is set
-at the first miscompare of its macro and stays set. Done rises when both passes end, and the fail bits are stable
-from then on.
+share a comparator after the lane select. Both argument banks run in parallel with the first pass. A fail bit is set at the first miscompare of its macro and stays set. Done rises when both passes end, and the fail
+bits are stable from then on. The controller steps one shared 8-bit address, so the first pass covers 256 rows (the
+rings take only the first 64) and the second 64, about 3,200 cycles in all. The fail bits clear when a run
+starts.
 
 A run destroys ring and argument contents, and the engine stays stopped until a core reset. After a core reset, and
 after done, the controller is armed only once it has seen the run bit low, so a new run needs the bit cleared and set
@@ -545,8 +547,9 @@ not fit, the argument pair moves below the north row on the east edge.
 -------------------
 
 The slow-corner path from an SRAM clock to the channel's line register is about 240 ps of macro delay (218 ps typical
-plus the 10% derate on a typical-only view), one multiplexer of lane select, one of BIST and the register's setup,
-well inside the period less uncertainty (1176 - 35 = 1141 ps). The write data bus to the south row, the argument
+plus the 10% derate on a typical-only view), the wire across the channel and the register's setup, well inside the
+period less uncertainty (1176 - 35 = 1141 ps). Each ring's read data go straight into the line register of its own
+queue, and the lane select and the BIST comparison follow that register. The write data bus to the south row, the argument
 read data to the lanes and the descriptors to the dispatch stage each carry a pipeline register, since none of them
 is latency-critical. Placed timing at the slow corner must come within 5% of the period (59 ps) before routing.
 
@@ -662,8 +665,8 @@ flag and ``bist_active``.
 ---------
 
 ``cp_mbist`` drives ``bist_hold``, ``bist_active`` (register ``bist_active_q``), and for the macros a chip enable per
-ring and per bank, one write enable, one address and one data background bit. Each lane passes its lane-selected ring
-data to the comparator (``bist_line[l][255:0]``), and the lane select follows ``bist_sel_odd`` while
-``bist_active`` is high. The argument banks' read data go to their own comparators.
+ring and per bank, one write enable, one address and one data background bit. Each lane passes its lane-selected ring data to the comparator (``bist_line[l][255:0]``), and the lane select follows
+``bist_sel_odd`` while ``bist_active`` is high. The ring data pass through the queues' line registers first, so a
+macro read in cycle t reaches the comparator in cycle t+2. The argument banks' read data go to their own comparators.
 
 .. include:: model_check.rst

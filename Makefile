@@ -8,7 +8,7 @@ CONFIG      := signoff/$(TOP).toml
 BUILD       := build
 PYTHON      ?= python3
 
-.PHONY: all ci bench mutants early cases fourstate signoff clean
+.PHONY: all ci bench mutants early cases fourstate runs_picture signoff clean
 
 all: place
 
@@ -42,6 +42,14 @@ early: $(FLOW_PLACED)
 	signoff run $(CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
 
 ci: mutants gpl_checks early check_floorplan fourstate
+	@echo "ci: 5 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Run record
+# ----------------------------------------------------------------------------
+# The committed picture is a 32-colour copy of the placement image (ImageMagick).
+runs_picture: layout_image
+	convert $(FLOW_BUILD)/reports/4_place.png -colors 32 -strip PNG8:runs/placed.png
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

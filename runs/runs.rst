@@ -1,0 +1,35 @@
+==========================
+Barrow-CP Run Record
+==========================
+
+Each run that decided something is listed below, failed ones included. Setup figures are at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 35 ps setup uncertainty, and hold figures at the fast corner. Placement-stage
+timing uses ideal clocks and estimated wire parasitics. Area is standard-cell area without macros, from OpenROAD,
+except for run 1, whose area is Yosys's total less the macros' Liberty area.
+
+1. Runs
+=======
+
+The table gives the stage each run reached and its main figures. Overflow and DRC counts start at global and
+detailed routing, so earlier runs show a dash.
+
+====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
+Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (ps)   Overflow  DRC    Area (um2)
+====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
+1     first synthesis             floorplan    -568.5      -347,649      +5.7        -         -      9,414
+2     first placement             placement    -256.1      -1,510,625    +16.7       -         -      9,383
+3     adders and buffering        placement    -33.5       -10,791       +8.6        -         -      9,560
+4     scan stitching              scan         -33.5       -10,791       +8.6        -         -      9,560
+====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
+
+Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
+commit d7ec232. WNS and TNS in the table are those of the flow's own constraints (functional clocks, test pins
+free). The mode constraints of run 3 give -31.7 ps in ``func``, ``bist`` and ``tap`` and +286.4 ps in ``shift`` and
+``capture``.
+
+2. Records
+==========
+
+.. include:: run01_first_synthesis.rst
+.. include:: run02_placement.rst
+.. include:: run04_scan.rst

@@ -57,7 +57,7 @@ the lane count.
      - No slot is requested again while its fill is outstanding, and stale fills are taken and dropped. BIST
        waits for outstanding fills. L2 discards this engine's fills during a core reset, and the dispatcher
        drops a packet cut by one. The write from before the reset is handled under R10.
-     - ``test=reset_core``, ``test=chain`` (CHAIN with fills in flight), ``make model`` (message model)
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_tap``, ``test=control`` (CHAIN with fills in flight), ``make model`` (message model)
    * - R5
      - In mission use ``trst_n`` is held low with ``tck`` stopped, so the synchronous reset of MBIST_CTRL never
        acted. A register that powered up at 1 started BIST as soon as the core reset ended and overwrote the
@@ -66,7 +66,7 @@ the lane count.
      - Serious
      - The run flop joins the asynchronous TAP group and is cleared by ``trst_n``. Each domain's synchronized
        reset is ORed into every clock-gate enable of the domain.
-     - Sign-off ``gatesim`` from all ones, and the four-state reset run with ``tck`` stopped and ``trst_n`` low
+     - Sign-off ``gatesim`` from all ones, and ``make fourstate`` (Icarus, ``tck`` stopped, ``trst_n`` low)
    * - R6
      - The 18 ns TAP budget applied in every mode, but ``tck`` runs at 10 ns in shift and capture. Setup there
        was about -8 ns on ``tap_tms`` and -13 ns on ``tap_tdo``.

@@ -542,6 +542,8 @@ class Script:
             record, fence, count = int(words[1], 16), int(words[2]), int(words[3])
             for index in range(count):
                 engine.write_argument(record, fence, index)
+        elif words[0] in ("bist", "bist_again"):
+            engine.records = {}
         elif words[0] == "bist_stop":
             engine.records = {}
             if words[1] == "core":
@@ -578,8 +580,10 @@ class Script:
         """Run the episode.
 
         A scenario whose name starts with cut ends early, so only a prefix of
-        each queue's descriptors is seen: cut_core by a core reset, cut_bist
-        by a BIST run, cut_disable by clearing one queue's enable.
+        each queue's descriptors is seen: cut_core and cut_l2_reset by a core
+        reset, cut_bist
+        by a BIST run, cut_drain by a BIST run stopped before its test,
+        cut_disable by clearing one queue's enable.
         """
         engine = self.engine
         runs = engine.run_episode(self.episode)
@@ -592,9 +596,9 @@ class Script:
         if words[0].startswith("cut"):
             engine.forget_records(record for record, _, _ in self.episode.writes + self.episode.probes)
             engine.dispatch_count = None
-            if words[0] == "cut_core":
+            if words[0] in ("cut_core", "cut_l2_reset"):
                 engine.reset_core()
-            elif words[0] == "cut_bist":
+            elif words[0] in ("cut_bist", "cut_drain"):
                 engine.records = {}
             elif words[0] == "cut_disable":
                 engine.write_register(q_ctrl(int(words[1])), 0)

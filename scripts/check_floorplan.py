@@ -26,7 +26,7 @@ SIDES = (
     ("east", ("disp_",)),
     ("south", ("reg_", "tap_", "scan_", "core_clk", "tck", "trst_n", "rst_core_n", "rst_reg_n")),
 )
-PASS_THROUGH = {"A": "Y", "D": "Q"}
+LATCHES = ("DLL", "DHL")
 
 
 # ----------------------------------------------------------------------------
@@ -323,7 +323,7 @@ def check_chains(report, design, directions):
             net_of[(instance, pin)] = net
 
     def source(instance, pin):
-        """The flop or scan input that feeds a pin, through buffers and lockup latches."""
+        """The flop or scan input that feeds a pin, through buffers, inverters and lockup latches."""
         for _ in range(64):
             driver = drivers.get(net_of.get((instance, pin)))
             if driver is None:
@@ -332,6 +332,8 @@ def check_chains(report, design, directions):
                 return driver
             master = design["components"][driver[0]]["master"]
             inputs = [p for p, d in directions.get(master, {}).items() if d == "INPUT"]
+            if master.startswith(LATCHES):
+                inputs = ["D"]
             if master.startswith("TIE") or len(inputs) != 1:
                 return None
             instance, pin = driver[0], inputs[0]

@@ -1009,6 +1009,8 @@ module barrow_cp_tb;
     logic [31:0] status;
     logic [31:0] low;
     logic [31:0] high;
+    logic [10:0] bist_status;
+    bit          previous;
     argw_t       last;
     longint      start;
 
@@ -1180,13 +1182,94 @@ module barrow_cp_tb;
         end
       end
 
-      // BIST through the TAP in mid-traffic
+      // L2 holds every fill until the rings are full, and the core is reset
+      // with all of them outstanding
+      "cut_l2_reset": begin
+        l2_hold = 1'b1;
+        push_writes(episode_writes);
+        enable_queues();
+        core_wait(600);
+        if (l2_quiet()) begin
+          fail("no fill outstanding before the core reset");
+        end
+        core_reset(RESET_CYCLES);
+        l2_hold = 1'b0;
+        drop_expected();
+      end
+
+      // BIST through the TAP in mid-traffic. L2 holds its fills across the
+      // start, and both ports must stay open until every fill has returned.
       "cut_bist": begin
         void'($sscanf(line, "%s %s %d", keyword, name, first));
         push_writes(episode_writes);
         enable_queues();
         wait_descriptors(1'b1, 8, first);
+        l2_hold = 1'b1;
+        fork
+          begin
+            repeat (6000) begin
+              @(posedge core_clk);
+              if (fill_ready !== 1'b1 || argw_ready !== 1'b1) begin
+                fail("a port closed at the BIST start while fills were outstanding");
+              end
+            end
+            if (l2_quiet()) begin
+              fail("no fill outstanding at the BIST start");
+            end
+            l2_hold = 1'b0;
+          end
+        join_none
         run_bist();
+        drop_expected();
+      end
+
+      // The run bit is cleared while BIST still waits for the fills that L2
+      // holds. The run stops with done low once they are in, and the ports
+      // stay closed until a core reset.
+      "cut_drain": begin
+        void'($sscanf(line, "%s %s %d", keyword, name, first));
+        push_writes(episode_writes);
+        enable_queues();
+        wait_descriptors(1'b1, 8, first);
+        l2_hold = 1'b1;
+        fork
+          while (l2_hold) begin
+            @(posedge core_clk);
+            if (l2_hold && (fill_ready !== 1'b1 || argw_ready !== 1'b1)) begin
+              fail("a port closed at the BIST start while fills were outstanding");
+            end
+          end
+        join_none
+        core_wait(100);
+        if (l2_quiet()) begin
+          fail("no fill outstanding at the BIST start");
+        end
+        if (!tck_running) begin
+          tap_start();
+        end
+        tap_set_run(1'b0, previous);
+        bist_started = 1'b1;
+        tap_set_run(1'b1, previous);
+        tap_set_run(1'b0, previous);
+        if (previous !== 1'b1) begin
+          fail("MBIST_CTRL does not capture the run bit");
+        end
+        l2_hold = 1'b0;
+        start = core_cycles;
+        while (fill_ready || argw_ready) begin
+          @(posedge core_clk);
+          if (core_cycles - start > 20000) begin
+            fail("the ports stay open after a BIST start");
+          end
+        end
+        core_wait(4000);
+        tap_status(bist_status);
+        if (bist_status[0] !== 1'b0) begin
+          fail("BIST stopped while draining reports done");
+        end
+        if (fill_ready || argw_ready) begin
+          fail("traffic resumed after a stopped BIST run without a core reset");
+        end
         drop_expected();
       end
 
@@ -1398,6 +1481,47 @@ module barrow_cp_tb;
   // ==========================================================================
   // Memory BIST
   // ==========================================================================
+  // Macros that the SRAM models of this run make faulty (+ram_fault=2,5,9),
+  // whose fail bits BIST must set, and no others
+  logic [9:0] faulty_macros = '0;
+
+  task automatic read_ram_faults();
+    string list;
+    int    value;
+    bit    digits;
+    if (!$value$plusargs("ram_fault=%s", list)) begin
+      return;
+    end
+    value = 0;
+    digits = 1'b0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (!digits || value > 9) begin
+          fail($sformatf("+ram_fault=%s is not a list of macro numbers 0 to 9", list));
+        end
+        faulty_macros[value] = 1'b1;
+        value = 0;
+        digits = 1'b0;
+      end else begin
+        value = 10 * value + int'(list[index]) - int'("0");
+        digits = 1'b1;
+      end
+    end
+    $display("SRAM models with a stuck read bit: macros %010b", faulty_macros);
+  endtask
+
+  task automatic check_fail_bits(input logic [10:0] status);
+    if (status[10:1] !== faulty_macros) begin
+      for (int macro = 0; macro < 10; macro++) begin
+        if (status[macro + 1] !== faulty_macros[macro]) begin
+          $display("  macro %0d %s", macro, faulty_macros[macro] ? "has a fault but passed" : "failed");
+        end
+      end
+      fail($sformatf("BIST fail bits %010b, the faulty macros are %010b", status[10:1], faulty_macros));
+    end
+  endtask
+
+  // The run bit is cleared and set, and MBIST_STATUS is read until done
   task automatic run_bist();
     logic [10:0] status;
     bit          previous;
@@ -1405,8 +1529,8 @@ module barrow_cp_tb;
 
     if (!tck_running) begin
       tap_start();
+      tap_check_idcode();
     end
-    tap_check_idcode();
     tap_set_run(1'b0, previous);
     bist_started = 1'b1;
     tap_set_run(1'b1, previous);
@@ -1425,32 +1549,118 @@ module barrow_cp_tb;
     end
     reg_expect(REG_ENGINE_STATUS, 32'h0000_0100, 32'h0000_0100);
 
+    // A run lasts about 3,200 cycles, far longer than the first status scan
     polls = 0;
     do begin
       tap_status(status);
+      if (polls == 0 && status[0] !== 1'b0) begin
+        fail("MBIST_STATUS shows done before the new run can have ended");
+      end
       polls++;
       if (polls > 100) begin
         fail("BIST done never set");
       end
     end while (!status[0]);
-    if (status[10:1] !== '0) begin
-      for (int macro = 0; macro < 10; macro++) begin
-        if (status[macro + 1]) begin
-          $display("  macro %0d failed", macro);
-        end
-      end
-      fail($sformatf("BIST reports failing macros %010b", status[10:1]));
-    end
+    check_fail_bits(status);
     if (!failed) begin
-      $display("BIST passed on all ten macros");
+      $display("BIST done, fail bits %010b as expected", status[10:1]);
     end
     if (fill_ready || argw_ready) begin
       fail("traffic resumed after BIST without a core reset");
     end
     tap_status(status);
-    if (status !== 11'h001) begin
+    if (status !== {faulty_macros, 1'b1}) begin
       fail($sformatf("MBIST_STATUS changed after done: %03h", status));
     end
+  endtask
+
+  // After done, a run bit left at 1 starts nothing; a new run needs it
+  // cleared and set again
+  task automatic bist_again();
+    logic [10:0] status;
+    core_wait(5000);
+    tap_status(status);
+    if (status !== {faulty_macros, 1'b1}) begin
+      fail($sformatf("MBIST_STATUS reads %03h with the run bit held at 1 after done", status));
+    end
+    run_bist();
+  endtask
+
+  // Scan test holds the TAP in Test-Logic-Reset. An MBIST_CTRL load that
+  // sets the run bit is walked through while scan_mode is high, and nothing
+  // may shift, the run bit must stay clear and BIST must not start.
+  task automatic scan_mode_tap();
+    logic [19:0] tms_steps;
+    logic [19:0] tdi_steps;
+    bit          tdo;
+    bit          enable;
+    bit          previous;
+
+    if (!tck_running) begin
+      tap_start();
+    end
+    @(negedge tck);
+    scan_mode = 1'b1;
+
+    // Bit 0 is the first step: Run-Test/Idle, Shift-IR with 1000, Update-IR,
+    // Shift-DR with 1, Update-DR and Run-Test/Idle
+    tms_steps = 20'b0000_1100_1011_0000_0110;
+    tdi_steps = 20'b0000_0100_0001_0000_0000;
+    for (int index = 0; index < 20; index++) begin
+      tap_step(tms_steps[index], tdi_steps[index], tdo, enable);
+      if (enable !== 1'b0 || tdo !== 1'b0) begin
+        fail("the TAP shifted while scan_mode was high");
+      end
+    end
+    repeat (4) begin
+      tap_step(1'b0, 1'b0, tdo, enable);
+    end
+    core_wait(200);
+    if (fill_ready !== 1'b1) begin
+      fail("BIST started from a TAP held by scan_mode");
+    end
+
+    // Released, the TAP leaves Test-Logic-Reset with IDCODE selected
+    @(negedge tck);
+    scan_mode = 1'b0;
+    tap_idle(1);
+    tap_check_idcode();
+    tap_set_run(1'b0, previous);
+    if (previous !== 1'b0) begin
+      fail("run bit set through a TAP held by scan_mode");
+    end
+    reg_expect(REG_ENGINE_STATUS, 32'h0000_0100, 32'h0);
+  endtask
+
+  // Capture followed at once by Exit1 shifts nothing, so Update-IR loads
+  // the captured 0001 and selects IDCODE, and Update-DR changes nothing
+  task automatic tap_no_shift();
+    logic [5:0] ir_steps;
+    logic [4:0] dr_steps;
+    bit         tdo;
+    bit         enable;
+
+    if (!tck_running) begin
+      tap_start();
+    end
+    tap_instruction(IR_BYPASS, 0);
+
+    // Bit 0 is the first step, from Run-Test/Idle back to it
+    ir_steps = 6'b01_1011;
+    dr_steps = 5'b0_1101;
+    for (int index = 0; index < 6; index++) begin
+      tap_step(ir_steps[index], 1'b1, tdo, enable);
+      if (enable !== 1'b0) begin
+        fail("tap_tdo_en high in an instruction scan without Shift-IR");
+      end
+    end
+    for (int index = 0; index < 5; index++) begin
+      tap_step(dr_steps[index], 1'b1, tdo, enable);
+      if (enable !== 1'b0) begin
+        fail("tap_tdo_en high in a data scan without Shift-DR");
+      end
+    end
+    tap_check_idcode();
   endtask
 
   task automatic bist_stop(input string how);
@@ -1643,6 +1853,14 @@ module barrow_cp_tb;
         writes_drain();
       end
 
+      "bist": begin
+        run_bist();
+      end
+
+      "bist_again": begin
+        bist_again();
+      end
+
       "bist_idle": begin
         bist_idle();
       end
@@ -1654,6 +1872,14 @@ module barrow_cp_tb;
 
       "bypass": begin
         bypass_check();
+      end
+
+      "scan_mode": begin
+        scan_mode_tap();
+      end
+
+      "tap_no_shift": begin
+        tap_no_shift();
       end
 
       "idle": begin
@@ -1822,6 +2048,7 @@ module barrow_cp_tb;
     path = (test_name == "random") ? $sformatf("tests/cases/random_%0d.case", seed)
                                    : $sformatf("tests/cases/%s.case", test_name);
     $display("test %s, seed %0d, case %s", test_name, seed, path);
+    read_ram_faults();
 
     // Power-up: every domain in reset for longer than four cycles of its clock.
     // trst_n falls after time 0, so that its asynchronous reset acts in

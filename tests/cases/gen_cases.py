@@ -27,6 +27,7 @@ KNOBS_STEADY = [100, 10, 40, 100, 6]
 KNOBS_QUIET = [100, 4, 12, 100, 2]
 KNOBS_SLOW_L2 = [100, 60, 160, 100, 4]
 KNOBS_RANDOM = [70, 1, 60, 60, 10]
+KNOBS_BACK_TO_BACK = [100, 4, 12, 100, 0]
 
 
 def bits(rng, width):
@@ -152,6 +153,26 @@ def case_fence(rng):
     layout = Layout(rng, high=0x00A5)
     preload_static(script, rng, range(0, 64))
 
+    # One write takes every fence below zero, where it counts as released.
+    # Each queue then waits on eight fences and ARMs them back to their
+    # counts before.
+    script.comment("every fence released after one write")
+    script.begin(KNOBS_BACK_TO_BACK)
+    for q in range(8):
+        fences = range(8 * q, 8 * q + 8)
+        packets = [m.pkt_wait(fence) for fence in fences] + [dispatch(rng, rng.randrange(64))]
+        packets += [m.pkt_arm(fence, 1) for fence in fences]
+        base = layout.region(len(packets))
+        script.program(base, finish(packets))
+        script.base(q, base)
+    for fence in range(64):
+        script.fenced(0x1C0 + fence % 32, fence, bits(rng, 128))
+    for q in range(8):
+        script.enable(q)
+    script.go("plain")
+    script.disable(range(8))
+    script.check_fences()
+
     # Woken queue alone in its lane, north and south rows
     for q, fence, record in ((0, 1, 0x101), (7, 2, 0x102)):
         script.comment(f"queue {q} waits on fence {fence}; the last write and a probe in cycle 5")
@@ -242,6 +263,85 @@ def case_fence(rng):
     script.enable(3)
     script.go("plain")
     script.disable([3])
+
+    # ARMs added in cycles that also decrement their fence: with no gap
+    # between writes, the fence takes a write in every cycle while the queues
+    # parse their ARMs
+    script.comment("queue 1 arms fence 9 while its 400 writes arrive, one in every cycle")
+    script.begin(KNOBS_BACK_TO_BACK)
+    base = layout.region(3)
+    script.program(base, finish([m.pkt_arm(9, 400), m.pkt_wait(9), dispatch(rng, 0x109, 0x19)]))
+    script.base(1, base)
+    for _ in range(400):
+        script.fenced(0x109, 9, bits(rng, 128))
+    script.enable(1)
+    script.go("plain")
+    script.read(m.fence_count_reg(9))
+    script.disable([1])
+
+    script.comment("queues 2 and 5 arm fence 10 with large counts while it takes a write in every cycle")
+    script.begin(KNOBS_BACK_TO_BACK)
+    for q, counts in ((2, (0x0400, 0x0C00, 0x0010, 0x2800, 0x0001)), (5, (0x0300, 0x1000, 0x0801, 0x2000))):
+        base = layout.region(len(counts))
+        script.program(base, finish([m.pkt_arm(10, count) for count in counts]))
+        script.base(q, base)
+    for _ in range(700):
+        script.fenced(0x10A, 10, bits(rng, 128))
+    script.enable(2)
+    script.enable(5)
+    script.go("plain")
+    script.read(m.fence_count_reg(10))
+    script.disable([2, 5])
+
+    # The write that releases fence 11 comes after 300 others, so queue 4
+    # reads and decodes its LOOP while it waits and runs it once woken
+    script.comment("queue 4 decodes a LOOP while it waits on fence 11")
+    script.begin(KNOBS_BACK_TO_BACK)
+    base = layout.region(6)
+    body = [dispatch(rng, 0x21, 0x30), dispatch(rng, 0x22, 0x31)]
+    script.program(base, finish([m.pkt_arm(11, 1), m.pkt_wait(11), m.pkt_loop(2, 3), *body,
+                                 dispatch(rng, 0x23, 0x32)]))
+    script.base(4, base)
+    for _ in range(300):
+        script.fenced(0x1FE, SCRATCH_FENCE, bits(rng, 128))
+    script.fenced(0x10B, 11, bits(rng, 128))
+    script.enable(4)
+    script.go("plain")
+    script.disable([4])
+
+    # ARMs of several lanes in one cycle. Fence 12 is raised first, so that
+    # the queues wait on it and all wake at its one write. They then ARM
+    # fence 13 or 14, with NOPs in between that shift the lanes against each
+    # other, so that every lane loses the ARM arbitration at times. The first
+    # round leaves every partner queue disabled.
+    counts = [0x0011, 0x0102, 0x0020, 0x0041, 0x0100, 0x0004, 0x0082, 0x0030]
+    for round_number, queues in enumerate(((0, 2, 4, 6), range(8))):
+        names = ", ".join(str(q) for q in queues)
+        script.comment(f"queues {names} wake together and ARM fence {13 + round_number}")
+        script.begin(KNOBS_QUIET)
+        base = layout.region(1)
+        script.program(base, finish([m.pkt_arm(12, 1)]))
+        script.base(7, base)
+        script.enable(7)
+        script.go("plain")
+        script.disable([7])
+        script.begin(KNOBS_BACK_TO_BACK)
+        for q in queues:
+            packets = [m.pkt_wait(12)]
+            for index in range(16):
+                packets += [m.pkt_nop()] * rng.randrange(3)
+                packets.append(m.pkt_arm(13 + round_number, counts[(q + index) % len(counts)]))
+            base = layout.region(len(packets))
+            script.program(base, finish(packets))
+            script.base(q, base)
+        for _ in range(400):
+            script.fenced(0x1FE, SCRATCH_FENCE, bits(rng, 128))
+        script.fenced(0x10C, 12, bits(rng, 128))
+        for q in queues:
+            script.enable(q)
+        script.go("plain")
+        script.read(m.fence_count_reg(13 + round_number))
+        script.disable(queues)
 
     final_checks(script)
     script.check_fences()
@@ -363,25 +463,40 @@ def case_control(rng):
     script.argument(false_record, SCRATCH_FENCE, bits(rng, 64) << 64 | 0)
     script.argument(true_record, SCRATCH_FENCE, bits(rng, 64) << 64 | 0)
 
-    # Compare codes, skips and loops
-    script.comment("compare codes, skip counts and loops")
+    # Every compare code on every queue
+    script.comment("compare codes on every queue")
     script.begin(KNOBS_STEADY)
-    programs = [
-        cond_program(rng, [0, 1], predicates),
-        cond_program(rng, [2, 3], predicates),
-        cond_program(rng, [4, 5], predicates),
-        cond_program(rng, [6, 7], predicates),
-        finish(skip_program(rng, layout, script, false_record)),
-        loop_program(rng, false_record, true_record),
-    ]
-    for q, packets in enumerate(programs):
+    for q in range(8):
+        packets = cond_program(rng, [(q + index) % 8 for index in range(8)], predicates)
         base = layout.region(len(packets))
         script.program(base, packets)
         script.base(q, base)
         script.enable(q)
     script.go("plain")
-    final_checks(script, range(6))
-    script.disable(range(6))
+    final_checks(script)
+    script.disable(range(8))
+
+    # Skips and loops, and on queue 6 a stream across a 65,536-line boundary,
+    # where the upper fetch address bits take the carry a cycle late
+    script.comment("skip counts and loops")
+    script.begin(KNOBS_STEADY)
+    for q in range(8):
+        if q == 6:
+            base = (0x0302 << 27) | 0xFFFC
+            packets = [dispatch(rng, rng.randrange(64), 0x90 + index) for index in range(10)]
+            script.program(base, finish(packets))
+        else:
+            if q % 2 == 0:
+                packets = finish(skip_program(rng, layout, script, false_record))
+            else:
+                packets = loop_program(rng, false_record, true_record)
+            base = layout.region(len(packets))
+            script.program(base, packets)
+        script.base(q, base)
+        script.enable(q)
+    script.go("plain")
+    final_checks(script)
+    script.disable(range(8))
 
     # CHAIN with fills in flight, behind a slow L2
     script.comment("CHAIN with the lines after it still in flight")
@@ -395,37 +510,44 @@ def case_control(rng):
     final_checks(script)
     script.disable(range(8))
 
-    # Packet errors, END inside a loop and a bare END
+    # Packet errors, END inside a loop and a bare END. The programs move on
+    # by three queues in each round, so that every queue stops on a bad LOOP
+    # length once and is enabled again afterwards.
     errors = error_programs(rng, layout, script)
-    for first in range(0, len(errors), 8):
+    for round_number in range(4):
         script.comment("packet errors")
         script.begin(KNOBS_STEADY)
-        for q, packets in enumerate(errors[first:first + 8]):
+        for q in range(8):
+            packets = errors[(q + 3 * round_number) % len(errors)]
             base = layout.region(len(packets))
             script.program(base, finish(packets))
             script.base(q, base)
             script.enable(q)
         script.go("plain")
-        final_checks(script, range(len(errors[first:first + 8])))
-        script.disable(range(len(errors[first:first + 8])))
+        final_checks(script)
+        script.disable(range(8))
 
-    # The old stream is still in the engine when the queue restarts elsewhere
+    # The old streams are still in the engine when every queue restarts
+    # elsewhere
     script.comment("re-enable before the old stream has left the lane")
     script.begin(KNOBS_STEADY)
-    old = layout.region(6)
-    script.program(old, finish([dispatch(rng, rng.randrange(64), 0x60 + index) for index in range(6)]))
-    script.base(5, old)
-    script.enable(5)
+    for q in range(8):
+        old = layout.region(6)
+        script.program(old, finish([dispatch(rng, rng.randrange(64), 0x60 + index) for index in range(6)]))
+        script.base(q, old)
+        script.enable(q)
     script.go("cut_hold")
-    script.write(m.q_ctrl(5), 0)
+    for q in range(8):
+        script.write(m.q_ctrl(q), 0)
     script.begin(KNOBS_STEADY)
-    new = layout.region(4)
-    script.program(new, finish([dispatch(rng, rng.randrange(64), 0x70 + index) for index in range(4)]))
-    script.base(5, new)
-    script.enable(5)
+    for q in range(8):
+        new = layout.region(4)
+        script.program(new, finish([dispatch(rng, rng.randrange(64), 0x70 + index) for index in range(4)]))
+        script.base(q, new)
+        script.enable(q)
     script.go("plain")
-    final_checks(script, [5])
-    script.disable([5])
+    final_checks(script)
+    script.disable(range(8))
     return script
 
 
@@ -553,7 +675,8 @@ def case_reset_core(rng):
     short_traffic(script, rng, layout, range(8), 60, range(0, 8), range(400, 416))
     script.go("cut_core 150")
     script.action(f"first_access 1f0 5 {m.hex_width(bits(rng, 128), 128)}")
-    script.read(m.REG_ENGINE_STATUS, ~m.ENGINE_FILLS_OUTSTANDING & 0xFFFFFFFF)
+    script.comment("L2 discarded the requests taken before the reset, so no fill is outstanding")
+    script.read(m.REG_ENGINE_STATUS)
     script.write(m.REG_ENGINE_STATUS, m.ENGINE_FILL_TAG_ERROR)
     script.read(m.REG_ENGINE_STATUS, ~m.ENGINE_FILLS_OUTSTANDING & 0xFFFFFFFF)
     post_reset_checks(script)
@@ -574,6 +697,13 @@ def case_reset_core(rng):
     script.action(f"reset_core_pending {m.q_base_lo(4):04x} 13572460")
     script.read(m.q_base_lo(4))
     script.read(m.REG_FENCE_COUNT + 4 * 5)
+
+    script.comment("core reset while L2 holds every fill of the full rings")
+    script.begin(KNOBS_STEADY)
+    short_traffic(script, rng, layout, range(8), 40, range(16, 24), range(432, 448))
+    script.go("cut_l2_reset")
+    script.read(m.REG_ENGINE_STATUS)
+    post_reset_checks(script)
 
     script.comment("traffic after the resets")
     script.begin(KNOBS_RANDOM)
@@ -635,6 +765,13 @@ def case_bist(rng):
     final_checks(script)
     script.disable(range(8))
 
+    script.comment("the run bit cleared while BIST waits for the fills that L2 holds")
+    script.begin(KNOBS_STEADY)
+    short_traffic(script, rng, layout, range(8), 30, range(16, 24), range(432, 448))
+    script.go("cut_drain 40")
+    script.action("reset_core")
+    post_reset_checks(script)
+
     script.comment("a run stopped by clearing the run bit, by a core reset and by the TAP reset")
     script.action("bist_stop run")
     script.action("reset_core")
@@ -652,6 +789,21 @@ def case_bist(rng):
     script.go("plain")
     final_checks(script, [1])
     script.check_fences()
+    return script
+
+
+def case_bist_fault():
+    script = m.Script("memory BIST with faulty macros, and the TAP held by scan_mode")
+    script.comment("scan_mode holds the TAP in Test-Logic-Reset, so the run bit cannot be set")
+    script.action("scan_mode")
+    script.action("tap_no_shift")
+    script.comment("exactly the macros that the run's +ram_fault names fail")
+    script.action("bist")
+    script.comment("after done the run bit stays 1 and starts nothing, then it is cleared and set again")
+    script.action("bist_again")
+    script.action("reset_core")
+    script.action("bist_idle")
+    post_reset_checks(script)
     return script
 
 
@@ -773,11 +925,38 @@ def case_regs(rng):
     script.go("cut_disable 6 40")
     script.read_status(6)
 
+    script.comment("a disable in mid-stream of COND packets")
+    script.begin(KNOBS_STEADY)
+    base = layout.region(200)
+    packets = []
+    for index in range(50):
+        packets.append(dispatch(rng, rng.randrange(64)))
+        packets += [m.pkt_cond(6, rng.randrange(64), 0, 0)] * 3
+    script.program(base, finish(packets))
+    script.base(7, base)
+    script.enable(7)
+    script.go("cut_disable 7 12")
+    script.read_status(7)
+
     script.comment("a fence saturates at -32768 under writes")
     script.action("argw_burst 1f1 50 32770")
     script.read(m.fence_count_reg(50))
     script.read(m.REG_FENCE_OVF_HI)
     script.read(m.REG_FENCE_OVF_LO)
+
+    script.comment("ARMs of 0 meet writes to the saturated fence 50")
+    script.write(m.REG_FENCE_OVF_HI, 1 << 18)
+    script.begin(KNOBS_BACK_TO_BACK)
+    base = layout.region(4)
+    script.program(base, finish([m.pkt_arm(50, 0)] * 4))
+    script.base(0, base)
+    for _ in range(200):
+        script.fenced(0x1F1, 50, bits(rng, 128))
+    script.enable(0)
+    script.go("plain")
+    script.read(m.fence_count_reg(50))
+    script.read(m.REG_FENCE_OVF_HI)
+    script.disable([0])
     return script
 
 
@@ -814,6 +993,7 @@ CASES = {
     "reset_reg": lambda: case_reset_reg(random.Random(5)),
     "reset_tap": lambda: case_reset_tap(random.Random(6)),
     "bist": lambda: case_bist(random.Random(7)),
+    "bist_fault": case_bist_fault,
     "regs": lambda: case_regs(random.Random(8)),
     "idle": lambda: case_idle(random.Random(9)),
 }

@@ -383,6 +383,7 @@ module barrow_cp #(
     .clk             (core_clk),
     .rst             (rst_core),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .argw_valid      (argw_valid),
     .argw_ready      (argw_ready),
     .argw_addr       (argw_addr),

@@ -6,6 +6,7 @@ module cp_arg_ram (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // Mission access
   input  logic         ce,
@@ -24,16 +25,20 @@ module cp_arg_ram (
 );
 
   logic         sram_clk;
+  logic         access;
   logic         sram_ce;
   logic         sram_we;
   logic [7:0]   sram_addr;
   logic [127:0] sram_wdata;
 
   // BIST multiplexer
-  assign sram_ce    = bist_active ? bist_ce           : ce;
+  assign access     = bist_active ? bist_ce           : ce;
   assign sram_we    = bist_active ? bist_we           : we;
   assign sram_addr  = bist_active ? bist_addr         : addr;
   assign sram_wdata = bist_active ? {128{bist_wdata}} : wdata;
+
+  // Scan test never writes the macro
+  assign sram_ce = access & ~scan_mode;
 
   // Bank clock runs only in the cycles of an access
   cp_clock_gate u_sram_gate (

@@ -8,6 +8,7 @@ module cp_argstore #(
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    scan_en,
+  input  logic                    scan_mode,
 
   // Argument write port
   input  logic                    argw_valid,
@@ -197,6 +198,7 @@ module cp_argstore #(
     .clk         (store_clk),
     .rst         (rst),
     .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
     .ce          (bank0_write || |bank0_grant),
     .we          (bank0_write),
     .addr        (bank0_addr),
@@ -213,6 +215,7 @@ module cp_argstore #(
     .clk         (store_clk),
     .rst         (rst),
     .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
     .ce          (bank1_write || |bank1_grant),
     .we          (bank1_write),
     .addr        (bank1_addr),

@@ -20,12 +20,15 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 2     first placement             placement    -256.1      -1,510,625    +16.7       -         -      9,383
 3     adders and buffering        placement    -33.5       -10,791       +8.6        -         -      9,560
 4     scan stitching              scan         -33.5       -10,791       +8.6        -         -      9,560
+5     argument banks in scan      scan         -65.7       -18,273       +8.4        -         -      9,490
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
 commit d7ec232. WNS and TNS in the table are those of the flow's own constraints (functional clocks, test pins
 free). The mode constraints of run 3 give -31.7 ps in ``func``, ``bist`` and ``tap`` and +286.4 ps in ``shift`` and
-``capture``.
+``capture``. Run 5 is the RTL of commit 39b1542, in which ``scan_mode`` also holds the argument banks' chip
+enables low. Its mode constraints give -50.6 ps (TNS -2,873 ps) in ``func``, ``bist`` and ``tap`` and +278.9 ps in
+``shift`` and ``capture``.
 
 2. Records
 ==========
@@ -33,3 +36,4 @@ free). The mode constraints of run 3 give -31.7 ps in ``func``, ``bist`` and ``t
 .. include:: run01_first_synthesis.rst
 .. include:: run02_placement.rst
 .. include:: run04_scan.rst
+.. include:: run05_placement_spread.rst

@@ -8,40 +8,41 @@ scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![Placed design](runs/placed.png)
 
-The picture shows the placed design of run 3 of the Barrow-CP Run Record: eight staging rings in facing pairs on the north
+The picture shows the placed design of run 5 of the Barrow-CP Run Record: eight staging rings in facing pairs on the north
 and south edges, the two argument banks in the north-east corner, and the lanes, fences and dispatch logic in the
 middle band.
 
-**Status: not signed off.** The design has been taken through placement and scan stitching. Clock tree, routing,
-GDS and the full sign-off run are still to come, and the items that sign-off has not yet passed are listed in
-`signoff/pending`.
+**Status: not signed off.** The design has been taken through placement and scan stitching, and `signoff` has
+passed the checks that it can make at that stage (lock, design, bench, coverage, mutants, faults, and the early
+constraint and tap checks). Clock tree, routing, GDS and the whole sign-off run are still to come, so no
+`signoff/pending` list exists yet.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that gave it.
-Figures come from commit 6638446 (RTL) with the flow of commit d7ec232 unless noted.
+Figures come from commit 39b1542 (run 5 of the run record) unless noted.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, `func` | WNS >= 0 at SS, routed | -31.7 ps placed (-59 ps allowed before routing) | run 3, placement |
-| core_clk setup, `bist`, `tap` | WNS >= 0 at SS, routed | -31.7 ps placed | run 3, placement |
-| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +286.4 ps placed | run 3, placement |
+| core_clk setup, `func` | WNS >= 0 at SS, routed | -50.6 ps placed (-59 ps allowed before routing) | run 5, placement |
+| core_clk setup, `bist`, `tap` | WNS >= 0 at SS, routed | -50.6 ps placed | run 5, placement |
+| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +278.9 ps placed | run 5, placement |
 | Hold, every mode, SS and FF | >= 0 with 8 ps uncertainty | not yet measured (no clock tree) | |
-| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | constraints pass `signoff run --early` | run 3, early |
+| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | constraints pass `signoff run --early` | run 5, early |
 | Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload` |
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
-| Outline | 1.5:1 at 54% starting utilization | 263.68 x 175.77 um die, 53.9% | run 3, floorplan |
-| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides | run 3, `check_floorplan` |
-| Signal layers | M1 to M7, M8 and M9 for power | grid on M1/M2, M5 to M9; routing not yet run | run 3 |
-| Scan chains | 16, lengths within one flop, lockups at clock changes | 734 to 735 flops, 2 lockup latches | run 4, `check_chains` |
+| Outline | 1.5:1 at 54% starting utilization | 263.68 x 175.77 um die, 53.9% | run 5, floorplan |
+| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides | run 5, `check_floorplan` |
+| Signal layers | M1 to M7, M8 and M9 for power | grid on M1/M2, M5 to M9; routing not yet run | run 5 |
+| Scan chains | 16, lengths within one flop, lockups at clock changes | 734 to 735 flops, 2 lockup latches; shift simulation passes on the stitched netlist | run 5, `check_chains`, `shift_sim` |
 | Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL | bench `test=bist` |
 | Shift and BIST on the final netlist | pass | not yet run on a final netlist | |
 | Idle power | <= 15% of the workload's standard-cell power | not yet measured | |
 | Gated flops | >= 90% | not yet measured | |
-| SLVT share | <= 35% of cells | 0% (623 LVT) at placement | run 3 |
+| SLVT share | <= 35% of cells | 0% (552 LVT) at placement | run 5 |
 | Hold buffers | < 8% of cell area | not yet measured | |
 | Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | not yet measured | |
-| Size | about 50,000 instances | 58,309 synthesized cells, 52,557 without buffers | run 3, synthesis |
+| Size | about 50,000 instances | 58,409 synthesized cells, 52,405 without buffers | run 5, synthesis |
 
 ## Using the repository
 

@@ -24,6 +24,19 @@ proc read_built_sdc {} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# The delay cells are freed for hold repair alone, so that setup repair
+# never picks them.
+proc repair_hold {margin} {
+    global hold_cells
+    set cells [get_lib_cells [lmap name $hold_cells { string cat */ $name }]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -verbose
+    set_dont_use $cells
+}
+
+# ----------------------------------------------------------------------------
 # Netlists without fill and taps
 # ----------------------------------------------------------------------------
 proc physical_only_masters {} {
@@ -54,7 +67,8 @@ proc read_extracted {spef} {
 # Stage summary
 # ----------------------------------------------------------------------------
 # Standard cells exclude taps, fill and decap. Hold buffers are the
-# resizer's hold* instances, clock buffers the tree builder's clkbuf*.
+# resizer's hold* instances. Clock buffers are the tree builder's and the
+# delay chains at the roots.
 proc cell_figures {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -72,7 +86,7 @@ proc cell_figures {} {
             dict incr figures hold
             dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
         }
-        if {[string match clkbuf* $name] || [string match clkload* $name]} {
+        if {[regexp {^(clkbuf|clkload|delaybuf|clkdelay)} $name]} {
             dict incr figures clock
             dict set figures clock_area [expr {[dict get $figures clock_area] + $area}]
         }

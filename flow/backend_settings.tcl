@@ -7,59 +7,59 @@
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
-set signal_layers       M2-M7
-set clock_layers        M4-M7
-set clock_wire_layer    M5
-set filler_masters      {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-                         DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                         DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-set rcx_rules           $platform_dir/rcx_patterns.rules
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+set clock_wire_layer       M5
+# Fill goes in after routing, where decap cells could break spacing to the
+# wires, so only the plain fillers are used.
+set filler_masters         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set rcx_rules              $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer     BUFx16f_ASAP7_75t_L
-set cts_gate_cell       ICGx4_ASAP7_75t_R
-set cts_delay_buffer    BUFx2_ASAP7_75t_L
-set cts_reference_clock core_clk
-set cts_balanced_clocks {reg_clk tck}
-set cts_cluster_size    20
-set cts_cluster_diameter 40
-set cts_setup_margin    0
-set cts_hold_margin     12
-set cts_repair_tns      100
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer        BUFx16f_ASAP7_75t_L
+set cts_gate_cell          ICGx4_ASAP7_75t_R
+set cts_delay_buffer       BUFx2_ASAP7_75t_L
+set cts_reference_clock    core_clk
+set cts_balanced_clocks    {reg_clk tck}
+set cts_cluster_size       20
+set cts_cluster_diameter   40
+set cts_setup_margin       0
+set cts_hold_margin        12
+# Delay cells for hold repair. The kit's list bars every xp cell, but these
+# give twice a buffer's delay for its area at the fast corner.
+set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set cts_repair_tns         100
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Capacity taken off each layer for the router's detours and pin access.
-set grt_adjustments     {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set grt_iterations      100
-set grt_repair          1
+set grt_adjustments        {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set grt_iterations         100
+set grt_repair             1
+set grt_repair_tns         20
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set drt_end_iteration   64
-set drt_via_in_pin      {M1 M1}
-set drt_report_step     0
+set drt_end_iteration      64
 
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
-set final_image_width   1000
-set final_gds_empty     {fakeram.*}
+set final_image_width      1000
 
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-set eco_hold_margin     10
-set eco_setup_margin    0
+set eco_hold_margin        10
+set eco_setup_margin       0
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-set views_mode          func
-set views_corners       {slow typical fast}
-set views_library       barrow_cp
+set views_mode             func
+set views_library          barrow_cp

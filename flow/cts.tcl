@@ -99,7 +99,7 @@ report_to cts_pre_repair.txt {
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -verbose
-repair_timing -hold -hold_margin $cts_hold_margin -verbose
+repair_hold $cts_hold_margin
 
 detailed_placement
 check_placement -verbose

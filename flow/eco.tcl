@@ -7,7 +7,10 @@ load_stage $build_dir/9_final.odb
 
 set block [ord::get_db_block]
 set spef $build_dir/10_eco.spef
-lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 proc timing_met {} {
     return [expr {[sta::worst_slack -max -corner slow] >= 0.0
@@ -58,7 +61,7 @@ if {![timing_met]} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin -verbose
-    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    repair_hold $eco_hold_margin
 
     # Cells that repair left alone are locked through legalization, so only
     # new and resized cells move.
@@ -103,8 +106,6 @@ if {![timing_met]} {
     global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
     detailed_route \
         -output_drc $build_dir/reports/eco_drc.rpt \
-        -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer \
         -droute_end_iter $drt_end_iteration \
         -verbose 1
     set violations [drt::detailed_route_num_drvs]

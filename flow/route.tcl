@@ -13,11 +13,8 @@ if {![grt::have_routes]} {
 # Detailed route
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
     -droute_end_iter $drt_end_iteration \
     -verbose 1
 set violations [drt::detailed_route_num_drvs]

@@ -8,7 +8,7 @@ CONFIG      := signoff/$(TOP).toml
 BUILD       := build
 PYTHON      ?= python3
 
-.PHONY: all ci bench mutants early cases fourstate runs_picture signoff clean
+.PHONY: all ci bench mutants early cases fourstate runs_picture clean
 
 all: place
 
@@ -19,6 +19,9 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
 include model/model.mk
+-include flow/checks.mk
+-include flow/sims.mk
+-include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Verification

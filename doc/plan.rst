@@ -438,7 +438,8 @@ Address            Name                Access  Fields
 
 ``cp_regport`` captures the request and raises an internal request level, which a synchronizer carries to
 ``cp_regs``. ``cp_regs`` performs the access, holds its read data, and raises an internal acknowledge level, which a
-synchronizer carries back. ``cp_regport`` then samples the read data and raises ``reg_ack``. Both levels fall in the
+synchronizer carries back. A read takes two ``core_clk`` cycles, because the 64 fence counts and the eight queues are
+selected in the first and the register is chosen in the second. ``cp_regport`` then samples the read data and raises ``reg_ack``. Both levels fall in the
 same order, so the read data are stable whenever they are sampled.
 
 After a core reset, ``cp_regs`` performs no access until it has seen the request level low. If it sees the level
@@ -498,7 +499,10 @@ Clearing the run bit during a run stops the test with done low. The engine stays
 
 Every register group on ``core_clk`` sits behind a clock gate. One root gate serves each unit region (fill, each
 ring, each lane, argument store, fence, dispatch, registers and BIST), and finer gates below them serve the wide
-registers (line, record and descriptor registers). One gate on ``reg_clk`` is enabled while a request is pending.
+registers (line, record and descriptor registers). The argument write port's input registers are the exception:
+they run on the free clock with a load enable, because a gate enabled from ``argw_valid`` would have the port's
+590 ps budget and the gate's early clock in the same cycle. One gate on ``reg_clk`` is enabled while a request is
+pending.
 Every gate is an ``ICGx*`` cell in the ``cp_clock_gate`` wrapper, with its test enable on ``scan_en``, so every gated
 clock runs during shift. The SRAM clock pins hang on the gated clock of their ring or argument-store region.
 

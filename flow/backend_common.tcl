@@ -132,7 +132,7 @@ proc write_timing_reports {stage} {
         foreach corner {slow fast} {
             report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1
         }
-        report_clock_latency -digits 1
+        report_clock_latency -scenes slow -digits 1
         report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
 }

@@ -15,6 +15,10 @@ set clock_wire_layer       M5
 set filler_masters         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
+# Delay cells for hold repair. The kit's list bars every xp cell, but these
+# give twice a buffer's delay for its area at the fast corner.
+set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -27,20 +31,21 @@ set cts_balanced_clocks    {reg_clk tck}
 set cts_cluster_size       20
 set cts_cluster_diameter   40
 set cts_setup_margin       0
-set cts_hold_margin        12
-# Delay cells for hold repair. The kit's list bars every xp cell, but these
-# give twice a buffer's delay for its area at the fast corner.
-set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set cts_hold_margin        5
 set cts_repair_tns         100
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Capacity taken off each layer for the router's detours and pin access.
-set grt_adjustments        {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M2 carries most pin access, and held two thirds of the detailed router's
+# first-pass violations at a flat 0.25, so global routes keep off it.
+set grt_adjustments        {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_iterations         100
 set grt_repair             1
 set grt_repair_tns         20
+set grt_setup_margin       0
+set grt_hold_margin        5
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -57,6 +62,7 @@ set final_image_width      1000
 # ----------------------------------------------------------------------------
 set eco_hold_margin        10
 set eco_setup_margin       0
+set eco_repair_tns         100
 
 # ----------------------------------------------------------------------------
 # Views

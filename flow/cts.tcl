@@ -89,7 +89,7 @@ estimate_parasitics -placement
 read_built_sdc
 
 report_to cts_pre_repair.txt {
-    report_clock_latency -digits 1
+    report_clock_latency -scenes slow -digits 1
     report_tns -digits 1
     report_wns -digits 1
     report_worst_slack -min -digits 1

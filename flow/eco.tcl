@@ -18,12 +18,12 @@ proc timing_met {} {
                   && [sta::worst_slack -min -corner fast] >= 0.0}]
 }
 
-# Master and place of every instance, and the pins of every signal net.
+# Master of every instance, and the pins of every signal net.
 proc layout_state {} {
     global block
     set instances [dict create]
     foreach inst [$block getInsts] {
-        dict set instances [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        dict set instances [$inst getName] [[$inst getMaster] getName]
     }
     set nets [dict create]
     foreach net [$block getNets] {
@@ -49,7 +49,6 @@ read_built_sdc
 report_to eco_before.txt {
     report_tns -digits 1
     report_wns -digits 1
-    report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }
 
@@ -60,7 +59,7 @@ if {![timing_met]} {
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -verbose
     repair_hold $eco_hold_margin
 
     # Cells that repair left alone are locked through legalization, so only
@@ -69,7 +68,7 @@ if {![timing_met]} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set kept [expr {[dict exists $instances_before $name]
-                        && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]}]
+                        && [dict get $instances_before $name] eq [[$inst getMaster] getName]}]
         if {$kept && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         } elseif {!$kept} {
@@ -91,7 +90,7 @@ if {![timing_met]} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set rewire [$net getName] $net }
         }
     }
-    lassign [layout_state] instances_after nets_after
+    set nets_after [lindex [layout_state] 1]
     dict for {name pins} $nets_after {
         if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
             dict set rewire $name [$block findNet $name]

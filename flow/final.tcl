@@ -15,6 +15,9 @@ global_connect
 if {![design_is_routed]} {
     error "final: some nets are not routed"
 }
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $build_dir/reports/final_grid_$net.txt
+}
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist

@@ -40,8 +40,8 @@ if {$grt_repair} {
     global_route -end_incremental -congestion_report_file $congestion
 
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $grt_repair_tns -verbose
-    repair_hold $cts_hold_margin
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -verbose
+    repair_hold $grt_hold_margin
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion

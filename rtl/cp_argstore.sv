@@ -62,13 +62,12 @@ module cp_argstore #(
   // ==========================================================================
 
   logic store_clk;
-  logic write_clk;
   logic bank0_data_clk;
   logic bank1_data_clk;
   logic store_enable;
   logic accept;
 
-  assign store_enable = rst || bist_active || argw_valid || write_valid_q || |arg_req_valid
+  assign store_enable = rst || bist_active || write_valid_q || |arg_req_valid
                         || |bank_read_q || |stage_valid_q || |rsp_valid_q;
 
   cp_clock_gate u_store_gate (
@@ -76,13 +75,6 @@ module cp_argstore #(
     .enable    (store_enable),
     .scan_en   (scan_en),
     .gated_clk (store_clk)
-  );
-
-  cp_clock_gate u_write_gate (
-    .clk       (store_clk),
-    .enable    (rst || accept),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
   );
 
   cp_clock_gate u_bank0_data_gate (
@@ -108,7 +100,10 @@ module cp_argstore #(
   assign argw_ready = !rst && !bist_active;
   assign accept     = argw_valid && argw_ready;
 
-  always_ff @(posedge store_clk) begin
+  // The write port's registers run on the free clock. A gate enabled from
+  // argw_valid would take the port's input budget and the gate's early
+  // clock together, which does not fit in one core_clk cycle.
+  always_ff @(posedge clk) begin
     if (rst) begin
       write_valid_q <= 1'b0;
     end else begin
@@ -116,18 +111,20 @@ module cp_argstore #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       write_addr_q  <= '0;
       write_fence_q <= '0;
-    end else begin
+    end else if (accept) begin
       write_addr_q  <= argw_addr;
       write_fence_q <= argw_fence;
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    write_data_q <= argw_data;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      write_data_q <= argw_data;
+    end
   end
 
   // ==========================================================================

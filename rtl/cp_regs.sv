@@ -38,7 +38,8 @@ module cp_regs (
   typedef enum logic [1:0] {
     REGS_IDLE    = 2'd0,
     REGS_ACCESS  = 2'd1,
-    REGS_ACK     = 2'd2
+    REGS_READ    = 2'd2,
+    REGS_ACK     = 2'd3
   } regs_state_t;
 
   regs_state_t      state_q;
@@ -49,13 +50,17 @@ module cp_regs (
   logic [15:2]      addr_q;
   logic [31:0]      wdata_q;
   logic [31:0]      rdata_q;
+  logic [15:0]      fence_word_q;
+  logic [31:0]      queue_word_q;
   logic [7:0]       enable_q;
   logic [7:0][47:5] base_q;
   logic             clk_regs;
   logic             clk_base;
+  logic             clk_select;
   logic             clk_rdata;
   logic             start;
   logic             access;
+  logic             read;
   logic             write;
 
   // --------------------------------------------------------------------------
@@ -75,9 +80,16 @@ module cp_regs (
     .gated_clk (clk_base)
   );
 
-  cp_clock_gate u_gate_rdata (
+  cp_clock_gate u_gate_select (
     .clk       (clk_regs),
     .enable    (rst | access),
+    .scan_en   (scan_en),
+    .gated_clk (clk_select)
+  );
+
+  cp_clock_gate u_gate_rdata (
+    .clk       (clk_regs),
+    .enable    (rst | read),
     .scan_en   (scan_en),
     .gated_clk (clk_rdata)
   );
@@ -91,6 +103,7 @@ module cp_regs (
   // again.
   assign start  = (state_q == REGS_IDLE) & req_sync & seen_low_q;
   assign access = (state_q == REGS_ACCESS);
+  assign read   = (state_q == REGS_READ);
   assign write  = access & we_q;
 
   always_ff @(posedge clk_regs) begin
@@ -116,6 +129,9 @@ module cp_regs (
           end
         end
         REGS_ACCESS: begin
+          state_q <= REGS_READ;
+        end
+        REGS_READ: begin
           ack_q   <= 1'b1;
           abort_q <= 1'b0;
           state_q <= REGS_ACK;
@@ -239,8 +255,19 @@ module cp_regs (
     endcase
   end
 
-  assign fence_word         = fence_count[fence_index];
-  assign fence_read_word    = {{16{fence_word[15]}}, fence_word};
+  // The 64 fence counts and the eight queues are selected one cycle ahead
+  // of the read data register, because the whole multiplexer does not fit
+  // in one core_clk cycle.
+  assign fence_word = fence_count[fence_index];
+
+  always_ff @(posedge clk_select) begin
+    if (access) begin
+      fence_word_q <= fence_word;
+      queue_word_q <= queue_word;
+    end
+  end
+
+  assign fence_read_word    = {{16{fence_word_q[15]}}, fence_word_q};
   assign overflow_low_word  = fence_overflow[31:0];
   assign overflow_high_word = fence_overflow[63:32];
 
@@ -262,7 +289,7 @@ module cp_regs (
       read_word = dispatch_count;
     end
     if (hit_queue) begin
-      read_word = queue_word;
+      read_word = queue_word_q;
     end
     if (hit_fence) begin
       read_word = fence_read_word;
@@ -270,7 +297,7 @@ module cp_regs (
   end
 
   always_ff @(posedge clk_rdata) begin
-    if (access) begin
+    if (read) begin
       rdata_q <= read_word;
     end
   end

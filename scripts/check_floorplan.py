@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py  Floorplan and scan targets on a placed DEF
+# check_floorplan.py  Floorplan and scan targets on a placed design
 # ============================================================================
 
 import argparse
@@ -16,8 +16,13 @@ UTILIZATION = (50.0, 58.0)
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 ORIENTATIONS = {"N", "FN", "FS", "S"}
-PINS_EAST = {"FN", "S"}
-PINS_WEST = {"N", "FS"}
+NORTH_PAIR = ("FN", "N")
+SOUTH_PAIR = ("S", "FS")
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+              "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
+DEF_STATUS = {"FIRM": "FIXED", "LOCKED": "FIXED", "COVER": "COVER", "PLACED": "PLACED",
+              "SUGGESTED": "PLACED", "UNPLACED": "UNPLACED", "NONE": "UNPLACED"}
+PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"M8", "M9"}
 CHAINS = 16
@@ -160,19 +165,73 @@ def read_def(path):
     return design
 
 
+def read_database(path):
+    """The parts of an OpenROAD database that the outline checks use, in DEF terms."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    scale = block.getDbUnitsPerMicron()
+
+    def microns(box):
+        return [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale]
+
+    design = {"components": {}, "pins": {}, "blockages": [], "sizes": {}}
+    design["die"] = microns(block.getDieArea())
+    design["core"] = microns(block.getCoreArea())
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        design["sizes"][name] = (master.getWidth() / scale, master.getHeight() / scale)
+        status = DEF_STATUS.get(inst.getPlacementStatus(), "UNPLACED")
+        box = microns(inst.getBBox())
+        signals = [mterm for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")]
+        design["components"][inst.getName().replace("\\", "")] = {
+            "master": name,
+            "xy": None if status == "UNPLACED" else (box[0], box[1]),
+            "box": box,
+            "orient": DEF_ORIENT.get(inst.getOrient(), inst.getOrient()),
+            "status": status,
+            "source": inst.getSourceType(),
+            "macro": master.isBlock(),
+            "physical": master.getType() in PHYSICAL_TYPES or master.getType().startswith("ENDCAP") or not signals,
+        }
+    for bterm in block.getBTerms():
+        shapes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                shapes.append({
+                    "layers": [layer.getName()] if layer else [],
+                    "xy": ((box.xMin() + box.xMax()) / 2 / scale, (box.yMin() + box.yMax()) / 2 / scale),
+                    "use": bterm.getSigType(),
+                })
+        if not shapes:
+            shapes.append({"layers": [], "xy": None, "use": bterm.getSigType()})
+        design["pins"][bterm.getName().replace("\\", "")] = shapes
+    for blockage in block.getBlockages():
+        design["blockages"].append(microns(blockage.getBBox()))
+    return design
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 class Report:
     def __init__(self):
-        self.misses = 0
+        self.misses = []
 
     def item(self, passed, text):
         print(f"{'ok  ' if passed else 'MISS'}  {text}")
-        self.misses += not passed
+        if not passed:
+            self.misses.append(text)
 
     def skip(self, text):
         print(f"skip  {text}")
+
+    def figure(self, text):
+        print(f"      {text}")
 
 
 def inside(box, point):
@@ -180,6 +239,8 @@ def inside(box, point):
 
 
 def macro_box(component, sizes):
+    if "box" in component:
+        return component["box"]
     width, height = sizes[component["master"]]
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
@@ -187,22 +248,38 @@ def macro_box(component, sizes):
     return [x, y, x + width, y + height]
 
 
-def check_outline(report, design, sizes, settings, floorplan):
+def read_floorplan_report(path):
+    text = open(path).read()
+    utilization = re.search(r"^utilization \(%\)\s+(\S+)", text, re.M)
+    die = re.search(r"^die \(um\)\s+(\S+)\s+x\s+(\S+)", text, re.M)
+    if not utilization or not die:
+        raise ValueError(f"{path} gives no die or utilization line")
+    return float(utilization.group(1)), (float(die.group(1)), float(die.group(2)))
+
+
+def check_outline(report, design, sizes, settings, floorplan, routed):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
     report.item(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f} (target {ASPECT})")
+                f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2, aspect {aspect:.3f} (target {ASPECT})")
     report.item(float(settings["fp_aspect"]) == ASPECT, f"flow setting fp_aspect {settings['fp_aspect']}")
     report.item(abs(float(settings["fp_utilization"]) * 100 - 54.0) < 1e-6,
                 f"flow setting fp_utilization {settings['fp_utilization']}")
 
-    margin = float(settings["fp_core_margin"])
-    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    if "core" in design:
+        core = design["core"]
+    else:
+        margin = float(settings["fp_core_margin"])
+        core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
     if floorplan:
-        found = re.search(r"utilization \(%\)\s+(\S+)", open(floorplan).read())
-        utilization = float(found.group(1))
+        utilization, floorplan_die = read_floorplan_report(floorplan)
         source = "at floorplan"
+        if routed:
+            same = abs(floorplan_die[0] - width) < 1e-3 and abs(floorplan_die[1] - height) < 1e-3
+            report.item(same, f"die as at floorplan ({floorplan_die[0]:.3f} x {floorplan_die[1]:.3f} um)")
     else:
         area = 0.0
         for component in design["components"].values():
@@ -210,10 +287,27 @@ def check_outline(report, design, sizes, settings, floorplan):
             if component["source"] == "DIST" or master.startswith(("TAPCELL", "FILLER", "DECAP")):
                 continue
             area += sizes[master][0] * sizes[master][1]
-        utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+        utilization = 100.0 * area / core_area
         source = "of the placed cells"
     report.item(UTILIZATION[0] <= utilization <= UTILIZATION[1],
                 f"utilization {utilization:.1f}% {source} (window {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%)")
+
+    # Figures of the routed design, which carries the tree, hold and repair cells
+    if routed:
+        cell_area = macro_area = 0.0
+        cells = macros = 0
+        for component in design["components"].values():
+            width_um, height_um = sizes[component["master"]]
+            if component["macro"]:
+                macros += 1
+                macro_area += width_um * height_um
+            elif not component["physical"]:
+                cells += 1
+                cell_area += width_um * height_um
+        report.figure(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_area:.1f} um2")
+        report.figure(f"standard cells {cells}, {cell_area:.1f} um2, {100 * cell_area / core_area:.1f}% of the core")
+        report.figure(f"macros {macros}, {macro_area:.1f} um2, {100 * macro_area / core_area:.1f}% of the core")
+        report.figure(f"utilization routed {100 * (cell_area + macro_area) / core_area:.1f}%")
     return core
 
 
@@ -256,8 +350,11 @@ def check_macros(report, design, sizes, settings, core):
         report.item(not misses, f"{name} {component['status']} {component['orient']} at ({box[0]:.3f}, {box[1]:.3f}), "
                     + (", ".join(misses) if misses else f"inside the core, {halo} um keep-out blocked and empty"))
 
-    pairs = tcl_words(settings["fp_north_pairs"]) + tcl_words(settings["fp_south_pairs"]) + [settings["fp_bank_pair"]]
-    for pair in pairs:
+    # The west macro of a pair is mirrored so that both face their pins into
+    # the channel, and the south row is flipped as well.
+    pairs = [(pair, NORTH_PAIR) for pair in tcl_words(settings["fp_north_pairs"]) + [settings["fp_bank_pair"]]]
+    pairs += [(pair, SOUTH_PAIR) for pair in tcl_words(settings["fp_south_pairs"])]
+    for pair, orients in pairs:
         west_name, east_name = tcl_words(pair)
         west, west_cell = find_macro(design, masters, west_name)
         east, east_cell = find_macro(design, masters, east_name)
@@ -266,10 +363,10 @@ def check_macros(report, design, sizes, settings, core):
             continue
         west_box, east_box = macro_box(west_cell, sizes), macro_box(east_cell, sizes)
         channel = east_box[0] - west_box[2]
-        facing = (west_cell["orient"] in PINS_EAST and east_cell["orient"] in PINS_WEST
+        facing = ((west_cell["orient"], east_cell["orient"]) == orients
                   and abs(west_box[1] - east_box[1]) < 1e-3 and channel > 0)
         report.item(facing, f"pair {west_name} {west_cell['orient']} and {east_name} {east_cell['orient']} "
-                            f"face a {channel:.2f} um channel")
+                            f"face a {channel:.2f} um channel" + ("" if facing else f", expected {' and '.join(orients)}"))
 
 
 def check_pins(report, design):
@@ -279,15 +376,21 @@ def check_pins(report, design):
         if shapes[0]["use"] in ("POWER", "GROUND"):
             continue
         side = next((s for s, prefixes in SIDES if name.startswith(prefixes)), None)
+        if shapes[0]["xy"] is None:
+            misplaced.append(f"{name} is not placed")
+            continue
         x, y = shapes[0]["xy"]
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         actual = min(distances, key=distances.get)
-        if side is None or actual != side:
+        if side is None:
+            misplaced.append(f"{name} on the {actual} edge, of no interface with a side")
+        elif actual != side:
             misplaced.append(f"{name} on the {actual} edge, expected {side}")
         else:
             counted[side] += 1
     report.item(not misplaced, "pins on their interface's side: "
-                + ", ".join(f"{side} {count}" for side, count in counted.items()))
+                + ", ".join(f"{side} {count}" for side, count in counted.items())
+                + (f", {len(misplaced)} elsewhere, first {misplaced[0]}" if misplaced else ""))
     for text in misplaced[:20]:
         print(f"      {text}")
 
@@ -368,31 +471,56 @@ def check_chains(report, design, directions):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan targets.")
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser = argparse.ArgumentParser(description="Hold a placed design and the flow settings to the floorplan targets.")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--def", dest="def_path", help="placed DEF")
+    source.add_argument("--db", help="OpenROAD database, read inside openroad -python")
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--floorplan", help="the floorplan stage's report, for its utilization")
+    parser.add_argument("--floorplan", help="the floorplan stage's report, for its die and utilization")
+    parser.add_argument("--routed", action="store_true",
+                        help="outline, macros and pins of a routed design, against the floorplan report")
     args = parser.parse_args()
+    name = "CHECK_OUTLINE" if args.routed else "CHECK_FLOORPLAN"
+    path = args.db or args.def_path
 
-    for path in [args.def_path, args.settings] + ([args.floorplan] if args.floorplan else []):
-        if not os.path.isfile(path):
-            sys.exit(f"check_floorplan: missing {path}")
-    settings = read_settings(args.settings)
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-    lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += [os.path.join(platform, f"{name}.lef") for name in tcl_words(settings["macro_masters"])]
-    sizes, directions = read_lefs(lefs)
-    design = read_def(args.def_path)
+    try:
+        if args.routed and not args.floorplan:
+            raise ValueError("a routed design is checked against the floorplan report, give --floorplan")
+        if args.db and not args.routed:
+            raise ValueError("a database is read for the routed checks only, give --routed")
+        for needed in [path, args.settings] + ([args.floorplan] if args.floorplan else []):
+            if not os.path.isfile(needed):
+                raise OSError(f"missing {needed}")
+        settings = read_settings(args.settings)
+        if args.db:
+            design = read_database(args.db)
+            sizes = design["sizes"]
+        else:
+            platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+            lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
+            lefs += [os.path.join(platform, f"{master}.lef") for master in tcl_words(settings["macro_masters"])]
+            sizes, directions = read_lefs(lefs)
+            design = read_def(args.def_path)
+    except (OSError, KeyError, ValueError, AttributeError, ImportError) as error:
+        print(f"{name} FAIL: cannot run: {error}")
+        sys.exit(2)
 
     report = Report()
-    print(f"check_floorplan: {args.def_path}")
-    core = check_outline(report, design, sizes, settings, args.floorplan)
+    print(f"{name.lower()}: {path}")
+    core = check_outline(report, design, sizes, settings, args.floorplan, args.routed)
     check_macros(report, design, sizes, settings, core)
     check_pins(report, design)
-    check_layers(report, design, settings)
-    check_chains(report, design, directions)
-    print(f"check_floorplan: {report.misses} misses")
-    sys.exit(1 if report.misses else 0)
+
+    # Routing layers and chains of the routed design are measured by the
+    # sign-off routing check and by check_chains.
+    if not args.routed:
+        check_layers(report, design, settings)
+        check_chains(report, design, directions)
+
+    if report.misses:
+        print(f"{name} FAIL: {len(report.misses)} misses, first: {report.misses[0]}")
+        sys.exit(1)
+    print(f"{name} PASS")
 
 
 if __name__ == "__main__":

@@ -44,8 +44,8 @@ fourstate:
 early: $(FLOW_PLACED)
 	signoff run $(CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
 
-ci: mutants gpl_checks early check_floorplan fourstate
-	@echo "ci: 5 passed, 0 failed"
+ci: mutants coverage gpl_checks early check_floorplan fourstate
+	@echo "ci: 6 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Run record

@@ -30,7 +30,8 @@ the lane count.
      - Serious
      - The lane overlaps the ring read, decode and argument request of the next packet with the patch and beats
        of the current one, so it can start a dispatch every six cycles.
-     - ``test=workload``, with fills and argument writes running alongside
+     - ``test=workload``, with fills and argument writes running alongside (at least 500 dispatches per 1,000
+       cycles)
    * - R2
      - With fence f at 1, a lane decoded WAIT f in the cycle in which the last write's decrement took the count
        to 0. The wait register was loaded only at the end of that cycle, so the wake compare never saw the
@@ -57,7 +58,9 @@ the lane count.
      - No slot is requested again while its fill is outstanding, and stale fills are taken and dropped. BIST
        waits for outstanding fills. L2 discards this engine's fills during a core reset, and the dispatcher
        drops a packet cut by one. The write from before the reset is handled under R10.
-     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_tap``, ``test=control`` (CHAIN with fills in flight), ``make model`` (message model)
+     - ``test=reset_core`` (reset with every fill outstanding, reset between beats), ``test=reset_reg``,
+       ``test=reset_tap``, ``test=control`` (CHAIN with fills in flight, re-enable), ``test=bist`` (start with
+       fills outstanding), ``make model`` (message model)
    * - R5
      - In mission use ``trst_n`` is held low with ``tck`` stopped, so the synchronous reset of MBIST_CTRL never
        acted. A register that powered up at 1 started BIST as soon as the core reset ended and overwrote the
@@ -66,14 +69,16 @@ the lane count.
      - Serious
      - The run flop joins the asynchronous TAP group and is cleared by ``trst_n``. Each domain's synchronized
        reset is ORed into every clock-gate enable of the domain.
-     - Sign-off ``gatesim`` from all ones, and ``make fourstate`` (Icarus, ``tck`` stopped, ``trst_n`` low)
+     - ``make signoff`` (``gatesim`` from all ones), ``make fourstate`` (Icarus, ``tck`` stopped, ``trst_n``
+       low)
    * - R6
      - The 18 ns TAP budget applied in every mode, but ``tck`` runs at 10 ns in shift and capture. Setup there
        was about -8 ns on ``tap_tms`` and -13 ns on ``tap_tdo``.
      - Serious
      - The TAP is held in Test-Logic-Reset in shift and capture, and the TAP budget applies only in ``func``,
        ``bist`` and ``tap``.
-     - Sign-off ``slack`` and ``sdc`` in every mode
+     - ``make flow_timing`` (every mode after placement, runs 3 and 5), ``make signoff`` (``sdc`` and
+       ``slack`` in every mode)
    * - R7
      - Holding ``scan_en`` at 1 in shift stopped OpenSTA from propagating clocks through the ICGs whose test
        enable it drives. About 11,000 gated flops had untimed shift paths and no hold repair, and the
@@ -81,7 +86,8 @@ the lane count.
      - Serious
      - In shift only ``scan_mode`` is held, and ``scan_en`` is timed as an input. The SDC used for repair leaves
        both test pins free.
-     - Sign-off ``slack`` (hold in ``shift`` at the fast corner) and ``constrained``
+     - ``make flow_timing`` (no unconstrained endpoint in ``shift``, and hold at the fast corner after
+       placement), ``make signoff`` (``constrained``, and ``slack`` with hold in ``shift`` at the fast corner)
    * - R8
      - With queue q on lane q mod ``LANES`` and a lane count other than 4, one ring pair fed two lanes, the
        256-bit lane select could not stay in one channel, and the even and odd BIST passes named rings of one
@@ -89,7 +95,8 @@ the lane count.
      - Minor
      - Lane l owns queues 2l and 2l+1, and BIST tests the even rings and then the odd rings. Any other lane
        count reopens the floorplan and the BIST plan for review before the outline is frozen.
-     - ``test=bist`` (pass of each macro), sign-off ``faults`` (a stuck bit in one ring fails only that macro)
+     - ``test=bist`` (pass of each macro), ``test=bist_fault`` (exactly the macros that ``+ram_fault`` names
+       fail)
    * - R9
      - A kernel's argument write was taken before the engine parsed the matching ARM. The count, clamped at
        zero, stayed at zero, the ARM then raised it, and the WAIT that followed never passed.

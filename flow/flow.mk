@@ -115,6 +115,9 @@ check_floorplan: $(FLOW_PLACED)
 layout_image: $(FLOW_PLACED)
 	$(call flow_openroad,image,image,QT_QPA_PLATFORM=offscreen)
 
+# The feed points are committed as signoff/barrow_cp.feeds.toml, which the
+# sign-off configuration includes, so they follow the outline of this build.
 bump_feeds: $(FLOW_PDN)
 	$(call flow_openroad,bump_feeds,bump_feeds)
-	@cat $(FLOW_BUILD)/reports/bump_feeds.toml
+	@cp $(FLOW_BUILD)/reports/bump_feeds.toml signoff/barrow_cp.feeds.toml
+	@head -n 3 signoff/barrow_cp.feeds.toml

@@ -2,14 +2,14 @@
 # barrow_cp.toml  Sign-off configuration of the barrow_cp level
 # ============================================================================
 
-include = "signoff/barrow_cp.limits.toml"
+include = ["signoff/barrow_cp.limits.toml", "signoff/barrow_cp.feeds.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/10_eco.odb"
+gds   = "build/flow/10_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -130,7 +130,107 @@ load_ff   = 10
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+reason = "the flow stitches the scan chains after placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_chain*_lockup*"]
+reason = "DLLx1 lockup latches that the scan stage places where a chain passes from one clock to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the two low bits of the byte address are ignored"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+to     = ["u_reset_core.meta_q_reg", "u_reset_reg.meta_q_reg"]
+modes  = ["func"]
+reason = "each pin reaches only the two-flop reset synchronizer of its own domain"
+
+# BIST and TAP access run the functional clocks, so the resets cross as in
+# mission mode. Shift and capture time them against the tester clock.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+to     = ["u_reset_core.meta_q_reg", "u_reset_reg.meta_q_reg"]
+modes  = ["bist", "tap"]
+reason = "each pin reaches only the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+modes  = ["func", "bist", "tap"]
+reason = "IEEE 1149.1 has trst_n clear the TAP group asynchronously, so it reaches their reset pins with no synchronizer, and the SDC bounds its release to one core_clk period"
+
+# ----------------------------------------------------------------------------
+# Register port handshake, reg_clk and core_clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.req_level_q_reg"]
+to     = ["u_req_sync.meta_q_reg"]
+reason = "request level of the four-phase handshake into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_q_reg"]
+to     = ["u_ack_sync.meta_q_reg"]
+reason = "acknowledge level of the four-phase handshake into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.req_we_q_reg", "u_regport.req_addr_q*", "u_regport.req_wdata_q*"]
+reason = "request fields are held while the request level is high, and cp_regs takes them once the synchronized level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.abort_q_reg", "u_regs.rdata_q*"]
+reason = "abort flag and read data are held while the acknowledge level is high, and cp_regport takes them once the synchronized level is seen"
+
+# ----------------------------------------------------------------------------
+# BIST control and status, tck and core_clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.run_q_reg"]
+to     = ["u_run_sync.meta_q_reg"]
+reason = "MBIST_CTRL run bit into core_clk, straight from its flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done_q_reg"]
+to     = ["u_done_sync.meta_q_reg"]
+reason = "BIST done into tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.fail_q*"]
+reason = "fail bits hold still once done is set, and MBIST_STATUS captures them only with the synchronized done high"
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "static"
+from   = ["scan_mode", "scan_en"]
+reason = "test controls, held at 0 in mission use, BIST and TAP access, and driven by the tester in scan test, where one source clocks every domain"
+
+# The chain that passes through all three domains ends on a TAP flop, while
+# the tester strobes scan_out against core_clk. One tester source drives
+# every clock in shift, and the port carries nothing in mission use.
+[[crossing]]
+scheme = "other"
+from   = ["u_tap.*"]
+to     = ["scan_out"]
+reason = "scan_out is read only by the tester in shift, where one 10 ns source drives every clock"
 
 # ----------------------------------------------------------------------------
 # Planted faults
@@ -142,76 +242,11 @@ fails = "bench"
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Bump feed points from flow/bump_feeds.tcl (make bump_feeds) for the die of
-# the current floorplan; they change with the outline until RTL freeze.
+# Activity over the measured window of the sustained workload, at the
+# typical corner in mission mode. The bump feed points are in the included
+# signoff/barrow_cp.feeds.toml, which make bump_feeds writes for this outline.
 [power]
-sources.VDD = [
-    ["M9", 39.760, 33.885],
-    ["M9", 39.760, 37.885],
-    ["M9", 39.760, 41.885],
-    ["M9", 28.960, 33.885],
-    ["M9", 28.960, 37.885],
-    ["M9", 28.960, 41.885],
-    ["M9", 136.960, 33.885],
-    ["M9", 136.960, 37.885],
-    ["M9", 136.960, 41.885],
-    ["M9", 126.160, 33.885],
-    ["M9", 126.160, 37.885],
-    ["M9", 126.160, 41.885],
-    ["M9", 234.160, 33.885],
-    ["M9", 234.160, 37.885],
-    ["M9", 234.160, 41.885],
-    ["M9", 82.960, 83.885],
-    ["M9", 82.960, 87.885],
-    ["M9", 82.960, 91.885],
-    ["M9", 180.160, 83.885],
-    ["M9", 180.160, 87.885],
-    ["M9", 180.160, 91.885],
-    ["M9", 39.760, 133.885],
-    ["M9", 39.760, 137.885],
-    ["M9", 39.760, 141.885],
-    ["M9", 28.960, 133.885],
-    ["M9", 28.960, 137.885],
-    ["M9", 28.960, 141.885],
-    ["M9", 136.960, 133.885],
-    ["M9", 136.960, 137.885],
-    ["M9", 136.960, 141.885],
-    ["M9", 126.160, 133.885],
-    ["M9", 126.160, 137.885],
-    ["M9", 126.160, 141.885],
-    ["M9", 234.160, 133.885],
-    ["M9", 234.160, 137.885],
-    ["M9", 234.160, 141.885]
-]
-sources.VSS = [
-    ["M9", 79.760, 33.885],
-    ["M9", 79.760, 37.885],
-    ["M9", 79.760, 41.885],
-    ["M9", 187.760, 33.885],
-    ["M9", 187.760, 37.885],
-    ["M9", 187.760, 41.885],
-    ["M9", 176.960, 33.885],
-    ["M9", 176.960, 37.885],
-    ["M9", 176.960, 41.885],
-    ["M9", 36.560, 83.885],
-    ["M9", 36.560, 87.885],
-    ["M9", 36.560, 91.885],
-    ["M9", 25.760, 83.885],
-    ["M9", 25.760, 87.885],
-    ["M9", 25.760, 91.885],
-    ["M9", 133.760, 83.885],
-    ["M9", 133.760, 87.885],
-    ["M9", 133.760, 91.885],
-    ["M9", 230.960, 83.885],
-    ["M9", 230.960, 87.885],
-    ["M9", 230.960, 91.885],
-    ["M9", 79.760, 133.885],
-    ["M9", 79.760, 137.885],
-    ["M9", 79.760, 141.885],
-    ["M9", 187.760, 133.885],
-    ["M9", 187.760, 137.885],
-    ["M9", 187.760, 141.885],
-    ["M9", 176.960, 133.885],
-    ["M9", 176.960, 137.885],
-    ["M9", 176.960, 141.885]
-]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+mode     = "func"

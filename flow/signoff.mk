@@ -1,0 +1,55 @@
+# ============================================================================
+# signoff.mk  Full sign-off run and the coverage check
+# ============================================================================
+
+SIGNOFF_OUT     ?= $(BUILD)/signoff/full
+SIGNOFF_LOGS    ?= $(BUILD)/signoff/scripts
+SIGNOFF_CORES   ?= 8
+COVERAGE_CORES  ?= 3
+SIGNOFF_SCRIPTS := check_chains_routed check_cells check_outline shift_sim_final fourstate_final idle_power
+
+# SIGNOFF_RECORD=1 adds --record, which rewrites runs/signoff.csv with this
+# run's figures.
+SIGNOFF_FLAGS   ?= -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
+
+.PHONY: signoff coverage
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# The command and every own script run even when an earlier one fails, so
+# that one run lists all the open work. SIGNOFF OPEN exits 0 but counts as
+# not passed here.
+signoff: bump_feeds eco views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.log
+	@signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_run.log; \
+	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/signoff_run.log | tail -n 1); \
+	summary=$$(printf "%-22s %s" "signoff run" "$${verdict:-no verdict}"); \
+	failed=0; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	    echo "signoff: $$script"; \
+	    $(MAKE) --no-print-directory $$script > $(SIGNOFF_LOGS)/$$script.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then \
+	        result="pass"; \
+	    else \
+	        result="FAIL (exit $$status, $(SIGNOFF_LOGS)/$$script.log)"; \
+	        tail -n 5 $(SIGNOFF_LOGS)/$$script.log; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	    summary="$$summary"$$'\n'"$$(printf "%-22s %s" $$script "$$result")"; \
+	done; \
+	echo; \
+	echo "$$summary" | tee $(SIGNOFF_LOGS)/summary.txt; \
+	echo "signoff: $$failed of $(words signoff $(SIGNOFF_SCRIPTS)) not passed" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# Coverage runs the bench itself, with its own build, so the plain bench
+# check is left to the bench and mutants targets.
+coverage:
+	signoff run $(CONFIG) -j $(COVERAGE_CORES) --only lock,design,coverage --out $(BUILD)/signoff/coverage

@@ -90,8 +90,10 @@ $(BACKEND_FINAL): $(FLOW_BUILD)/stamps/final
 	@cat $(FLOW_BUILD)/reports/final_summary.txt
 
 $(BACKEND_ECO): $(FLOW_BUILD)/stamps/eco
-	$(call flow_openroad,eco,10_eco,$(BACKEND_ENV))
-	@cat $(FLOW_BUILD)/reports/eco_summary.txt
+	$(call flow_openroad,eco,10_eco_shift,$(BACKEND_ENV) FLOW_ECO_PASS=shift FLOW_ECO_INPUT=9_final FLOW_ECO_OUTPUT=10_eco_shift)
+	@cat $(FLOW_BUILD)/reports/10_eco_shift_summary.txt
+	$(call flow_openroad,eco,10_eco,$(BACKEND_ENV) FLOW_ECO_PASS=flow FLOW_ECO_INPUT=10_eco_shift FLOW_ECO_OUTPUT=10_eco)
+	@cat $(FLOW_BUILD)/reports/10_eco_summary.txt
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -3,19 +3,27 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] backend_common.tcl]
-load_stage $build_dir/9_final.odb
+
+# Two passes: the shift constraints first, whose one tester source times
+# the crossings and the reset pins for hold, then the flow's own SDC for
+# setup and the mission hold paths. Each pass routes its own changes.
+set pass   $::env(FLOW_ECO_PASS)
+set input  $::env(FLOW_ECO_INPUT)
+set output $::env(FLOW_ECO_OUTPUT)
+load_stage $build_dir/$input.odb
 
 set block [ord::get_db_block]
-set spef $build_dir/10_eco.spef
+set spef $build_dir/$output.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc timing_met {} {
-    return [expr {[sta::worst_slack -max -corner slow] >= 0.0
-                  && [sta::worst_slack -min -corner slow] >= 0.0
-                  && [sta::worst_slack -min -corner fast] >= 0.0}]
+proc timing_met {pass} {
+    set hold [expr {[sta::worst_slack -min -corner slow] >= 0.0
+                    && [sta::worst_slack -min -corner fast] >= 0.0}]
+    if {$pass eq "shift"} { return $hold }
+    return [expr {$hold && [sta::worst_slack -max -corner slow] >= 0.0}]
 }
 
 # Master of every instance, and the pins of every signal net.
@@ -41,25 +49,32 @@ proc layout_state {} {
 # Repair on the final stage's parasitics
 # ----------------------------------------------------------------------------
 # Extraction in this session would drop the router's patches from the
-# database that is written below, so the final stage's SPEF is read instead.
+# database that is written below, so the input's SPEF is read instead.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/9_final.spef
+    read_spef -corner $corner $build_dir/$input.spef
 }
-read_built_sdc
-report_to eco_before.txt {
+if {$pass eq "shift"} {
+    set ::clock_tree_built 1
+    read_sdc constraints/barrow_cp_shift.sdc
+} else {
+    read_built_sdc
+}
+report_to ${output}_before.txt {
     report_tns -digits 1
     report_wns -digits 1
     report_worst_slack -min -digits 1
 }
 
 set repaired 0
-if {![timing_met]} {
+if {![timing_met $pass]} {
     set repaired 1
     lassign [layout_state] instances_before nets_before
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -verbose
+    if {$pass ne "shift"} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -verbose
+    }
     repair_hold $eco_hold_margin
 
     # Cells that repair left alone are locked through legalization, so only
@@ -102,9 +117,9 @@ if {![timing_met]} {
     }
     puts "eco: [llength $changed] new or resized cells, [dict size $rewire] nets routed again"
 
-    global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/reports/${output}_congestion.rpt
     detailed_route \
-        -output_drc $build_dir/reports/eco_drc.rpt \
+        -output_drc $build_dir/reports/${output}_drc.rpt \
         -droute_end_iter $drt_end_iteration \
         -verbose 1
     set violations [drt::detailed_route_num_drvs]
@@ -120,17 +135,17 @@ if {![design_is_routed]} {
     error "eco: some nets are not routed"
 }
 
-write_stage 10_eco
-write_def $build_dir/10_eco.def
-write_verilog -remove_cells [physical_only_masters] $build_dir/10_eco.v
+write_stage $output
+write_def $build_dir/$output.def
+write_verilog -remove_cells [physical_only_masters] $build_dir/$output.v
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 read_extracted $spef
-write_summary eco
-write_timing_reports eco
-set summary [open $build_dir/reports/eco_summary.txt a]
+write_summary $output
+write_timing_reports $output
+set summary [open $build_dir/reports/${output}_summary.txt a]
 puts $summary [format "%-30s %12s" "repaired" [expr {$repaired ? "yes" : "no, timing met"}]]
 if {$repaired} {
     puts $summary [format "%-30s %12d" "router violations" $violations]

@@ -2,6 +2,9 @@
 # signoff.mk  Full sign-off run and the coverage check
 # ============================================================================
 
+# The hand-off stage that is judged. 10_eco is the default; SIGNOFF_STAGE =
+# 9_final judges the final stage without the ECO.
+SIGNOFF_STAGE   ?= 10_eco
 SIGNOFF_OUT     ?= $(BUILD)/signoff/full
 SIGNOFF_LOGS    ?= $(BUILD)/signoff/scripts
 SIGNOFF_CORES   ?= 8
@@ -10,7 +13,9 @@ SIGNOFF_SCRIPTS := check_chains_routed check_cells check_outline shift_sim_final
 
 # SIGNOFF_RECORD=1 adds --record, which rewrites runs/signoff.csv with this
 # run's figures.
-SIGNOFF_FLAGS   ?= -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
+SIGNOFF_FLAGS   ?= -j $(SIGNOFF_CORES) -D stage=$(SIGNOFF_STAGE) $(if $(SIGNOFF_RECORD),--record)
+SIGNOFF_VARS    := CHECKS_DB=$(FLOW_BUILD)/$(SIGNOFF_STAGE).odb \
+                   SIMS_NETLIST=$(FLOW_BUILD)/$(SIGNOFF_STAGE).v SIMS_SPEF=$(FLOW_BUILD)/$(SIGNOFF_STAGE).spef
 
 .PHONY: signoff coverage
 
@@ -20,7 +25,8 @@ SIGNOFF_FLAGS   ?= -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
 # The command and every own script run even when an earlier one fails, so
 # that one run lists all the open work. SIGNOFF OPEN exits 0 but counts as
 # not passed here.
-signoff: bump_feeds eco views
+signoff: BACKEND_HANDOFF = $(SIGNOFF_STAGE)
+signoff: bump_feeds $(FLOW_BUILD)/$(SIGNOFF_STAGE).odb $(FLOW_BUILD)/$(SIGNOFF_STAGE).gds views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log
 	@signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_run.log; \
@@ -30,7 +36,7 @@ signoff: bump_feeds eco views
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	    echo "signoff: $$script"; \
-	    $(MAKE) --no-print-directory $$script > $(SIGNOFF_LOGS)/$$script.log 2>&1; \
+	    $(MAKE) --no-print-directory $$script $(SIGNOFF_VARS) > $(SIGNOFF_LOGS)/$$script.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then \
 	        result="pass"; \

@@ -6,10 +6,14 @@ include = ["signoff/barrow_cp.limits.toml", "signoff/barrow_cp.feeds.toml"]
 design  = "design.json"
 patience = 4
 
+# The hand-off stage; -D stage=9_final judges the database before the ECO.
+[vars]
+stage = "10_eco"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/10_eco.odb"
-gds   = "build/flow/10_eco.gds"
+odb   = "build/flow/$stage.odb"
+gds   = "build/flow/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -223,12 +227,13 @@ scheme = "static"
 from   = ["scan_mode", "scan_en"]
 reason = "test controls, held at 0 in mission use, BIST and TAP access, and driven by the tester in scan test, where one source clocks every domain"
 
-# The chain that passes through all three domains ends on a TAP flop, while
-# the tester strobes scan_out against core_clk. One tester source drives
-# every clock in shift, and the port carries nothing in mission use.
+# The chain that passes through all three domains ends on a tck flop, the
+# second stage of the BIST done synchronizer in this placement, while the
+# tester strobes scan_out against core_clk. One tester source drives every
+# clock in shift, and the port carries nothing in mission use.
 [[crossing]]
 scheme = "other"
-from   = ["u_tap.*"]
+from   = ["u_done_sync.sync_q_reg"]
 to     = ["scan_out"]
 reason = "scan_out is read only by the tester in shift, where one 10 ns source drives every clock"
 

@@ -25,12 +25,8 @@ python=${PYTHON:-python3}
 for tool in iverilog vvp "$python"; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
-[ -f "$design" ] || fail "no design at $design"
 [ -f "$chains" ] || fail "no chain order file at $chains"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-cell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
-cell_models=$(ls "$cell_dir"/asap7sc7p5t_*_RVT_*.v 2> /dev/null)
-[ -n "$cell_models" ] || fail "no cell models in $cell_dir"
 sram_models=$(ls tb/models/*.sv 2> /dev/null)
 [ -n "$sram_models" ] || fail "no SRAM models in tb/models"
 
@@ -40,43 +36,12 @@ mkdir -p "$out/cells"
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-# Cells without signal pins (taps, fill, decaps) have no model and are left
-# out of the netlist.
+source scripts/gate_level.sh
 netlist=$out/netlist.v
-if [[ "$design" == *.odb ]]; then
-    command -v openroad > /dev/null || fail "openroad not found"
-    cat > "$out/write_netlist.tcl" << EOF
-read_db $design
-set physical {}
-foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [\$inst getMaster] getName }]] {
-    set signals 0
-    foreach mterm [[[ord::get_db] findMaster \$master] getMTerms] {
-        if {[\$mterm getSigType] ni {POWER GROUND}} { incr signals }
-    }
-    if {\$signals == 0} { lappend physical \$master }
-}
-write_verilog -remove_cells \$physical $netlist
-EOF
-    openroad -no_init -no_splash -exit -threads "$threads" "$out/write_netlist.tcl" \
-        > "$out/write_netlist.log" 2>&1 || { tail -n 20 "$out/write_netlist.log"; fail "netlist not written"; }
-else
-    cp "$design" "$netlist"
-fi
+message=$(gate_netlist "$design" "$netlist" "$threads") || fail "$message"
 
-# The kit models only the RVT cells. The other flavours share their
-# function, so run-time copies under the other names stand in for them.
-# Flop and latch outputs get 50 ps in every copy. Clock gates and buffers
-# then settle at the edge before any scan data moves, as the tree ensures
-# on silicon, and the zero-delay netlist shifts without races.
-flavours=$(grep -o '_ASAP7_75t_[A-Z]*\b' "$netlist" | sort -u | sed 's/_ASAP7_75t_//')
-for flavour in $flavours; do
-    for model in $cell_models; do
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" \
-            -e 's/^\(\s*\)buf (\(QN\?\),/\1buf #(0.05) (\2,/' \
-            "$model" > "$out/cells/${flavour}_$(basename "$model")"
-    done
-done
-grep -q 'buf #(0.05) (QN,' "$out"/cells/*SEQ*.v || fail "no flop output delay in the cell models"
+# Flop outputs get 50 ps, so that the clock tree settles before data moves
+message=$(cell_models "$netlist" "$out/cells" 0.05) || fail "$message"
 
 # ----------------------------------------------------------------------------
 # Chain probes
@@ -130,6 +95,33 @@ for index in sorted(chains):
         sys.exit(f"scan_in[{index}] lists {position} flops against a length of {length}")
 lines.append("endtask")
 open(target, "w").write("\n".join(lines) + "\n")
+EOF
+
+# ----------------------------------------------------------------------------
+# Chain membership
+# ----------------------------------------------------------------------------
+# The shift probes only the listed cells, so every scan flop and lockup of
+# the netlist must be on a listed chain.
+"$python" - "$chains" "$netlist" << 'EOF' || fail "the chain order file does not cover the netlist"
+import re
+import sys
+
+chains, netlist = sys.argv[1:3]
+listed = set()
+for line in open(chains):
+    if line.strip() and not line.startswith("#"):
+        listed.update(field.split(":", 1)[1] for field in line.split()[5:])
+found = re.findall(r"^ (?:SDF|DLL)\w* (\\\S+ |\w+) ?\(", open(netlist).read(), re.M)
+cells = {name.strip().lstrip("\\") for name in found}
+unlisted = sorted(cells - listed)
+absent = sorted(listed - cells)
+for name in unlisted[:5]:
+    print(f"on no listed chain: {name}")
+for name in absent[:5]:
+    print(f"listed but not in the netlist: {name}")
+if unlisted or absent or not cells:
+    sys.exit(f"{len(unlisted)} scan cells unlisted, {len(absent)} listed cells missing")
+print(f"shift_sim: {len(cells)} scan flops and lockups, every one listed")
 EOF
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,49 @@
+# ============================================================================
+# sims.mk  Simulations and idle power on the final netlist
+# ============================================================================
+# Included from the repository root after flow/scan.mk. Targets:
+#   shift_sim_final    shift through every chain of SIMS_NETLIST
+#   fourstate_final    four-state reset check of SIMS_NETLIST
+#   idle_power         idle share of standard-cell power, flops behind gates
+#   sims_cases         each check on its bad input, every one must fail
+
+SIMS_NETLIST  ?= $(FLOW_BUILD)/10_eco.v
+SIMS_SPEF     ?= $(FLOW_BUILD)/10_eco.spef
+SIMS_CHAINS   ?= $(FLOW_CHAINS)
+SIMS_THREADS  ?= 3
+SIMS_BUILD    := build/sims
+
+# The specification's limits
+IDLE_SHARE_MAX_PCT := 15
+GATED_MIN_PCT      := 90
+
+# Extra options of scripts/idle_power.sh, for example --window-cycles 1000
+IDLE_POWER_OPTIONS ?=
+
+SIMS_ENV := PYTHON=$(PYTHON) FLOW_BUILD=$(FLOW_BUILD) SIMS_THREADS=$(SIMS_THREADS) \
+            IDLE_SHARE_MAX_PCT=$(IDLE_SHARE_MAX_PCT) GATED_MIN_PCT=$(GATED_MIN_PCT)
+
+.PHONY: shift_sim_final fourstate_final idle_power sims_cases
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+shift_sim_final: $(SIMS_NETLIST) $(SIMS_CHAINS)
+	$(SIMS_ENV) SHIFT_BUILD=$(SIMS_BUILD)/shift SHIFT_THREADS=1 \
+	    bash scripts/shift_sim.sh $(SIMS_NETLIST) $(SIMS_CHAINS)
+
+fourstate_final: $(SIMS_NETLIST)
+	$(SIMS_ENV) FOURSTATE_BUILD=$(SIMS_BUILD)/fourstate bash scripts/fourstate.sh --netlist $(SIMS_NETLIST)
+
+idle_power: $(SIMS_NETLIST) $(SIMS_SPEF)
+	$(SIMS_ENV) bash scripts/idle_power.sh --spef "$(SIMS_SPEF)" --out $(SIMS_BUILD)/idle_power \
+	    $(IDLE_POWER_OPTIONS) $(SIMS_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# A broken chain, a chain file without one flop, a flop without its reset,
+# the RTL without a core reset, no SPEF, an idle run as busy as the
+# workload, bypassed clock gates and a SPEF of another netlist.
+sims_cases: $(SIMS_NETLIST) $(SIMS_CHAINS)
+	$(SIMS_ENV) bash tests/cases/sims_cases.sh $(SIMS_NETLIST) $(SIMS_CHAINS) "$(SIMS_SPEF)" $(SIMS_BUILD)

@@ -50,11 +50,11 @@ set grt_hold_margin        5
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router's first iteration took 50 minutes at eight threads on this
-# design and left 22,851 violations, and the second ran slower still. This
-# pass stops after the first, so the routed database keeps its violations
-# and the routing and DRC checks report them.
-set drt_end_iteration      1
+# The router's first iteration (iteration 0) took 50 minutes at eight
+# threads on this design and left 22,851 violations, and the next ran slower
+# still. This pass stops after the first, so the routed database keeps its
+# violations and the routing and DRC checks report them.
+set drt_end_iteration      0
 
 # ----------------------------------------------------------------------------
 # Final

@@ -64,7 +64,8 @@ $(FLOW_BUILD)/stamps/final: $(BACKEND_ROUTE) flow_force
 
 $(FLOW_BUILD)/stamps/eco: $(BACKEND_FINAL) flow_force
 	@$(FLOW_STAMP) $@ $(BACKEND_FINAL) flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
-	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Detailed route' flow/backend_settings.tcl@ECO
+	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Detailed route' flow/backend_settings.tcl@Final \
+	    flow/backend_settings.tcl@ECO
 
 $(FLOW_BUILD)/stamps/views: $(FLOW_BUILD)/$(BACKEND_HANDOFF).odb flow_force
 	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/$(BACKEND_HANDOFF).odb flow/views.tcl $(BACKEND_COMMON) $(FLOW_SDC) \

@@ -60,6 +60,9 @@ set drt_end_iteration      0
 # Final
 # ----------------------------------------------------------------------------
 set final_image_width      1000
+# A filler must match the implant of its neighbours, so the cells that
+# repair turned to LVT need LVT fillers beside them.
+set final_fillers          [concat $filler_masters FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
 
 # ----------------------------------------------------------------------------
 # ECO

@@ -123,7 +123,7 @@ if {![timing_met $pass]} {
         -droute_end_iter $drt_end_iteration \
         -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    filler_placement $filler_masters
+    filler_placement $final_fillers
     global_connect
 }
 

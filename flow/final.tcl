@@ -8,7 +8,7 @@ load_stage $build_dir/8_route.odb
 # ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
-filler_placement $filler_masters
+filler_placement $final_fillers
 check_placement -verbose
 global_connect
 

@@ -22,6 +22,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 4     scan stitching              scan         -33.5       -10,791       +8.6        -         -      9,560
 5     argument banks in scan      scan         -65.7       -18,273       +8.4        -         -      9,490
 6     first tree and route        global rt.   -192.9      -203,384      +1.1        0         -      10,324
+7     first full pass             GDS          -35.9       -315          -3.7        0         22851  9,818
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -29,7 +30,9 @@ commit d7ec232. WNS and TNS in the table are those of the flow's own constraints
 free). The mode constraints of run 3 give -31.7 ps in ``func``, ``bist`` and ``tap`` and +286.4 ps in ``shift`` and
 ``capture``. Run 5 is the RTL of commit 39b1542, in which ``scan_mode`` also holds the argument banks' chip
 enables low. Its mode constraints give -50.6 ps (TNS -2,873 ps) in ``func``, ``bist`` and ``tap`` and +278.9 ps in
-``shift`` and ``capture``. Run 6 is a trial of the clock-tree and global-route scripts on the database of run 4.
+``shift`` and ``capture``. Run 6 is a trial of the clock-tree and global-route scripts on the database of run 4. Run 7 is the RTL of commit
+93a6eb5 taken to GDS, with the detailed route stopped after its first iteration. Its figures are from the final
+stage with extracted parasitics under the flow's constraints, and its DRC count is the router's own.
 
 2. Records
 ==========
@@ -39,3 +42,4 @@ enables low. Its mode constraints give -50.6 ps (TNS -2,873 ps) in ``func``, ``b
 .. include:: run04_scan.rst
 .. include:: run05_placement_spread.rst
 .. include:: run06_backend_trial.rst
+.. include:: run07_first_full_pass.rst

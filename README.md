@@ -6,60 +6,73 @@ fences that count those writes, and sends patched 64-byte dispatch descriptors t
 one flat block, `barrow_cp`, in ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C), with ten SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The picture shows the placed design of run 5 of the Barrow-CP Run Record: eight staging rings in facing pairs on the north
-and south edges, the two argument banks in the north-east corner, and the lanes, fences and dispatch logic in the
-middle band.
+The picture shows the routed design of run 7 of the Barrow-CP Run Record: eight staging rings in facing pairs on the
+north and south edges, the two argument banks on the north edge to the east, and the lanes, fences and dispatch
+logic in the middle band.
 
-**Status: not signed off.** The design has been taken through placement and scan stitching, and `signoff` has
-passed the checks that it can make at that stage (lock, design, bench, coverage, mutants, faults, and the early
-constraint and tap checks). Clock tree, routing, GDS and the whole sign-off run are still to come, so no
-`signoff/pending` list exists yet.
+**Status: not signed off.** Run 7 took the design from synthesis to GDS, but its detailed route stopped after the
+router's first iteration and keeps 22,851 router violations, and the ECO was not run. The sign-off checks were run
+on that database in groups, and every miss stands in `signoff/pending` with its figure. `make signoff` has not yet
+run end to end.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that gave it.
-Figures come from commit 39b1542 (run 5 of the run record) unless noted.
+Figures come from run 7 (commit db71089) unless noted. Routed figures are on a database that still has router
+violations, and figures that include an SRAM arc rest on a typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, `func` | WNS >= 0 at SS, routed | -50.6 ps placed (-59 ps allowed before routing) | run 5, placement |
-| core_clk setup, `bist`, `tap` | WNS >= 0 at SS, routed | -50.6 ps placed | run 5, placement |
-| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +278.9 ps placed | run 5, placement |
-| Hold, every mode, SS and FF | >= 0 with 8 ps uncertainty | not yet measured (no clock tree) | |
-| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | constraints pass `signoff run --early` | run 5, early |
+| core_clk setup, `func` | WNS >= 0 at SS, routed | -35.9 ps, 35 endpoints (BIST select fan-out into the ring write data) | run 7, `slack` |
+| Setup, `bist`, `tap` | WNS >= 0 at SS | -25.4 ps, 31 endpoints | run 7, `slack` |
+| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | met | run 7, `slack` |
+| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | -3.7 ps at FF, 10 endpoints; met at SS | run 7, `slack` |
+| Hold, `shift`, `capture` | >= 0 at SS and FF | -102.9 ps at SS, -94.1 ps at FF (`rst_core_n` into its synchronizer) | run 7, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 7 pins over the 0.32 ns slew limit at SS (worst 0.403 ns) | run 7, `electrical` |
+| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | not yet measured on the routed design; `signoff run --early` passes on the placed one | run 7, `sdc`, `constrained` |
 | Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload` |
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
-| Outline | 1.5:1 at 54% starting utilization | 263.68 x 175.77 um die, 53.9% | run 5, floorplan |
-| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides | run 5, `check_floorplan` |
-| Signal layers | M1 to M7, M8 and M9 for power | grid on M1/M2, M5 to M9; routing not yet run | run 5 |
-| Scan chains | 16, lengths within one flop, lockups at clock changes | 734 to 735 flops, 2 lockup latches; shift simulation passes on the stitched netlist | run 5, `check_chains`, `shift_sim` |
-| Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL | bench `test=bist` |
-| Shift and BIST on the final netlist | pass | not yet run on a final netlist | |
-| Idle power | <= 15% of the workload's standard-cell power | not yet measured | |
-| Gated flops | >= 90% | not yet measured | |
-| SLVT share | <= 35% of cells | 0% (552 LVT) at placement | run 5 |
-| Hold buffers | < 8% of cell area | not yet measured | |
-| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | not yet measured | |
-| Size | about 50,000 instances | 58,409 synthesized cells, 52,405 without buffers | run 5, synthesis |
+| Outline | 1.5:1 at 54% starting utilization | 263.682 x 175.770 um die (46,347 um2), 54.0% at floorplan | run 7, `check_outline` |
+| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 7, `check_outline` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; routing check not yet reported | run 7, `routing` |
+| Scan chains | 16, lengths within one flop, lockups at clock changes | 737 to 738 flops, 2 lockup latches, traced on the routed database | run 7, `check_chains_routed` |
+| Shift on the final netlist | every chain | 16 chains pass, 802 cycles at 10 ns | run 7, `shift_sim_final` |
+| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 7, `gatesim` |
+| Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist | bench `test=bist`, `gatesim` |
+| Idle power | <= 15% of the workload's standard-cell power | 7.2% (1.150 mW against 16.064 mW, TT, extracted parasitics) | run 7, `idle_power` |
+| Gated flops | >= 90% | 98.3% (11,613 of 11,816) | run 7, `idle_power` |
+| SLVT share | <= 35% of cells | 0% (2,337 LVT of 66,149 cells) | run 7, `check_cells` |
+| Hold buffers | < 8% of cell area | 3.31% (3,186 cells, 325 um2) | run 7, `check_cells` |
+| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | not yet measured | run 7, `ir` |
+| DRC | kit deck, no class beyond a stock block's | not yet measured; the router keeps 22,851 violations | run 7, `drc` |
+| LVS | every pin on its net | 1,247 shorts from the router's violations | run 7, `lvs` |
+| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 22 of 22 crossing items | run 7, `equiv`, `rtl`, `crossings` |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | CI, `coverage` |
+| Size | about 50,000 instances | 58,955 synthesized cells, 53,142 without buffers; 66,149 after routing | run 7 |
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants`, the
-flow through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies), `signoff run --early` on the placed database, the floorplan and scan-target check and the
-four-state reset check. It takes about 45 minutes on 15 cores.
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` and
+`--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
+match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
+scan-target check and the four-state reset check. It took 36 minutes on a clean clone at four flow threads.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The continuous-integration checks above |
-| `make bench` | The testbench on the RTL through `signoff` |
+| `make bench`, `make coverage` | The testbench on the RTL, and its coverage, through `signoff` |
 | `make synth floorplan pdn place` | Flow stages into `build/flow/` |
-| `make scan check_chains shift_sim` | Scan stitching, chain check, shift simulation |
-| `make cts grt route final` | Clock tree, routing, final database and GDS |
+| `make scan check_chains shift_sim` | Scan stitching, chain check, shift simulation on the stitched netlist |
+| `make cts grt route final eco` | Clock tree, routing, final database and GDS, timing ECO |
+| `make views` | Hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
+| `make signoff` | Everything to the hand-off, the whole sign-off and the own scripts (`SIGNOFF_STAGE=9_final` judges the final stage without the ECO) |
+| `make check_chains_routed check_cells check_outline` | Own layout checks on the routed database, with `make layout_cases` for their bad inputs |
+| `make shift_sim_final fourstate_final idle_power` | Own simulations on the final netlist, with `make sims_cases` for their bad inputs |
+| `make bump_feeds` | Bump feed points for the power check, written to `signoff/barrow_cp.feeds.toml` |
 | `make model` | Murphi model checks of the fill and fence protocols (outside CI) |
-| `make fourstate` | Four-state reset check in Icarus |
+| `make fourstate` | Four-state reset check of the RTL in Icarus |
 | `make cases` | Regenerate the bench cases from the reference model |
 
 A stage is redone when the content of its inputs changes. `build/` holds every result and can be a link to a cache
@@ -75,5 +88,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, Python 3, and for `mak
 ## Documents
 
 The documents are in `doc/`: the specification (Barrow-CP Command-List Chaining Engine), the Barrow-CP Interface
-Specification, which gives what the ports and registers show, and the Barrow-CP Design Review. Runs are recorded in
-the Barrow-CP Run Record in `runs/`.
+Specification, which gives what the ports and registers show, the Barrow-CP Integration Notes and the Barrow-CP
+Design Review. Runs are recorded in the Barrow-CP Run Record in `runs/`.

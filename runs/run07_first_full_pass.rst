@@ -105,7 +105,12 @@ results, and those of the own scripts on the final netlist, are listed below.
    CHECK_OUTLINE PASS die 263.682 x 175.770 um, macros and pins as placed
    FOURSTATE PASS, SHIFT PASS (16 chains, 802 cycles at 10 ns)
    IDLE_POWER PASS    idle 1.150 mW against 16.064 mW on the workload, 7.2%; 98.3% of flops gated
-   not yet reported when this record was written: clocks, sdc, constrained, exceptions, routing, power, ir, drc
+   PASS  macros, power (52.2 mW on the workload at TT, 36.1 mW of it in macros), ir (VDD 1.69%, VSS 1.50%)
+   FAIL  routing      14,913 violations of the LEF rules
+   FAIL  drc          712 markers in 16 rules beyond a stock block's, on 98 of the die's 486 windows
+   not reported   clocks, sdc, constrained and exceptions on the routed database (the timing group's audit
+                  had run for 50 minutes when this record was written); coverage, mutants and faults ran in CI
+                  and earlier the same day, and pass
 
 The setup miss in ``func`` is the fan-out of the BIST select register, which drives the multiplexers in front of
 all ten macros and took a chain of ten buffers across the die. One register cannot serve that fan-out within a

@@ -14,8 +14,9 @@ logic in the middle band.
 
 **Status: not signed off.** Run 7 took the design from synthesis to GDS, but its detailed route stopped after the
 router's first iteration and keeps 22,851 router violations, and the ECO was not run. The sign-off checks were run
-on that database in groups, and every miss stands in `signoff/pending` with its figure. `make signoff` has not yet
-run end to end.
+on that database in groups, and every miss stands in `signoff/pending` with its figure. The clocks, sdc,
+constrained and exceptions checks had not reported on the routed database when the run was recorded. Every own
+script passes on the final netlist. `make signoff` has not yet run end to end.
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ violations, and figures that include an SRAM arc rest on a typical-only model an
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
 | Outline | 1.5:1 at 54% starting utilization | 263.682 x 175.770 um die (46,347 um2), 54.0% at floorplan | run 7, `check_outline` |
 | Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 7, `check_outline` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; routing check not yet reported | run 7, `routing` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (817 mm of wire); 14,913 rule violations left by the stopped route | run 7, `routing` |
 | Scan chains | 16, lengths within one flop, lockups at clock changes | 737 to 738 flops, 2 lockup latches, traced on the routed database | run 7, `check_chains_routed` |
 | Shift on the final netlist | every chain | 16 chains pass, 802 cycles at 10 ns | run 7, `shift_sim_final` |
 | BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 7, `gatesim` |
@@ -45,8 +46,8 @@ violations, and figures that include an SRAM arc rest on a typical-only model an
 | Gated flops | >= 90% | 98.3% (11,613 of 11,816) | run 7, `idle_power` |
 | SLVT share | <= 35% of cells | 0% (2,337 LVT of 66,149 cells) | run 7, `check_cells` |
 | Hold buffers | < 8% of cell area | 3.31% (3,186 cells, 325 um2) | run 7, `check_cells` |
-| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | not yet measured | run 7, `ir` |
-| DRC | kit deck, no class beyond a stock block's | not yet measured; the router keeps 22,851 violations | run 7, `drc` |
+| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | VDD 1.69%, VSS 1.50% at 52.2 mW (macros at 3 mW each) | run 7, `power`, `ir` |
+| DRC | kit deck, no class beyond a stock block's | 712 markers in 16 rules beyond a stock block's, on 98 of 486 windows (the router keeps 22,851 violations) | run 7, `drc` |
 | LVS | every pin on its net | 1,247 shorts from the router's violations | run 7, `lvs` |
 | Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 22 of 22 crossing items | run 7, `equiv`, `rtl`, `crossings` |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | CI, `coverage` |

@@ -13,8 +13,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan mode is low during TAP access, so the TAP reset follows trst_n.
 set_case_analysis 0 [get_ports scan_mode]
 # The TAP is read and written while no March test runs, so the wrappers'
-# multiplexers are held on the mission side. The select is a register, so
-# the case is set on its output, and QN high means the register holds 0.
-set_case_analysis 1 [get_pins {u_mbist.bist_active_q_reg/QN}]
+# multiplexers are held on the mission side. The select is a register, with
+# a copy for each macro, so the case is set on every copy's output, and QN
+# high means the register holds 0.
+set_case_analysis 1 [get_pins {u_mbist.bist_active_q_reg/QN u_mbist.bist_select_q*_reg/QN}]
 
 source constraints/ports_functional.sdc

@@ -34,7 +34,7 @@ set_output_delay {*}$core_outside -min 0   $disp_out
 
 # Scan pins carry no mission traffic. They are held to the dispatch budget
 # so that a path from the chain ends is still timed.
-set scan_in_ports  [get_ports {scan_mode scan_in[*]}]
+set scan_in_ports  [get_ports {scan_in[*]}]
 set scan_out_ports [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_outside -max 470 $scan_in_ports
 set_input_delay  {*}$core_outside -min 0   $scan_in_ports
@@ -44,11 +44,13 @@ set_output_delay {*}$core_outside -min 0   $scan_out_ports
 # scan_en changes only in scan shift, where the tester gives it 4.5 ns of
 # the 10 ns period. It keeps the same 5.5 ns to the flops here, so that the
 # flow's SDC, which leaves it free, sizes its tree for shift and not for a
-# mission cycle. The mission modes hold it at 0.
+# mission cycle. scan_mode is static in every mode and changes only between
+# modes, so it gets the same budget. The mission modes hold both at 0.
 set shift_period      10000
 set scan_enable_delay [expr {4500 - $shift_period + $core_period}]
-set_input_delay  {*}$core_outside -max $scan_enable_delay [get_ports scan_en]
-set_input_delay  {*}$core_outside -min 0                  [get_ports scan_en]
+set scan_static_ports [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_outside -max $scan_enable_delay $scan_static_ports
+set_input_delay  {*}$core_outside -min 0                  $scan_static_ports
 
 # ----------------------------------------------------------------------------
 # reg_clk interface

@@ -11,8 +11,10 @@ set signal_layers          M2-M7
 set clock_layers           M4-M7
 set clock_wire_layer       M5
 # Fill goes in after routing, where decap cells could break spacing to the
-# wires, so only the plain fillers are used.
-set filler_masters         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# wires, so only the plain fillers are used. A filler must match the implant
+# of its neighbours, so the cells that repair turned to LVT need LVT fillers
+# beside them.
+set filler_masters         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
 # Delay cells for hold repair. The kit's list bars every xp cell, but these
@@ -50,19 +52,16 @@ set grt_hold_margin        5
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router's first iteration (iteration 0) took 50 minutes at eight
-# threads on this design and left 22,851 violations, and the next ran slower
-# still. This pass stops after the first, so the routed database keeps its
-# violations and the routing and DRC checks report them.
-set drt_end_iteration      0
+# The router's own limit of iterations. At a placement density of 0.62 its
+# first iteration took 50 minutes at eight threads and left 22,851
+# violations (run 7); the placement is now spread over the free area.
+set drt_end_iteration      64
 
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 set final_image_width      1000
-# A filler must match the implant of its neighbours, so the cells that
-# repair turned to LVT need LVT fillers beside them.
-set final_fillers          [concat $filler_masters FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+set final_fillers          $filler_masters
 
 # ----------------------------------------------------------------------------
 # ECO
@@ -70,6 +69,8 @@ set final_fillers          [concat $filler_masters FILLER_ASAP7_75t_L FILLERxp5_
 set eco_hold_margin        10
 set eco_setup_margin       0
 set eco_repair_tns         100
+set eco_slew_margin        10
+set eco_cap_margin         10
 
 # ----------------------------------------------------------------------------
 # Views

@@ -23,7 +23,13 @@ proc timing_met {pass} {
     set hold [expr {[sta::worst_slack -min -corner slow] >= 0.0
                     && [sta::worst_slack -min -corner fast] >= 0.0}]
     if {$pass eq "shift"} { return $hold }
-    return [expr {$hold && [sta::worst_slack -max -corner slow] >= 0.0}]
+    return [expr {$hold && [sta::worst_slack -max -corner slow] >= 0.0
+                  && [electrical_misses] == 0}]
+}
+
+# Pins over the slew or capacitance limit, at any corner.
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
 # Master of every instance, and the pins of every signal net.
@@ -72,6 +78,10 @@ if {![timing_met $pass]} {
 
     remove_fillers
     global_route -start_incremental
+    if {$pass ne "shift" && [electrical_misses] > 0} {
+        puts "eco: [electrical_misses] pins over the slew or capacitance limit"
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    }
     if {$pass ne "shift"} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -verbose
     }

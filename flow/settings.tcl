@@ -79,7 +79,11 @@ set pdn_bump_pad        16.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density       0.62
+# The cells fill about a third of the core's free area. At 0.62 the placer
+# packed them into the middle band, where the detailed router's first
+# iteration left 500 to 1,000 violations in every 25 um square (run 7);
+# 0.45 spreads them, with their padding, over most of the free area.
+set place_density       0.45
 set place_pad_left      1
 set place_pad_right     1
 set place_slew_margin   20

@@ -32,6 +32,7 @@ module cp_argstore #(
 
   // Memory BIST
   input  logic                    bist_active,
+  input  logic [1:0]              bist_arg_select,
   input  logic [1:0]              bist_arg_ce,
   input  logic                    bist_arg_we,
   input  logic [7:0]              bist_arg_addr,
@@ -200,7 +201,7 @@ module cp_argstore #(
     .we          (bank0_write),
     .addr        (bank0_addr),
     .wdata       (write_data_q),
-    .bist_active (bist_active),
+    .bist_active (bist_arg_select[0]),
     .bist_ce     (bist_arg_ce[0]),
     .bist_we     (bist_arg_we),
     .bist_addr   (bist_arg_addr),
@@ -217,7 +218,7 @@ module cp_argstore #(
     .we          (bank1_write),
     .addr        (bank1_addr),
     .wdata       (write_data_q),
-    .bist_active (bist_active),
+    .bist_active (bist_arg_select[1]),
     .bist_ce     (bist_arg_ce[1]),
     .bist_we     (bist_arg_we),
     .bist_addr   (bist_arg_addr),

@@ -16,6 +16,7 @@ module cp_mbist #(
   input  logic                    fills_outstanding,
   output logic                    bist_hold,
   output logic                    bist_active,
+  output logic [9:0]              bist_select,
 
   output logic [7:0]              bist_ring_ce,
   output logic [1:0]              bist_arg_ce,
@@ -40,6 +41,7 @@ module cp_mbist #(
   bist_state_t      state_q;
   logic             armed_q;
   logic             bist_active_q;
+  logic [9:0]       bist_select_q;
   logic             done_q;
   logic [9:0]       fail_q;
   logic             pass_q;
@@ -228,6 +230,18 @@ module cp_mbist #(
     end
   end
 
+  // Macro selects: one copy of bist_active_q for each macro's multiplexer,
+  // so that no single register drives every macro's write data. Each copy
+  // holds through its own output, which keeps synthesis from merging them.
+  // A copy sets on the same cycle as bist_active_q and, like it, clears
+  // only on reset.
+  always_ff @(posedge clk_bist) begin
+    for (int i = 0; i < 10; i++) begin
+      bist_select_q[i] <= !rst && (bist_select_q[i]
+                          || (state_q == BIST_DRAIN && !fills_outstanding));
+    end
+  end
+
   always_ff @(posedge clk_bist) begin
     read_pass_q   <= pass_q;
     read_expect_q <= ~element_q[0];
@@ -238,6 +252,7 @@ module cp_mbist #(
 
   assign bist_hold   = state_q != BIST_IDLE;
   assign bist_active = bist_active_q;
+  assign bist_select = bist_select_q;
   assign bist_done   = done_q;
   assign bist_fail   = fail_q;
 

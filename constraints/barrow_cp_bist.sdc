@@ -14,9 +14,9 @@ set_case_analysis 0 [get_ports scan_en]
 # controller and the TAP reset follows trst_n.
 set_case_analysis 0 [get_ports scan_mode]
 # BIST owns the macros in this mode, so the wrappers' multiplexers are held
-# on the BIST side. The select is a register, with a copy for each macro,
-# so the case is set on every copy's output, and QN low means the register
-# holds 1.
-set_case_analysis 0 [get_pins {u_mbist.bist_active_q_reg/QN u_mbist.bist_select_q*_reg/QN}]
+# on the BIST side. The select is a register, with a copy for each macro
+# (named after the macro wrapper's select input), so the case is set on
+# every copy's output, and QN low means the register holds 1.
+set_case_analysis 0 [get_pins {u_mbist.bist_active_q_reg/QN u_ring_q*.bist_active_reg/QN u_argstore.u_arg_bank*.bist_active_reg/QN}]
 
 source constraints/ports_functional.sdc

@@ -668,8 +668,10 @@ flag and ``bist_active``.
 13.6 BIST
 ---------
 
-``cp_mbist`` drives ``bist_hold``, ``bist_active`` (register ``bist_active_q``), and for the macros a chip enable per
-ring and per bank, one write enable, one address and one data background bit. Each lane passes its lane-selected ring data to the comparator (``bist_line[l][255:0]``), and the lane select follows
+``cp_mbist`` drives ``bist_hold``, ``bist_active`` (register ``bist_active_q``), one copy of it for each macro's
+multiplexer (``bist_select[9:0]``: rings 0 to 7, then banks 0 and 1; registers ``bist_select_q``, set and cleared on
+the same cycles as ``bist_active_q``; synthesis names each copy after its wrapper's select input,
+``u_ring_qN.bist_active_reg`` and ``u_argstore.u_arg_bankN.bist_active_reg``), and for the macros a chip enable per ring and per bank, one write enable, one address and one data background bit. Each lane passes its lane-selected ring data to the comparator (``bist_line[l][255:0]``), and the lane select follows
 ``bist_sel_odd`` while ``bist_active`` is high. The ring data pass through the queues' line registers first, so a
 macro read in cycle t reaches the comparator in cycle t+2. The argument banks' read data go to their own comparators.
 

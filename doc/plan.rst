@@ -522,6 +522,20 @@ standard cells of the scan-inserted netlist plus the macros over the core. The p
 of standard cells and 15,258 um2 of macros, is 22,758 um2 / 0.54 = 42,144 um2, or 251.4 by 167.6 um. The flow
 computes the outline from the synthesized netlist, and the outline is fixed at RTL freeze.
 
+RTL freeze is declared at commit 2ec433d, whose last change gave each macro its own copy of the BIST select. The
+outline that the flow measured on that netlist (run 8 of the Barrow-CP Run Record) is fixed:
+
+==============================  ======================================================================
+Die                             265.302 x 176.850 um (46,919 um2), aspect 1.50
+Core                            260.982 x 172.530 um (45,027 um2)
+Standard cells, synthesized     9,004.7 um2 (61,310 cells, 11,826 flops)
+Macros                          15,257.8 um2 (ten)
+Starting utilization            53.9% (54% asked; the die snaps to the placement grid)
+==============================  ======================================================================
+
+After freeze an RTL change needs a reason from a report, a review or a failing test, and its commit gives that
+reason.
+
 12.2 Macro placement
 --------------------
 

@@ -18,6 +18,13 @@ on that database in groups, and every miss stands in `signoff/pending` with its 
 constrained and exceptions checks had not reported on the routed database when the run was recorded. Every own
 script passes on the final netlist. `make signoff` has not yet run end to end.
 
+## RTL freeze
+
+The RTL is frozen at commit 2ec433d. The outline measured on that netlist is fixed: a die of 265.302 x 176.850 um
+(46,919 um2, 1.5:1), a core of 260.982 x 172.530 um, and 53.9% starting utilization (9,004.7 um2 of synthesized
+standard cells and 15,257.8 um2 of macros). Any later RTL change gives its reason (a report, a review or a failing
+test) in its commit. CI measures coverage on every run.
+
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that gave it.

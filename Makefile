@@ -50,9 +50,11 @@ ci: mutants coverage gpl_checks early check_floorplan fourstate
 # ----------------------------------------------------------------------------
 # Run record
 # ----------------------------------------------------------------------------
-# The committed picture is a 32-colour copy of the placement image (ImageMagick).
-runs_picture: layout_image
+# The committed pictures are 32-colour copies (ImageMagick) of the placement
+# image and of the final stage's routed image, 800 pixels wide.
+runs_picture: layout_image $(FLOW_BUILD)/9_final.odb
 	convert $(FLOW_BUILD)/reports/4_place.png -colors 32 -strip PNG8:runs/placed.png
+	convert $(FLOW_BUILD)/reports/9_final.png -resize 800x -colors 32 -strip PNG8:runs/routed.png
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

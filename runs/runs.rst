@@ -23,6 +23,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 5     argument banks in scan      scan         -65.7       -18,273       +8.4        -         -      9,490
 6     first tree and route        global rt.   -192.9      -203,384      +1.1        0         -      10,324
 7     first full pass             GDS          -35.9       -315          -3.7        0         22851  9,818
+8     frozen RTL, full route      final        -24.8       -233          -16.3       0         0      10,298
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -32,7 +33,9 @@ free). The mode constraints of run 3 give -31.7 ps in ``func``, ``bist`` and ``t
 enables low. Its mode constraints give -50.6 ps (TNS -2,873 ps) in ``func``, ``bist`` and ``tap`` and +278.9 ps in
 ``shift`` and ``capture``. Run 6 is a trial of the clock-tree and global-route scripts on the database of run 4. Run 7 is the RTL of commit
 93a6eb5 taken to GDS, with the detailed route stopped after its first iteration. Its figures are from the final
-stage with extracted parasitics under the flow's constraints, and its DRC count is the router's own.
+stage with extracted parasitics under the flow's constraints, and its DRC count is the router's own. Run 8 is the
+frozen RTL of commit 2ec433d, routed to the router's end; its row gives the final stage before the ECO, in the same
+terms, and its record gives the ECO and the sign-off run.
 
 2. Records
 ==========
@@ -43,3 +46,4 @@ stage with extracted parasitics under the flow's constraints, and its DRC count 
 .. include:: run05_placement_spread.rst
 .. include:: run06_backend_trial.rst
 .. include:: run07_first_full_pass.rst
+.. include:: run08_frozen_rtl.rst

@@ -1,0 +1,67 @@
+2.7 Frozen RTL, spread placement, full route
+--------------------------------------------
+
+Run 8 is the frozen RTL of commit 2ec433d, built by one ``make signoff`` from an empty build folder at twelve flow
+threads (``FLOW_THREADS=12``, sign-off at fourteen). It differs from run 7 in four ways, each from a report of run
+7. Each macro's multiplexer has its own copy of the BIST select register, because the one register that drove all
+ten was the ``func`` setup miss (-35.9 ps). The flow's SDC gives ``scan_mode`` the shift budget of ``scan_en``,
+since with the 470 ps mission budget it was the false worst path at global route. The placement density is 0.45 in
+place of 0.62, because at 0.62 the cells filled the middle band and left the rest of the free core area empty.
+The router runs to its own limit of iterations, and the ECO's flow pass also repairs slew and capacitance.
+
+The front end gave these figures. The placed figures are with ideal clocks and estimated wires.
+
+.. code-block:: text
+
+   synthesis   61,310 cells, 54,757 without buffers, 11,826 flops (11,815 scan), 135 clock gates
+   floorplan   die 265.302 x 176.850 um, core 260.982 x 172.530 um, 53.9% utilization
+   placement   flow setup WNS -1.1 ps TNS -4.3 ps, 55.7% utilization (30 minutes)
+   scan        16 chains of 738 or 739 flops, 2 lockup latches (chain 10: core_clk 612, reg_clk 88, tck 38)
+
+Synthesis names each select copy after its wrapper's input (``u_ring_qN.bist_active_reg``,
+``u_argstore.u_arg_bankN.bist_active_reg``), and the ``bist`` and ``tap`` constraints hold those names. The
+copies cost 2,355 more synthesized cells than run 7 (1,615 without buffers); the macro multiplexers no longer share
+one select. At 0.45 the placement covers the whole free area between the rings (the placed picture of this run).
+
+.. code-block:: text
+
+   after clock tree and repair            after global route and repair
+   setup WNS slow (ps)         -0.7       setup WNS slow (ps)         -6.2
+   setup TNS slow (ps)         -0.7       setup TNS slow (ps)         -8.2
+   hold WNS fast (ps)          +2.5       hold WNS fast (ps)          -3.8
+   hold buffers      3438  3.44% of area  hold buffers     4317  4.21% of area
+   clock buffers     1533  3.85% of area  clock buffers    1533  3.75% of area
+   core_clk, reg_clk, tck mean arrival at SS: 583.1, 584.3, 595.3 ps after global route
+
+Global routing ended with no overflow, M2 at 55.9% of its resources, M3 at 49.7% and M4 at 43.6%. Before its
+repair the global route read -107.5 ps (TNS -19,231 ps), against -159.3 ps in run 7; the worst path after repair
+is the BIST comparator's OR tree from a lane's line register (-6.2 ps), with 48 ps of adverse skew.
+
+The detailed router's first iteration took 40 minutes at twelve threads and left 22,974 violations, as many as the
+first iteration of run 7 (22,851) with the cells at 0.62. Spreading the cells therefore did not lower the router's
+first-pass count; two thirds of the violations are again on M2, most of them end-of-line keep-out between signal
+wires (each counted three times in the router's report). The later iterations cleared them, and the route ended
+clean after 2 hours 46 minutes (peak 34 GB):
+
+.. code-block:: text
+
+   iteration   0      1      2      3    4 (guides)  5 (guides)  6 (stubborn)
+   violations  22974  2462   1241   16   1           1           0
+   minutes     40     73     40     14   1           0.2         1.3
+   wire        949 mm on M2 to M7, no wire on M1, M8 or M9
+
+So the router's time goes into its first three iterations, which reroute every net, and not into a long tail. The
+final stage filled the rows, extracted parasitics and streamed the GDS. Under the flow's constraints with extracted
+parasitics it read as follows, before the ECO.
+
+.. code-block:: text
+
+   cells (no taps or fill)               69434
+   cell area (um2)                     10298.1
+   LVT cells                              2591    3.7%
+   hold buffers                           4317   4.21% of area
+   setup WNS slow (ps)                   -24.8
+   setup TNS slow (ps)                  -232.7
+   hold WNS fast (ps)                    -16.3
+   hold TNS fast (ps)                   -225.6
+   core_clk, reg_clk, tck mean arrival slow (ps)  546.8, 532.8, 547.2

@@ -8,7 +8,7 @@ scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 7 of the Barrow-CP Run Record: eight staging rings in facing pairs on the
+The picture shows the routed design of run 8 of the Barrow-CP Run Record (final stage, before the ECO): eight staging rings in facing pairs on the
 north and south edges, the two argument banks on the north edge to the east, and the lanes, fences and dispatch
 logic in the middle band.
 

@@ -19,9 +19,12 @@ BACKEND_ROUTE  := $(FLOW_BUILD)/8_route.odb
 BACKEND_FINAL  := $(FLOW_BUILD)/9_final.odb
 BACKEND_ECO    := $(FLOW_BUILD)/10_eco.odb
 
-# The views and the hand-off GDS come from the ECO database; set
-# BACKEND_HANDOFF = 9_final to take them from the final stage instead.
-BACKEND_HANDOFF ?= 10_eco
+# The views and the hand-off GDS come from the stage that sign-off judges,
+# the ECO database unless SIGNOFF_STAGE = 9_final is given. The stage is set
+# here, ahead of the rules, because make expands a rule's prerequisites as it
+# reads them.
+SIGNOFF_STAGE  ?= 10_eco
+BACKEND_HANDOFF ?= $(SIGNOFF_STAGE)
 BACKEND_VIEWS  := $(FLOW_BUILD)/views/barrow_cp.lef
 BACKEND_COMMON := flow/backend_common.tcl $(FLOW_KIT)
 BACKEND_ENV    := FLOW_THREADS=$(FLOW_THREADS)

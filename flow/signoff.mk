@@ -2,9 +2,9 @@
 # signoff.mk  Full sign-off run and the coverage check
 # ============================================================================
 
-# The hand-off stage that is judged. 10_eco is the default; SIGNOFF_STAGE =
-# 9_final judges the final stage without the ECO.
-SIGNOFF_STAGE   ?= 10_eco
+# The hand-off stage that is judged, SIGNOFF_STAGE (flow/backend.mk). 10_eco
+# is the default; SIGNOFF_STAGE = 9_final judges the final stage without the
+# ECO, views included.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/full
 SIGNOFF_LOGS    ?= $(BUILD)/signoff/scripts
 SIGNOFF_CORES   ?= 8
@@ -25,7 +25,6 @@ SIGNOFF_VARS    := CHECKS_DB=$(FLOW_BUILD)/$(SIGNOFF_STAGE).odb \
 # The command and every own script run even when an earlier one fails, so
 # that one run lists all the open work. SIGNOFF OPEN exits 0 but counts as
 # not passed here.
-signoff: BACKEND_HANDOFF = $(SIGNOFF_STAGE)
 signoff: bump_feeds $(FLOW_BUILD)/$(SIGNOFF_STAGE).odb $(FLOW_BUILD)/$(SIGNOFF_STAGE).gds views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log

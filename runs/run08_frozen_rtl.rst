@@ -65,3 +65,10 @@ parasitics it read as follows, before the ECO.
    hold WNS fast (ps)                    -16.3
    hold TNS fast (ps)                   -225.6
    core_clk, reg_clk, tck mean arrival slow (ps)  546.8, 532.8, 547.2
+
+The ECO's first pass (hold under the shift constraints) found 1,068 endpoints below its margin at its start, with
+-87.7 ps on ``rst_core_n`` into its synchronizer, and repair met hold with 954 new or resized cells; 1,897 nets lost
+their wires. Its detailed route, however, worked through the whole die again: its first iteration had reached 60%
+after 28 minutes with 2,236 violations, at the pace of the full route's first iteration, so a pass would have taken
+about as long as the route itself. The pass was stopped there, the ECO is not in this run, and the sign-off judges
+the final stage (``make signoff SIGNOFF_STAGE=9_final``), in the same build folder.

@@ -12,11 +12,10 @@ The picture shows the routed design of run 8 of the Barrow-CP Run Record (final 
 north and south edges, the two argument banks on the north edge to the east, and the lanes, fences and dispatch
 logic in the middle band.
 
-**Status: not signed off.** Run 7 took the design from synthesis to GDS, but its detailed route stopped after the
-router's first iteration and keeps 22,851 router violations, and the ECO was not run. The sign-off checks were run
-on that database in groups, and every miss stands in `signoff/pending` with its figure. The clocks, sdc,
-constrained and exceptions checks had not reported on the routed database when the run was recorded. Every own
-script passes on the final netlist. `make signoff` has not yet run end to end.
+**Status: not signed off.** Run 8 took the frozen RTL from synthesis to a clean detailed route (no router
+violation) and GDS, and `make signoff SIGNOFF_STAGE=9_final` judged its final stage. The ECO was stopped, because its
+router pass reworks the whole die and takes as long as the route, so the slack and slew misses of the final stage
+stand in `signoff/pending` with their figures. Until the run 8 figures are entered below, the table gives run 7.
 
 ## RTL freeze
 

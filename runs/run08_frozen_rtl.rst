@@ -72,3 +72,39 @@ their wires. Its detailed route, however, worked through the whole die again: it
 after 28 minutes with 2,236 violations, at the pace of the full route's first iteration, so a pass would have taken
 about as long as the route itself. The pass was stopped there, the ECO is not in this run, and the sign-off judges
 the final stage (``make signoff SIGNOFF_STAGE=9_final``), in the same build folder.
+
+The whole sign-off ran on the final stage at fourteen cores in 48 minutes (``make signoff SIGNOFF_STAGE=9_final``,
+``SIGNOFF_RECORD=1``, which wrote ``runs/signoff.csv``), followed by the own scripts on the final netlist. Its main
+lines, with the pending list of run 7 still in place:
+
+.. code-block:: text
+
+   PASS  lock, design, bench (17 of 17), coverage (99.9% lines, 99.8% branches), mutants (93.3%, control 100%)
+   PASS  size, structure, equiv, rtl, crossings (22 of 22), gatesim (24 of 24, BIST run included)
+   PASS  placement, macros, grid, power (53.8 mW at TT, 36.2 mW of it in macros), ir (1.51%, 10.6 mV)
+   PASS  parasitics, corners (20 of 20), constrained (40 of 40), exceptions (3 of 3), goals, faults
+   N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels
+   OPEN  slack        setup func, bist, tap -24.8 ps at SS (29 endpoints); hold -16.3 ps at FF (84 endpoints);
+                      shift and capture hold -88.3 ps at SS, -83.8 ps at FF (rst_core_n into its synchronizer)
+   OPEN  electrical   slew over 0.32 ns on 24 pins at SS (worst 0.468 ns), 3 at TT and FF
+   FAIL  clocks       core_clk port registers up to 107 ps from the mean at SS (limit 58.8 ps), 267 of 757;
+                      clock-pin slew 122.7 ps at TT on 50 of 11,828 pins (limit 60 ps)
+   FAIL  sdc          scan_in and scan_out carry a 470 ps budget in func, bist and tap, where the
+                      specification gives them none (6 of 54 items)
+   FAIL  routing, drc, lvs, record   only on their pending rows of run 7: nothing fails under them
+   SIGNOFF FAIL (22 passed)
+
+   CHECK_CHAINS PASS   16 chains of 738 or 739 flops, 2 lockups, 2,689 hold buffers on scan links
+   CHECK_CELLS PASS    SLVT 0%, LVT 3.7%, hold buffers 4.21% of cell area
+   CHECK_OUTLINE PASS  die 265.302 x 176.850 um, aspect 1.500, 53.9% at floorplan, 56.8% routed
+   SHIFT PASS          16 chains, 803 cycles at 10 ns
+   FOURSTATE PASS      400 core_clk cycles after reset, every control output known
+   IDLE_POWER          IDLE_LINE
+
+With the pending rows of routing, DRC, LVS and the record removed, ``signoff run --only lvs,drc,routing`` on the same
+stage gave LAYOUT_RERUN. The misses of slack and electrical are those that the ECO's passes repair; clocks and sdc
+were reported on a routed database for the first time (run 7's timing audit had not finished). The mutants check
+passes with two survivors: a changed loop-active value in the branch that raises the loop-length error (by reading
+the RTL the queue stays in ERROR until it is enabled again, which clears the value, so the mutant looks equivalent;
+this was not proved), and the lane's busy term held at 1 by a stuck line-valid register, which only keeps a lane's
+clock gate open and which no bench test observes.

@@ -1,0 +1,19 @@
+name,figure,value
+barrow_cp,bench_dispatches_per_kcycle,500
+barrow_cp,bench_idle_end_ns,10013
+barrow_cp,bench_idle_start_ns,4013
+barrow_cp,bench_workload_end_ns,5146
+barrow_cp,bench_workload_start_ns,2794
+barrow_cp,cell_area_um2,10298.1
+barrow_cp,core_area_um2,45027.2
+barrow_cp,die_area_um2,46918.7
+barrow_cp,excepted_endpoints,660
+barrow_cp,exceptions,25
+barrow_cp,hold_slack_ns,-0.088338
+barrow_cp,max_delays_ns,1.176
+barrow_cp,period_ns,1.176
+barrow_cp,power_mw,53.8093
+barrow_cp,setup_slack_ns,-0.024835
+barrow_cp,synth_cells,61300
+barrow_cp,timed_endpoints,144560
+barrow_cp,wire_length_um,949106

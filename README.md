@@ -12,10 +12,11 @@ The picture shows the routed design of run 8 of the Barrow-CP Run Record (final 
 north and south edges, the two argument banks on the north edge to the east, and the lanes, fences and dispatch
 logic in the middle band.
 
-**Status: not signed off.** Run 8 took the frozen RTL from synthesis to a clean detailed route (no router
-violation) and GDS, and `make signoff SIGNOFF_STAGE=9_final` judged its final stage. The ECO was stopped, because its
-router pass reworks the whole die and takes as long as the route, so the slack and slew misses of the final stage
-stand in `signoff/pending` with their figures. Until the run 8 figures are entered below, the table gives run 7.
+**Status: not signed off.** Run 8 took the frozen RTL from an empty build folder through a clean detailed route
+(no router violation) to GDS, and `make signoff SIGNOFF_STAGE=9_final` judged its final stage. The ECO was stopped,
+because its router pass reworks the whole die and takes as long as the route. On that stage routing, DRC and LVS
+pass, and the misses in slack, electrical, clocks and sdc stand in `signoff/pending` with their figures. Every own
+script passes on the final netlist.
 
 ## RTL freeze
 
@@ -27,44 +28,45 @@ test) in its commit. CI measures coverage on every run.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that gave it.
-Figures come from run 7 (commit db71089) unless noted. Routed figures are on a database that still has router
-violations, and figures that include an SRAM arc rest on a typical-only model and are estimates.
+Figures come from the sign-off run of run 8 (design, constraints and flow of commit 73610eb; final stage, no ECO) unless noted. Figures that include
+an SRAM arc rest on a typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, `func` | WNS >= 0 at SS, routed | -35.9 ps, 35 endpoints (BIST select fan-out into the ring write data) | run 7, `slack` |
-| Setup, `bist`, `tap` | WNS >= 0 at SS | -25.4 ps, 31 endpoints | run 7, `slack` |
-| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | met | run 7, `slack` |
-| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | -3.7 ps at FF, 10 endpoints; met at SS | run 7, `slack` |
-| Hold, `shift`, `capture` | >= 0 at SS and FF | -102.9 ps at SS, -94.1 ps at FF (`rst_core_n` into its synchronizer) | run 7, `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 7 pins over the 0.32 ns slew limit at SS (worst 0.403 ns) | run 7, `electrical` |
-| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | not yet measured on the routed design; `signoff run --early` passes on the placed one | run 7, `sdc`, `constrained` |
+| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | -24.8 ps at SS, 29 endpoints, -233 ps in all (fill-tag compare into `u_fetch.fill_tag_error_q`); +166.8 ps at TT, +222.6 ps at FF | run 8, `slack` |
+| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +138.2 ps at SS | run 8, `slack` |
+| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | -16.3 ps at FF (84 endpoints in `func` and `tap`, 61 in `bist`, from the `fill_tag` ports); +18.5 ps at SS | run 8, `slack` |
+| Hold, `shift`, `capture` | >= 0 at SS and FF | -88.3 ps at SS, -86.8 ps at TT, -83.8 ps at FF (`rst_core_n` into its synchronizer; 7 endpoints at SS, 100 at FF) | run 8, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 24 pins over the 0.32 ns slew limit at SS (worst 0.468 ns), 3 at TT and FF; capacitance met | run 8, `electrical` |
+| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 122.7 ps on 50 of 11,828 clock pins; core_clk port registers up to 107 ps from the mean at SS (267 of 757) | run 8, `clocks` |
+| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_in` and `scan_out` carry a 470 ps budget in `func`, `bist` and `tap`, where the specification gives them none | run 8, `sdc`, `constrained` |
 | Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload` |
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
-| Outline | 1.5:1 at 54% starting utilization | 263.682 x 175.770 um die (46,347 um2), 54.0% at floorplan | run 7, `check_outline` |
-| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 7, `check_outline` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (817 mm of wire); 14,913 rule violations left by the stopped route | run 7, `routing` |
-| Scan chains | 16, lengths within one flop, lockups at clock changes | 737 to 738 flops, 2 lockup latches, traced on the routed database | run 7, `check_chains_routed` |
-| Shift on the final netlist | every chain | 16 chains pass, 802 cycles at 10 ns | run 7, `shift_sim_final` |
-| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 7, `gatesim` |
+| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan, 56.8% routed | run 8, `check_outline` |
+| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 8, `check_outline` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (949 mm of wire), no router violation; `routing` passes | run 8, `routing` |
+| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 8, `check_chains_routed` |
+| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 8, `shift_sim_final` |
+| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 8, `gatesim` |
 | Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist | bench `test=bist`, `gatesim` |
-| Idle power | <= 15% of the workload's standard-cell power | 7.2% (1.150 mW against 16.064 mW, TT, extracted parasitics) | run 7, `idle_power` |
-| Gated flops | >= 90% | 98.3% (11,613 of 11,816) | run 7, `idle_power` |
-| SLVT share | <= 35% of cells | 0% (2,337 LVT of 66,149 cells) | run 7, `check_cells` |
-| Hold buffers | < 8% of cell area | 3.31% (3,186 cells, 325 um2) | run 7, `check_cells` |
-| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | VDD 1.69%, VSS 1.50% at 52.2 mW (macros at 3 mW each) | run 7, `power`, `ir` |
-| DRC | kit deck, no class beyond a stock block's | 712 markers in 16 rules beyond a stock block's, on 98 of 486 windows (the router keeps 22,851 violations) | run 7, `drc` |
-| LVS | every pin on its net | 1,247 shorts from the router's violations | run 7, `lvs` |
-| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 22 of 22 crossing items | run 7, `equiv`, `rtl`, `crossings` |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | CI, `coverage` |
-| Size | about 50,000 instances | 58,955 synthesized cells, 53,142 without buffers; 66,149 after routing | run 7 |
+| Idle power | <= 15% of the workload's standard-cell power | IDLE_FIGURE | run 8, `idle_power` |
+| Gated flops | >= 90% | GATED_FIGURE | run 8, `idle_power` |
+| SLVT share | <= 35% of cells | 0% (2,591 LVT of 69,434 cells) | run 8, `check_cells` |
+| Hold buffers | < 8% of cell area | 4.21% (4,317 cells, 433.7 um2) | run 8, `check_cells` |
+| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.51% (10.6 mV) at 53.8 mW (macros at 3 mW each) | run 8, `power`, `ir` |
+| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's, on the 98 of 486 windows that the deck ran on | run 8, `drc` |
+| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 8, `lvs` |
+| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 22 of 22 crossing items | run 8, `equiv`, `rtl`, `crossings` |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | run 8, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 100%; two survivors listed in the Run Record | run 8, `mutants` |
+| Size | about 50,000 instances | 61,310 synthesized cells, 54,757 without buffers; 69,434 after routing | run 8 |
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` and
 `--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
-scan-target check and the four-state reset check. It took 36 minutes on a clean clone at four flow threads.
+scan-target check and the four-state reset check. It took 46 minutes on a clean clone at four flow threads.
 
 | Command | What it does |
 |---|---|

@@ -99,10 +99,10 @@ lines, with the pending list of run 7 still in place:
    CHECK_OUTLINE PASS  die 265.302 x 176.850 um, aspect 1.500, 53.9% at floorplan, 56.8% routed
    SHIFT PASS          16 chains, 803 cycles at 10 ns
    FOURSTATE PASS      400 core_clk cycles after reset, every control output known
-   IDLE_POWER          IDLE_LINE
+   IDLE_POWER PASS     idle 1.203 mW against 17.590 mW on the workload, 6.8%; 98.3% of flops gated
 
 With the pending rows of routing, DRC, LVS and the record removed, ``signoff run --only lvs,drc,routing`` on the same
-stage gave LAYOUT_RERUN. The misses of slack and electrical are those that the ECO's passes repair; clocks and sdc
+stage gave LAYOUT_RERUN_RESULT. The misses of slack and electrical are those that the ECO's passes repair; clocks and sdc
 were reported on a routed database for the first time (run 7's timing audit had not finished). The mutants check
 passes with two survivors: a changed loop-active value in the branch that raises the loop-length error (by reading
 the RTL the queue stays in ERROR until it is enabled again, which clears the value, so the mutant looks equivalent;

@@ -49,8 +49,8 @@ an SRAM arc rest on a typical-only model and are estimates.
 | Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 8, `shift_sim_final` |
 | BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 8, `gatesim` |
 | Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist | bench `test=bist`, `gatesim` |
-| Idle power | <= 15% of the workload's standard-cell power | IDLE_FIGURE | run 8, `idle_power` |
-| Gated flops | >= 90% | GATED_FIGURE | run 8, `idle_power` |
+| Idle power | <= 15% of the workload's standard-cell power | 6.8% (1.203 mW against 17.590 mW, TT, extracted parasitics) | run 8, `idle_power` |
+| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 8, `idle_power` |
 | SLVT share | <= 35% of cells | 0% (2,591 LVT of 69,434 cells) | run 8, `check_cells` |
 | Hold buffers | < 8% of cell area | 4.21% (4,317 cells, 433.7 um2) | run 8, `check_cells` |
 | Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.51% (10.6 mV) at 53.8 mW (macros at 3 mW each) | run 8, `power`, `ir` |

@@ -102,7 +102,7 @@ lines, with the pending list of run 7 still in place:
    IDLE_POWER PASS     idle 1.203 mW against 17.590 mW on the workload, 6.8%; 98.3% of flops gated
 
 With the pending rows of routing, DRC, LVS and the record removed, ``signoff run --only lvs,drc,routing`` on the same
-stage gave LAYOUT_RERUN_RESULT. The misses of slack and electrical are those that the ECO's passes repair; clocks and sdc
+stage gave PASS for all three (lvs 7 of 7, drc 3 of 3, routing 6 of 6). The misses of slack and electrical are those that the ECO's passes repair; clocks and sdc
 were reported on a routed database for the first time (run 7's timing audit had not finished). The mutants check
 passes with two survivors: a changed loop-active value in the branch that raises the loop-length error (by reading
 the RTL the queue stays in ERROR until it is enabled again, which clears the value, so the mutant looks equivalent;

@@ -15,7 +15,7 @@ logic in the middle band.
 **Status: not signed off.** Run 8 took the frozen RTL from an empty build folder through a clean detailed route
 (no router violation) to GDS, and `make signoff SIGNOFF_STAGE=9_final` judged its final stage. The ECO was stopped,
 because its router pass reworks the whole die and takes as long as the route. On that stage routing, DRC and LVS
-pass, and the misses in slack, electrical, clocks and sdc stand in `signoff/pending` with their figures. Every own
+pass (the whole run failed them only on run 7's pending rows, since removed, and a rerun of the three passes), and the misses in slack, electrical, clocks and sdc stand in `signoff/pending` with their figures. Every own
 script passes on the final netlist.
 
 ## RTL freeze

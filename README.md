@@ -66,7 +66,7 @@ an SRAM arc rest on a typical-only model and are estimates.
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` and
 `--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
-scan-target check and the four-state reset check. It took 46 minutes on a clean clone at four flow threads.
+scan-target check and the four-state reset check. It took 46 to 52 minutes on a clean clone at four flow threads.
 
 | Command | What it does |
 |---|---|

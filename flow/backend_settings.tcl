@@ -32,8 +32,11 @@ set cts_reference_clock    core_clk
 set cts_balanced_clocks    {reg_clk tck}
 set cts_cluster_size       20
 set cts_cluster_diameter   40
-set cts_setup_margin       0
-set cts_hold_margin        5
+# Setup repair after the tree carries what global and detailed routing
+# took from the worst path in runs 7 and 8 (6 to 9 ps to global route, then
+# 19 ps to the routed database). Hold waits for global route, where the
+# port gates are balanced and the clock wires routed.
+set cts_setup_margin       30
 set cts_repair_tns         100
 
 # ----------------------------------------------------------------------------
@@ -44,10 +47,29 @@ set cts_repair_tns         100
 # first-pass violations at a flat 0.25, so global routes keep off it.
 set grt_adjustments        {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_iterations         100
-set grt_repair             1
 set grt_repair_tns         20
-set grt_setup_margin       0
-set grt_hold_margin        5
+
+# Clock corrections (clock_balance.tcl). A clock pin at 119 ps at SS on
+# global-route parasitics reached 123 ps at TT once routed (run 8), and the
+# specification allows 60 ps at TT. At 50 ps the split took in 70 leaf
+# nets of the lanes that routed within the limit. A delay buffer of the
+# tree's chains gives 20.6 ps at SS.
+set grt_clock_slew         60
+set grt_clock_group_radius 30
+set grt_clock_split_buffer BUFx8_ASAP7_75t_L
+set grt_balance_rounds     2
+set grt_balance_step       20.6
+set grt_balance_threshold  15
+set grt_register_bound     55
+
+# Margins over what detailed routing took in run 8: setup 18.6 ps from
+# global route to the routed database, hold at FF 12.5 ps, and slew on the
+# lengthened nets up to 0.468 ns against 0.32.
+set grt_setup_margin       20
+set grt_hold_margin        20
+set grt_test_hold_margin   20
+set grt_slew_margin        30
+set grt_cap_margin         20
 
 # ----------------------------------------------------------------------------
 # Detailed route

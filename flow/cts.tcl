@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] backend_common.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 
 # The scan stage's database, or the placed one before scan stitching exists.
 set checkpoint $build_dir/5_scan.odb
@@ -96,10 +97,9 @@ report_to cts_pre_repair.txt {
 }
 
 # ----------------------------------------------------------------------------
-# Timing repair at both corners
+# Setup repair at both corners
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -verbose
-repair_hold $cts_hold_margin
 
 detailed_placement
 check_placement -verbose
@@ -110,5 +110,6 @@ check_placement -verbose
 estimate_parasitics -placement
 write_summary cts
 write_timing_reports cts
+report_port_skew cts_port_skew.txt
 
 write_stage 6_cts

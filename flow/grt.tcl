@@ -1,9 +1,16 @@
 # ============================================================================
-# grt.tcl  Global route and repair on its parasitics
+# grt.tcl  Global route, clock balance and repair on its parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] backend_common.tcl]
-load_stage $build_dir/6_cts.odb
+source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Two sessions: the clock corrections, then the repairs. The repairs stop
+# with EST-0104 on the nets that the corrections moved within one session,
+# so they start from a database and a global route of their own.
+set step $::env(FLOW_GRT_STEP)
+load_stage $build_dir/[expr {$step eq "clock" ? "6_cts" : "7_grt_clock"}].odb
 
 # The router finds the clock nets through the timer, so the SDC comes first.
 read_built_sdc
@@ -21,30 +28,71 @@ pin_access
 report_to grt_route.txt {
     global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion -verbose
 }
+estimate_parasitics -global_routing
+report_port_skew [expr {$step eq "clock" ? "grt_port_skew_tree.txt" : "grt_port_skew_balanced.txt"}]
+
+# Changes to the placement go through an incremental route, so that the
+# parasitics of the next step come from routes again.
+proc reroute_changes {script} {
+    global congestion place_pad_left place_pad_right grt_iterations
+    global_route -start_incremental
+    uplevel 1 $script
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    if {[catch {
+        global_route -end_incremental -congestion_report_file $congestion
+        estimate_parasitics -global_routing
+    } message]} {
+        puts "grt: incremental route stopped ($message), routing in full"
+        global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion
+        estimate_parasitics -global_routing
+    }
+}
 
 # ----------------------------------------------------------------------------
-# Repair on global-route parasitics
+# Clock corrections
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
+# Judged on global-route parasitics, which put the port registers within
+# 20 ps of their routed arrival in run 8, where the placement estimate was
+# up to 80 ps off. A second round corrects what the first one's wires moved.
+if {$step eq "clock"} {
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    reroute_changes {
+        split_slow_clock_nets $grt_clock_slew $grt_clock_group_radius $grt_clock_split_buffer
+    }
+    for {set round 0} {$round < $grt_balance_rounds} {incr round} {
+        foreach kind {late_gates early_gates late_registers early_registers} {
+            reroute_changes {
+                balance_port_gates $kind $grt_balance_step $grt_balance_threshold $grt_register_bound
+            }
+        }
+    }
+    write_stage 7_grt_clock
+    exit
+}
+
 report_to grt_pre_repair.txt {
     report_tns -digits 1
     report_wns -digits 1
     report_worst_slack -min -digits 1
 }
 
-set_placement_padding -global -left $place_pad_left -right $place_pad_right
-if {$grt_repair} {
-    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
-
-    estimate_parasitics -global_routing
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# The margins cover what detailed routing takes (settings, Global route).
+reroute_changes {
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+}
+reroute_changes {
     repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -verbose
     repair_hold $grt_hold_margin
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
+}
+# Hold buffers on long nets can break the slew limit that the repair
+# before them met.
+reroute_changes {
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 }
 check_placement -verbose
 
@@ -65,8 +113,7 @@ if {$antenna_layers} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-write_summary grt
-write_timing_reports grt
+write_summary grt_func
+write_timing_reports grt_func
 
-write_stage 7_grt
+write_stage 7_grt_func

@@ -12,9 +12,12 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The markers of every iteration are kept, since the first iterations
+# decide the route's run time.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
+    -drc_report_iter_step 1 \
     -droute_end_iter $drt_end_iteration \
     -verbose 1
 set violations [drt::detailed_route_num_drvs]

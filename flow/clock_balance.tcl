@@ -1,0 +1,214 @@
+# ============================================================================
+# clock_balance.tcl  Port-gate latency and clock-net slew after the tree
+# ============================================================================
+# Sourced by the clock-tree and global-route stages after port_skew.tcl.
+
+# ----------------------------------------------------------------------------
+# Port-register gates
+# ----------------------------------------------------------------------------
+# The tree builder balances each clock gate's subtree with a chain of delay
+# buffers ahead of the gate. For the single-level gates in front of port
+# registers (the fetch intake gate in run 8) the chain came out long, and
+# those registers arrived up to 107 ps after the mean at SS, against 58.8.
+# The chain is corrected here from the measured arrivals: a gate whose port
+# registers sit late is moved up its chain by as many buffers as the offset
+# is worth, and one that sits early gets delay buffers at its clock pin.
+
+# Every core_clk port register: {pin offset gate}, the offset from the
+# core_clk mean at the slow corner in ps.
+proc port_register_offsets {} {
+    global port_interfaces
+    set arrivals [dict create]
+    lassign [::clock_arrival::measure core_clk] name pins means
+    dict for {pin corner_times} $pins {
+        dict set arrivals [sta::get_full_name $pin] $corner_times
+    }
+    set mean [sta::time_sta_ui [dict get $means slow]]
+    set found [dict create]
+    foreach {interface clock ports} $port_interfaces {
+        if {$clock ne "core_clk"} continue
+        set direction [expr {[string match *_in $interface] ? "in" : "out"}]
+        foreach reg [port_registers $ports $direction] {
+            set key [get_full_name $reg]/CLK
+            if {![dict exists $arrivals $key slow] || [dict exists $found $key]} continue
+            set offset [expr {[sta::time_sta_ui [dict get $arrivals $key slow]] - $mean}]
+            dict set found $key [list $offset [clock_gate_of $reg]]
+        }
+    }
+    return $found
+}
+
+# Buffers above a pin, nearest first: the driver of its net, then each
+# buffer whose output drives nothing but the next one.
+proc clock_chain_above {iterm} {
+    set chain {}
+    set inst [net_driver [$iterm getNet]]
+    while {$inst ne ""} {
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+        if {[llength [$net getITerms]] != 2} break
+        set inst [net_driver $net]
+    }
+    return $chain
+}
+
+# Moves a pin onto the net of another pin through the timer's network
+# edits, which keep the parasitics of the incremental route in step (an
+# edit in the database alone stops the estimate with EST-0104).
+proc sta_pin {name} {
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc move_pin {pin_name to_pin_name} {
+    set pin [sta_pin $pin_name]
+    set target [get_nets -of_objects [sta_pin $to_pin_name]]
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $target $pin
+}
+
+# The buffer that drives a net, or "".
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { return $inst }
+        return ""
+    }
+    return ""
+}
+
+# One kind of move a call, since a net edited in the database and a buffer
+# inserted by the resizer can't share one incremental route (EST-0104):
+# late_gates, early_gates, late_registers or early_registers.
+proc balance_port_gates {kind step_ps threshold_ps register_bound_ps} {
+    global cts_delay_buffer
+    set block [ord::get_db_block]
+    set offsets [port_register_offsets]
+    set moved 0
+
+    # Gates whose port registers sit late or early as a group
+    set gates [dict create]
+    dict for {pin entry} $offsets {
+        lassign $entry offset gate
+        if {[string match "u_*" $gate] || [string match "g_*" $gate]} { dict lappend gates $gate $offset }
+    }
+    set grouped {}
+    dict for {gate values} $gates {
+        set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {abs($average) <= $threshold_ps} continue
+        lappend grouped $gate
+        set count [expr {int(round($average / $step_ps))}]
+        set inst [$block findInst $gate]
+        set clock_pin [$inst findITerm CLK]
+        if {$count > 0 && $kind eq "late_gates"} {
+            # The gate's clock pin moves to the input of the k-th buffer
+            # above it, which takes that part of the chain out.
+            set chain [clock_chain_above $clock_pin]
+            set count [expr {min($count, [llength $chain])}]
+            if {$count == 0} continue
+            set source [[lindex $chain [expr {$count - 1}]] getName]/A
+            move_pin $gate/CLK $source
+            puts [format "clock balance: %s %+.1f ps, %d buffers of its chain skipped" $gate $average $count]
+            incr moved
+        } elseif {$count < 0 && $kind eq "early_gates"} {
+            lassign [$inst getLocation] x y
+            for {set index 0} {$index < -$count} {incr index} {
+                insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $gate/CLK] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbalance_
+            }
+            puts [format "clock balance: %s %+.1f ps, %d delay buffers added" $gate $average [expr {-$count}]]
+            incr moved
+        }
+    }
+    if {$kind in {late_gates early_gates}} { return $moved }
+
+    # Single registers outside the bound: a late one is clocked from the net
+    # above its leaf buffer, an early one gets a delay buffer.
+    dict for {pin entry} $offsets {
+        lassign $entry offset gate
+        if {$gate in $grouped || abs($offset) <= $register_bound_ps} continue
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set name [[$iterm getInst] getName]
+        if {$offset > 0 && $kind eq "late_registers"} {
+            set leaf [net_driver [$iterm getNet]]
+            if {$leaf eq ""} continue
+            move_pin $name/CLK [$leaf getName]/A
+            puts [format "clock balance: %s %+.1f ps, clocked above its leaf buffer %s" $name $offset [$leaf getName]]
+            incr moved
+        } elseif {$offset < 0 && $kind eq "early_registers"} {
+            lassign [[$iterm getInst] getLocation] x y
+            insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbalance_
+            puts [format "clock balance: %s %+.1f ps, one delay buffer added" $name $offset]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Clock-net slew
+# ----------------------------------------------------------------------------
+# The specification holds clock pins to 60 ps at TT. A small gate's subtree
+# can end on one leaf buffer whose sinks lie far apart (the BIST select
+# copies sit beside their macros), and its slew then reaches 120 ps. Such a
+# net gets a buffer for each group of sinks that lies away from its driver.
+proc split_slow_clock_nets {slew_ps radius_um buffer} {
+    set radius [ord::microns_to_dbu $radius_um]
+    set nets [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $slew_ps} continue
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+    }
+    set split 0
+    dict for {name net} $nets {
+        # Groups of sinks within the radius of their first member
+        set groups {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] gx gy members
+                if {abs($gx - $x) + abs($gy - $y) <= $radius} {
+                    lappend members [list $pin $x $y]
+                    lset groups $index [list $gx $gy $members]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} { lappend groups [list $x $y [list [list $pin $x $y]]] }
+        }
+        if {[llength $groups] < 2} continue
+        # The group nearest the driver stays on the net.
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+        set nearest 0
+        set best 1e12
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] gx gy
+            set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+        }
+        set groups [lreplace $groups $nearest $nearest]
+        foreach group $groups {
+            set members [lindex $group 2]
+            set sx 0
+            set sy 0
+            foreach member $members {
+                incr sx [lindex $member 1]
+                incr sy [lindex $member 2]
+            }
+            set count [llength $members]
+            insert_buffer -buffer_cell $buffer -load_pins [lmap member $members { lindex $member 0 }] \
+                -buffer_name clksplit_ \
+                -location [list [ord::dbu_to_microns [expr {$sx / $count}]] [ord::dbu_to_microns [expr {$sy / $count}]]]
+        }
+        puts "clock slew: $name, [llength $groups] distant sink groups buffered"
+        incr split
+    }
+    return $split
+}

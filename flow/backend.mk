@@ -51,11 +51,12 @@ views: $(BACKEND_VIEWS)
 # Input stamps
 # ----------------------------------------------------------------------------
 $(FLOW_BUILD)/stamps/cts: $(BACKEND_INPUT) flow_force
-	@$(FLOW_STAMP) $@ $(BACKEND_INPUT) flow/cts.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAMP) $@ $(BACKEND_INPUT) flow/cts.tcl flow/port_skew.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
 	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Clock tree'
 
 $(FLOW_BUILD)/stamps/grt: $(BACKEND_CTS) flow_force
-	@$(FLOW_STAMP) $@ $(BACKEND_CTS) flow/grt.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAMP) $@ $(BACKEND_CTS) flow/grt.tcl flow/grt_modes.tcl flow/port_skew.tcl flow/clock_balance.tcl \
+	    $(BACKEND_COMMON) $(FLOW_SDC) \
 	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Clock tree' flow/backend_settings.tcl@'Global route'
 
 $(FLOW_BUILD)/stamps/route: $(BACKEND_GRT) flow_force
@@ -81,8 +82,15 @@ $(BACKEND_CTS): $(FLOW_BUILD)/stamps/cts
 	$(call flow_openroad,cts,6_cts,$(BACKEND_ENV) FLOW_CHECKPOINT=$(BACKEND_INPUT))
 	@cat $(FLOW_BUILD)/reports/cts_summary.txt
 
+# Global route and the clock corrections, the repair under the flow's SDC,
+# then hold repair under the shift and capture constraints, then the flow's
+# SDC again.
 $(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
-	$(call flow_openroad,grt,7_grt,$(BACKEND_ENV))
+	$(call flow_openroad,grt,7_grt_clock,$(BACKEND_ENV) FLOW_GRT_STEP=clock)
+	$(call flow_openroad,grt,7_grt_func,$(BACKEND_ENV) FLOW_GRT_STEP=repair)
+	$(call flow_openroad,grt_modes,7_grt_shift,$(BACKEND_ENV) FLOW_GRT_MODE=shift FLOW_GRT_INPUT=7_grt_func FLOW_GRT_OUTPUT=7_grt_shift)
+	$(call flow_openroad,grt_modes,7_grt_capture,$(BACKEND_ENV) FLOW_GRT_MODE=capture FLOW_GRT_INPUT=7_grt_shift FLOW_GRT_OUTPUT=7_grt_capture)
+	$(call flow_openroad,grt_modes,7_grt,$(BACKEND_ENV) FLOW_GRT_MODE=flow FLOW_GRT_INPUT=7_grt_capture FLOW_GRT_OUTPUT=7_grt)
 	@cat $(FLOW_BUILD)/reports/grt_summary.txt
 
 $(BACKEND_ROUTE): $(FLOW_BUILD)/stamps/route
@@ -108,15 +116,32 @@ $(FLOW_BUILD)/klayout.lyt: $(BACKEND_KIT)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(BACKEND_LEFS) --reference-dir $(FLOW_BUILD)
 
-$(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/klayout.lyt
+define stream_gds
 	@mkdir -p $(FLOW_LOGS)
-	@echo "flow: $*.gds"
+	@echo "flow: $(1).gds"
 	@GDS_ALLOW_EMPTY='$(BACKEND_EMPTY)' QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz \
-	    -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_BUILD)/$*.def \
+	    -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_BUILD)/$(1).def \
 	    -rd in_files="$(BACKEND_GDS)" -rd seal_file="" -rd layer_map="" \
-	    -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd out_file=$@ \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/$*_gds.log 2>&1 \
-	    || { tail -n 30 $(FLOW_LOGS)/$*_gds.log; rm -f $@; exit 1; }
+	    -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd out_file=$(FLOW_BUILD)/$(1).gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/$(1)_gds.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/$(1)_gds.log; rm -f $(FLOW_BUILD)/$(1).gds; exit 1; }
+endef
+
+# An ECO whose two passes changed nothing hands on the final stage's GDS.
+$(FLOW_BUILD)/10_eco.gds: $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/klayout.lyt
+	@if [ -f $(FLOW_BUILD)/reports/10_eco_shift_unchanged ] && [ -f $(FLOW_BUILD)/reports/10_eco_unchanged ]; then \
+	    $(MAKE) --no-print-directory $(FLOW_BUILD)/9_final.gds && cp $(FLOW_BUILD)/9_final.gds $@ && \
+	    echo "flow: 10_eco.gds is 9_final.gds, the ECO changed nothing"; \
+	else \
+	    $(MAKE) --no-print-directory $(FLOW_BUILD)/10_eco.stream; \
+	fi
+
+.PHONY: $(FLOW_BUILD)/10_eco.stream
+$(FLOW_BUILD)/10_eco.stream:
+	$(call stream_gds,10_eco)
+
+$(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/klayout.lyt
+	$(call stream_gds,$*)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

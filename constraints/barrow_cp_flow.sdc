@@ -6,4 +6,7 @@
 
 source constraints/clocks_functional.sdc
 source constraints/common.sdc
+# The scan pins take the shift budget here (ports_functional.sdc), where the
+# mission modes cut them.
+set scan_pins_timed 1
 source constraints/ports_functional.sdc

@@ -32,15 +32,6 @@ set_input_delay  {*}$core_outside -min 0   $disp_in
 set_output_delay {*}$core_outside -max 470 $disp_out
 set_output_delay {*}$core_outside -min 0   $disp_out
 
-# Scan pins carry no mission traffic. They are held to the dispatch budget
-# so that a path from the chain ends is still timed.
-set scan_in_ports  [get_ports {scan_in[*]}]
-set scan_out_ports [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_outside -max 470 $scan_in_ports
-set_input_delay  {*}$core_outside -min 0   $scan_in_ports
-set_output_delay {*}$core_outside -max 470 $scan_out_ports
-set_output_delay {*}$core_outside -min 0   $scan_out_ports
-
 # scan_en changes only in scan shift, where the tester gives it 4.5 ns of
 # the 10 ns period. It keeps the same 5.5 ns to the flops here, so that the
 # flow's SDC, which leaves it free, sizes its tree for shift and not for a
@@ -51,6 +42,26 @@ set scan_enable_delay [expr {4500 - $shift_period + $core_period}]
 set scan_static_ports [get_ports {scan_en scan_mode}]
 set_input_delay  {*}$core_outside -max $scan_enable_delay $scan_static_ports
 set_input_delay  {*}$core_outside -min 0                  $scan_static_ports
+
+# Scan pins carry no mission traffic, and the specification gives them a
+# budget only in shift and capture. The flow's own SDC sets scan_pins_timed
+# and gives them the same shift budget as scan_en, so that the pre-route
+# repairs size the chain ends for shift.
+set scan_in_ports  [get_ports {scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+if {[info exists scan_pins_timed] && $scan_pins_timed} {
+    set_input_delay  {*}$core_outside -max $scan_enable_delay $scan_in_ports
+    set_input_delay  {*}$core_outside -min 0                  $scan_in_ports
+    set_output_delay {*}$core_outside -max $scan_enable_delay $scan_out_ports
+    set_output_delay {*}$core_outside -min 0                  $scan_out_ports
+} else {
+    # With scan_en held at 0 in func, bist and tap, no flop selects its scan
+    # input, so a scan_in value never reaches a register's state.
+    set_false_path -from $scan_in_ports
+    # scan_out shows the last flop of its chain, which nothing outside the
+    # block reads in func, bist or tap (the integration notes say so).
+    set_false_path -to $scan_out_ports
+}
 
 # ----------------------------------------------------------------------------
 # reg_clk interface

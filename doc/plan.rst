@@ -571,7 +571,41 @@ queue, and the lane select and the BIST comparison follow that register. The wri
 read data to the lanes and the descriptors to the dispatch stage each carry a pipeline register, since none of them
 is latency-critical. Placed timing at the slow corner must come within 5% of the period (59 ps) before routing.
 
-12.4 Power grid
+The repairs after placement carry margins for what the later stages take. In run 8 the worst setup path lost 5.5 ps
+from the tree to global route and 18.6 ps from global route to the routed database, and hold at FF lost 12.5 ps from
+global route to the routed database. The margins are set from those figures and are listed in the next table.
+
+============================  ==========  ==========================================================================
+Repair                        Margin      Reason
+============================  ==========  ==========================================================================
+Setup after the tree          30 ps       What global and detailed routing took in run 8, rounded up
+Setup at global route         20 ps       What detailed routing took in run 8 (18.6 ps)
+Hold at global route          20 ps       What detailed routing took at FF in run 8 (12.5 ps), with the test modes
+Slew at global route          30%         Routed nets reached 0.468 ns against 0.32 ns in run 8
+Capacitance at global route   20%         As the placement stage
+============================  ==========  ==========================================================================
+
+Hold is repaired first at global route, under the flow's constraints and then under those of ``shift`` and
+``capture``, whose one tester source times the reset pins, the chains and the ports in a way that the flow's
+constraints do not. The flow's constraints are read again last, and their repair runs once more.
+
+12.4 Clock tree
+---------------
+
+The tree builder balances each clock gate's subtree by a chain of delay buffers ahead of the gate. The specification
+holds every register on a port path within 5% of the period (58.8 ps) of its clock's mean arrival, at every corner.
+In run 8 the chain ahead of the fetch intake gate came out about four buffers too long, and its 266 port registers
+arrived up to 107 ps after the mean at SS. Placement-stage estimates of those arrivals were up to 80 ps off the
+routed figures, and global-route estimates were within 20 ps, so the tree is corrected at global route.
+
+The correction measures the port registers grouped by the clock gate above them. A gate whose registers sit more than
+15 ps late on average has its clock pin moved up its delay chain by one buffer for each 20.6 ps (one buffer's delay
+at SS), and an early one gets delay buffers at its clock pin. A single port register still more than 55 ps off is
+clocked from the net above its leaf buffer, or gets a delay buffer. Two rounds are made, each judged on a new global
+route. A clock net whose sinks see more than 60 ps at SS gets a buffer for each group of distant sinks (30 um), since
+one such net, the BIST select copies beside their macros, reached 123 ps at TT when routed in run 8.
+
+12.5 Power grid
 ---------------
 
 The grid uses M1 and M2 rails, M5 and M6 straps, M7 stitching and an M8 and M9 mesh. Supply enters from a bump array

@@ -51,52 +51,6 @@ proc layout_state {} {
     return [list $instances $nets]
 }
 
-# The router rips up every net of each window in its first three passes,
-# so on a routed block a small change cost as much as the whole route (run
-# 8: 60% of the first pass after 28 minutes for 1,897 nets). The nets that
-# keep their wires are therefore made special for the router, with their
-# shapes copied into special wires, so that it sees them as fixed and routes
-# only the changed nets. They are restored once it is done.
-proc hold_routed_nets {rewire} {
-    global block
-    set held {}
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $rewire [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set special [odb::dbSWire_create $net ROUTED]
-        set paths [odb::dbWirePathItr]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    set box [$shape getBox]
-                    odb::dbSBox_create $special $via \
-                        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] NONE
-                } else {
-                    odb::dbSBox_create $special [$shape getTechLayer] \
-                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                }
-            }
-        }
-        $net setSpecial
-        lappend held $net
-    }
-    return $held
-}
-
-proc release_held_nets {held} {
-    foreach net $held {
-        foreach special [$net getSWires] { odb::dbSWire_destroy $special }
-        $net clearSpecial
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Repair on the final stage's parasitics
 # ----------------------------------------------------------------------------
@@ -131,6 +85,7 @@ if {[timing_met $pass]} {
     lassign [layout_state] instances_before nets_before
 
     remove_fillers
+    global_route -start_incremental
     if {$pass ne "shift" && [electrical_misses] > 0} {
         puts "eco: [electrical_misses] pins over the slew or capacitance limit"
         repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -180,19 +135,14 @@ if {[timing_met $pass]} {
     }
     puts "eco: [llength $changed] new or resized cells, [dict size $rewire] nets routed again"
 
-    set held [hold_routed_nets $rewire]
-    puts "eco: [llength $held] nets held as routed"
-    # The changed nets, now the only ones that are not special, get fresh
-    # guides from a global route of their own, on fresh pin access points.
-    pin_access
-    global_route -congestion_iterations $grt_iterations \
-        -congestion_report_file $build_dir/reports/${output}_congestion.rpt
+    # The router rips up every net of each window in its first three passes
+    # whatever was changed, so this costs about as much as the whole route.
+    global_route -end_incremental -congestion_report_file $build_dir/reports/${output}_congestion.rpt
     detailed_route \
         -output_drc $build_dir/reports/${output}_drc.rpt \
         -droute_end_iter $drt_end_iteration \
         -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    release_held_nets $held
     filler_placement $final_fillers
     global_connect
 }

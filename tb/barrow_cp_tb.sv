@@ -1513,8 +1513,10 @@ module barrow_cp_tb;
   task automatic check_fail_bits(input logic [10:0] status);
     if (status[10:1] !== faulty_macros) begin
       for (int macro = 0; macro < 10; macro++) begin
-        if (status[macro + 1] !== faulty_macros[macro]) begin
-          $display("  macro %0d %s", macro, faulty_macros[macro] ? "has a fault but passed" : "failed");
+        if (status[macro + 1] !== faulty_macros[macro] && faulty_macros[macro]) begin
+          $display("  macro %0d has a fault but passed", macro);
+        end else if (status[macro + 1] !== faulty_macros[macro]) begin
+          $display("  macro %0d failed", macro);
         end
       end
       fail($sformatf("BIST fail bits %010b, the faulty macros are %010b", status[10:1], faulty_macros));
@@ -1739,6 +1741,96 @@ module barrow_cp_tb;
   endtask
 
   // ==========================================================================
+  // Timed restarts
+  // ==========================================================================
+  // A queue restarted from the same head must send its first fetch request
+  // in the same cycle whatever stopped it. A loop left active by an error
+  // would hand the fetch its loop start as the free pointer for one cycle
+  // and move that request. The first restart of each queue sets the count.
+  int restart_cycles [8] = '{default: -1};
+
+  task automatic restart_queue(input int queue, input int state, input int error);
+    logic [31:0] status;
+    real         phase;
+    longint      start;
+    longint      first_edge;
+    int          cycles;
+    int          waited;
+
+    // Quiet engine and register port
+    start = core_cycles;
+    while (!l2_quiet() || fetch_valid) begin
+      @(posedge core_clk);
+      if (core_cycles - start > 20000) begin
+        fail("fills still outstanding before a restart");
+      end
+    end
+    repeat (20) @(posedge reg_clk);
+
+    // The reg_clk edge that takes the write is kept a quarter period or more
+    // from every core_clk rising edge, where the request's synchronizer
+    // could take it in either cycle
+    do begin
+      @(posedge reg_clk);
+      phase = ($realtime + REG_PERIOD) / core_period;
+      phase = phase - $floor(phase);
+    end while (phase > 0.25 && phase < 0.75);
+    reg_drive(1'b1, 1'b1, queue_register(queue, 8), 32'h1);
+    @(posedge reg_clk);
+
+    fork
+      begin
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+          if (waited > 4000) begin
+            fail($sformatf("no reg_ack for the restart of queue %0d", queue));
+          end
+        end while (reg_ack !== 1'b1);
+        reg_release();
+        while (reg_ack !== 1'b0) begin
+          @(posedge reg_clk);
+        end
+      end
+      begin
+        @(posedge core_clk);
+        first_edge = edge_now();
+        while (fetch_valid !== 1'b1 || int'(fetch_tag[8:6]) != queue) begin
+          @(posedge core_clk);
+          if (edge_now() - first_edge > 2000) begin
+            fail($sformatf("queue %0d sent no fetch request after its restart", queue));
+          end
+        end
+        cycles = int'(edge_now() - first_edge);
+      end
+    join
+
+    $display("queue %0d restarted, first fetch request in cycle %0d after the write", queue, cycles);
+    if (restart_cycles[queue] < 0) begin
+      restart_cycles[queue] = cycles;
+    end else if (cycles != restart_cycles[queue]) begin
+      fail($sformatf("queue %0d sent its first fetch request in cycle %0d of this restart, %0d before",
+                     queue, cycles, restart_cycles[queue]));
+    end
+
+    // Stopped again, then disabled
+    wait_state(queue, state, status);
+    if (state == 4 && int'(status[7:4]) != error) begin
+      fail($sformatf("queue %0d stopped with error %0d, expected %0d", queue, status[7:4], error));
+    end
+    start = core_cycles;
+    while (!l2_quiet()) begin
+      @(posedge core_clk);
+      if (core_cycles - start > 20000) begin
+        fail("fills still outstanding after a restart");
+      end
+    end
+    reg_write(queue_register(queue, 8), 32'h0);
+    wait_state(queue, 0, status);
+  endtask
+
+  // ==========================================================================
   // Actions
   // ==========================================================================
   task automatic action(input string line);
@@ -1880,6 +1972,11 @@ module barrow_cp_tb;
 
       "tap_no_shift": begin
         tap_no_shift();
+      end
+
+      "restart": begin
+        void'($sscanf(line, "%s %s %d %d %d", keyword, name, first, second, third));
+        restart_queue(first, second, third);
       end
 
       "idle": begin

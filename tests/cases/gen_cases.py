@@ -548,6 +548,28 @@ def case_control(rng):
     script.go("plain")
     final_checks(script)
     script.disable(range(8))
+
+    # Timed restarts from head 1 after END and after a bad LOOP length. The
+    # core reset clears every loop start, which then differs from the head.
+    script.action("reset_core")
+    script.comment("restart after END and after a bad LOOP length")
+    script.begin(KNOBS_QUIET)
+    looped = []
+    for q in range(8):
+        ended = layout.region(1)
+        script.program(ended, finish([]))
+        looped.append(layout.region(1))
+        script.program(looped[q], finish([m.pkt_loop(0, 2)]))
+        script.base(q, ended)
+        script.enable(q)
+    script.go("plain")
+    script.disable(range(8))
+    for q in range(8):
+        script.action(f"restart {q} 3 0")
+        script.base(q, looped[q])
+        script.action(f"restart {q} 4 3")
+        script.action(f"restart {q} 4 3")
+    final_checks(script)
     return script
 
 

@@ -22,6 +22,7 @@ include model/model.mk
 -include flow/checks.mk
 -include flow/sims.mk
 -include flow/signoff.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -33,7 +34,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) -j $(MUTANT_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 fourstate:
 	bash scripts/fourstate.sh
@@ -41,11 +42,40 @@ fourstate:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-early: $(FLOW_PLACED)
-	signoff run $(CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
+# The checks run side by side on a 15-core runner. Until placement ends, the
+# flow takes CI_FLOW_THREADS, the bench and mutants MUTANT_CORES and coverage
+# COVERAGE_CORES. The placed database is then read at once by the six timing
+# sessions, gpl_checks, the early run and check_floorplan. Every signoff run
+# has its own folder.
+CI_JOBS         ?= 10
+CI_FLOW_THREADS ?= 8
+CI_MODE_THREADS ?= 1
+MUTANT_CORES    ?= 4
+EARLY_CORES     ?= 6
+CI_TIMING       := $(FLOW_MODES:%=ci_timing_%)
 
-ci: mutants coverage gpl_checks early check_floorplan fourstate
+.PHONY: ci_checks ci_gpl_checks $(CI_TIMING)
+
+early: $(FLOW_PLACED)
+	signoff run $(CONFIG) -j $(EARLY_CORES) --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
+
+# A failed check lets the others finish, and each target's output is
+# printed in one piece when it ends.
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=target \
+	    FLOW_THREADS=$(CI_FLOW_THREADS) ci_checks
 	@echo "ci: 6 passed, 0 failed"
+
+ci_checks: mutants coverage $(CI_TIMING) ci_gpl_checks early check_floorplan fourstate
+
+# Each mode of flow_timing, and gpl_checks without it, in a make of its own.
+# These makes take the placed database as built (-o), so that they never
+# rewrite the stage stamps at the same time.
+$(CI_TIMING): ci_timing_%: $(FLOW_PLACED)
+	@$(MAKE) --no-print-directory -o $(FLOW_PLACED) FLOW_MODES=$* FLOW_THREADS=$(CI_MODE_THREADS) flow_timing
+
+ci_gpl_checks: $(FLOW_PLACED)
+	@$(MAKE) --no-print-directory -o $(FLOW_PLACED) -o flow_timing gpl_checks
 
 # ----------------------------------------------------------------------------
 # Run record

@@ -108,3 +108,41 @@ passes with two survivors: a changed loop-active value in the branch that raises
 the RTL the queue stays in ERROR until it is enabled again, which clears the value, so the mutant looks equivalent;
 this was not proved), and the lane's busy term held at 1 by a stuck line-valid register, which only keeps a lane's
 clock gate open and which no bench test observes.
+
+2.7.1 Mutant survivors
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two survivors were taken up again on the same frozen RTL, which did not change.
+
+The changed loop-active value is not equivalent. A queue that stops on a bad LOOP length keeps its loop flag set
+until the next enable clears it, and in the first cycle of that restart it hands the fetch its loop start as the
+free pointer in place of its head. When the two differ in ring fullness, the restarted queue sends its first fetch
+request one cycle early. The control case therefore ends with timed restarts. After a core reset every queue stops
+on END at head 1 and is restarted three times, once on END and twice on a LOOP of length 0, and every restart must
+send its first fetch request in the same cycle after the reg_clk edge that takes the enable write. On the RTL and
+on the synthesized and final netlists of this run each restart takes 8 cycles. With the mutant, queue 5 takes 7
+cycles to restart from the error, and the control run fails.
+
+The busy term held at 1 keeps the clock gate of lane 2 open, which no port can show. With the gate closed, every
+register behind it would load its own value. The queues are stopped or idle with no line, read, redirect or
+request pending, their enables have settled, the lane's port registers are empty, and the gates of the line,
+record and descriptor registers are closed. The one input that the gate's enable does not cover is an argument
+response. The argument store sends it two cycles after a grant, and a granted queue keeps its line valid, and so
+the gate open, until the record arrives. A model check of ``cp_lane`` (SymbiYosys with ABC's PDR, from a start of
+zeros) proved this hold condition in every reachable state, with the response timing of ``cp_argstore``, a BIST
+flag that holds until reset and ``scan_en`` low as the lane's environment. The same check fails without the
+response timing, and with ``line_valid_q`` taken out of the busy term. The check was run outside the repository,
+and the environment it assumes was read from the RTL, not proved.
+
+``signoff run signoff/barrow_cp.toml -j 4 --only lock,design,bench,mutants`` on the new bench drew the same
+mutants as the run:
+
+.. code-block:: text
+
+   PASS  bench     17 of 17
+   PASS  mutants   96.7% (29 of 30, 2 more proved equivalent), control 100% (20 of 20, 2 more)
+                   survivor: the busy term of lane 2, queue 0, held at 1 (cp_lane_queue.sv, line 543)
+
+The coverage check of a CI run on the new bench gave 99.9% of lines and 99.8% of branches, as before. The gatesim
+check was not rerun. The control run alone passes on the synthesized and final netlists of this run, from random
+starts and from all ones.

@@ -55,12 +55,16 @@ if {[info exists scan_pins_timed] && $scan_pins_timed} {
     set_output_delay {*}$core_outside -max $scan_enable_delay $scan_out_ports
     set_output_delay {*}$core_outside -min 0                  $scan_out_ports
 } else {
+    set_input_delay  {*}$core_outside -max 470 $scan_in_ports
+    set_input_delay  {*}$core_outside -min 0   $scan_in_ports
     # With scan_en held at 0 in func, bist and tap, no flop selects its scan
-    # input, so a scan_in value never reaches a register's state.
-    set_false_path -from $scan_in_ports
-    # scan_out shows the last flop of its chain, which nothing outside the
-    # block reads in func, bist or tap (the integration notes say so).
-    set_false_path -to $scan_out_ports
+    # input, so a scan_in value reaches no register and the pins are held.
+    set_case_analysis 0 $scan_in_ports
+    # scan_out shows the last flop of its chain, which nothing outside reads
+    # in these modes. It keeps the dispatch budget, so that the path from
+    # the chain end stays timed.
+    set_output_delay {*}$core_outside -max 470 $scan_out_ports
+    set_output_delay {*}$core_outside -min 0   $scan_out_ports
 }
 
 # ----------------------------------------------------------------------------

@@ -148,10 +148,10 @@ so that shift and capture never write a macro and BIST cannot start during scan 
 the tester drives every input and strobes every output of the block, and each pin has the scan-pin budget against
 its own domain's clock.
 
-In ``func``, ``bist`` and ``tap`` the ``scan_in`` and ``scan_out`` pins are cut from timing. ``scan_en`` is held at
-0 there, so no flop takes its scan input and a ``scan_in`` value never reaches a register. ``scan_out`` carries the
-last flop of its chain in every mode, so it toggles in mission use, and it must not be read outside shift and
-capture.
+In ``func``, ``bist`` and ``tap`` the ``scan_in`` pins are held at 0 for timing. ``scan_en`` is held at 0 there, so
+no flop takes its scan input and a ``scan_in`` value never reaches a register. ``scan_out`` carries the last flop of
+its chain in every mode, so it toggles in mission use, and it must not be read outside shift and capture. It keeps
+the dispatch budget in these modes, which the specification does not give it (section 8).
 
 2.3 Port Budgets
 ----------------
@@ -169,7 +169,8 @@ Ports                                    Clock                            Functi
 ``disp_*``                               ``core_clk``                     470 ps              4.5 ns
 ``reg_*``                                ``reg_clk``                      4 ns                4.5 ns
 ``tap_*``                                ``tck``                          18 ns               4.5 ns
-``scan_in[15:0]``, ``scan_out[15:0]``    ``core_clk``                     Not timed           4.5 ns
+``scan_in[15:0]``                        ``core_clk``                     Held at 0           4.5 ns
+``scan_out[15:0]``                       ``core_clk``                     470 ps              4.5 ns
 ``scan_en``                              ``core_clk``                     Held at 0           4.5 ns in shift
 ``rst_core_n``, ``rst_reg_n``            Own clock, to the first stage    1.176 ns            4.5 ns
 ``trst_n``                               ``tck``, to the TAP group        1.176 ns            Held at 0

@@ -460,6 +460,7 @@ and ``signoff/pending`` lists every open sign-off item with its figure. The item
 timing misses of run 8 at the ports. The ``core_clk`` port registers arrive up to 107 ps from their mean at SS,
 against a limit of 58.8 ps, so the port budgets of section 2.3 hold only within that skew. Hold from the
 ``fill_tag`` ports misses by 16.3 ps at FF in ``func``, ``bist`` and ``tap``, and hold in ``shift`` and ``capture``
-misses by 88.3 ps on ``rst_core_n`` into its synchronizer. Until the ECO repairs these two, the top level must give
-``fill_tag`` a minimum delay of at least 16.3 ps at FF, counted like the budgets, and the tester should keep
-``rst_core_n`` steady in shift and capture.
+misses by 88.3 ps on ``rst_core_n`` into its synchronizer. Until a routed run repairs these two, the top level must
+give ``fill_tag`` a minimum delay of at least 16.3 ps at FF, counted like the budgets, and the tester should keep
+``rst_core_n`` steady in shift and capture. ``scan_out`` carries the dispatch budget in ``func``, ``bist`` and
+``tap`` (section 2.2), which the specification does not give it.

@@ -12,11 +12,15 @@ The picture shows the routed design of run 8 of the Barrow-CP Run Record (final 
 north and south edges, the two argument banks on the north edge to the east, and the lanes, fences and dispatch
 logic in the middle band.
 
-**Status: not signed off.** Run 8 took the frozen RTL from an empty build folder through a clean detailed route
-(no router violation) to GDS, and `make signoff SIGNOFF_STAGE=9_final` judged its final stage. The ECO was stopped,
-because its router pass reworks the whole die and takes as long as the route. On that stage routing, DRC and LVS
-pass (the whole run failed them only on run 7's pending rows, since removed, and a rerun of the three passes), and the misses in slack, electrical, clocks and sdc stand in `signoff/pending` with their figures. Every own
-script passes on the final netlist.
+**Status: not signed off.** The last sign-off is that of run 8, which took the frozen RTL from an empty build folder
+through a clean detailed route (no router violation) to GDS; `make signoff SIGNOFF_STAGE=9_final` judged its final
+stage, since its ECO was stopped. On that stage routing, DRC and LVS pass, and the misses in slack, electrical,
+clocks and sdc stand in `signoff/pending` with their figures. Every own script passes on its final netlist.
+
+Run 9 (Run Record, section 2.8) takes up those four classes before routing: the clock tree is corrected at global
+route so that the port registers sit at the mean, slow clock nets are split, and hold is repaired under the flow,
+shift and capture constraints with margins taken from runs 7 and 8. It was judged at global route, where one of 757
+port registers is still over the limit; it has not been routed yet, so the table below still gives run 8.
 
 ## RTL freeze
 
@@ -66,7 +70,10 @@ an SRAM arc rest on a typical-only model and are estimates.
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` and
 `--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
-scan-target check and the four-state reset check. It took 46 to 52 minutes on a clean clone at four flow threads.
+scan-target check and the four-state reset check. The checks run side by side: the bench, mutants and coverage
+beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 37 minutes on a clean clone at commit 8053906,
+while the machine also ran a twelve-thread global route. The aim of 20 minutes is not met: placement is the long
+pole, and most of it is the resizer inside timing-driven global placement, which runs on one core.
 
 | Command | What it does |
 |---|---|
@@ -76,6 +83,7 @@ scan-target check and the four-state reset check. It took 46 to 52 minutes on a 
 | `make scan check_chains shift_sim` | Scan stitching, chain check, shift simulation on the stitched netlist |
 | `make cts grt route final eco` | Clock tree, routing, final database and GDS, timing ECO |
 | `make views` | Hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
+| `make handoff` | The hand-off set of the judged stage in `build/flow/handoff/`, with its manifest; `make handoff_cases` for the chain-order writer's bad inputs |
 | `make signoff` | Everything to the hand-off, the whole sign-off and the own scripts (`SIGNOFF_STAGE=9_final` judges the final stage without the ECO) |
 | `make check_chains_routed check_cells check_outline` | Own layout checks on the routed database, with `make layout_cases` for their bad inputs |
 | `make shift_sim_final fourstate_final idle_power` | Own simulations on the final netlist, with `make sims_cases` for their bad inputs |
@@ -86,6 +94,13 @@ scan-target check and the four-state reset check. It took 46 to 52 minutes on a 
 
 A stage is redone when the content of its inputs changes. `build/` holds every result and can be a link to a cache
 folder.
+
+`make handoff` collects the hand-off set of the judged stage (`SIGNOFF_STAGE`) in `build/flow/handoff/`: the GDS, the
+scan-inserted netlist, the chain order traced on the routed database (its format is in the Barrow-CP Integration
+Notes, section 1.1), the SDC of each of the five modes as written from it, the LEF, the Liberty models at SS, TT and
+FF, and the SPEF, which is one extraction for every corner. `MANIFEST.txt` gives each file with the command and
+stage that made it, its size and its SHA-256. The target builds no stage and no view, and it fails when the views do
+not come from the judged stage. `make signoff` runs it last and counts it as one more item.
 
 ## Tools
 

@@ -1,0 +1,111 @@
+2.8 Port gates balanced at global route
+---------------------------------------
+
+Run 9 is the frozen RTL of commit 2ec433d with the flow of commit d767c97 and the constraints of commit 8053906. It
+takes up the four classes that run 8's sign-off left open. Synthesis, floorplan and power grid were taken from run 8,
+since none of their inputs changed, and placement onwards was built again at ten to twelve flow threads.
+
+The causes, read from run 8's reports, were these:
+
+- The tree builder balanced each clock gate's subtree with a chain of delay buffers ahead of the gate. The chain of
+  the fetch intake gate (eleven buffers) came out about four buffers too long, so its 266 port registers arrived up
+  to 107 ps after the mean at SS, against 58.8 ps. The same late clock gave the ``fill_tag`` hold misses at FF and
+  the intake-tag setup miss.
+- The placement-stage estimate of those arrivals was up to 80 ps off the routed figure, while a global route of the
+  tree's database came within 20 ps of it (run 8: intake gate +61 to +102 ps at global route, up to +107 ps routed).
+- The BIST select copies beside the ten macros hung on one leaf buffer of the BIST gate's subtree (13 sinks, 54.6 fF,
+  119 ps at SS), the clock-pin slew miss at TT.
+- The pre-route repairs ran with no setup margin and a 5 ps hold margin, under the flow's constraints only, so the
+  shift and capture hold paths reached the routed database unrepaired.
+
+The flow now corrects the tree at global route (Plan, Timing margins and Clock tree). The port-register spread is
+reported by interface and corner at the tree and at global route (``cts_port_skew.txt``, ``grt_port_skew_*.txt``).
+The typical corner is not loaded in the flow, so its spread is sign-off's alone.
+
+.. code-block:: text
+
+   placement   flow setup WNS -4.1 ps TNS -9.7 ps, 55.7% utilization
+   scan        16 chains of 738 or 739 flops, 2 lockup latches (chain 10)
+   tree        setup WNS +17.6 ps (placement estimate, margin 30 ps), no hold repair
+               64,298 cells, 9,694.7 um2, 1,525 clock buffers
+
+Port-register arrival against the core_clk mean at SS, in ps, by the clock gate above the registers. The tree
+column is the placement estimate after the tree, the others are on global-route parasitics.
+
+.. code-block:: text
+
+   gate                        registers   tree          global route    corrected
+   fetch intake                266         +21.9 +36.0   +26.5 +54.4     -1.7 +30.4
+   fill write                  54          -16.4 -5.0    -21.4 -2.4      -21.2 +32.0
+   dispatch output             256         -4.0 +11.7    -6.8 +25.1      -6.3 +54.4
+   ungated (root)              145         +24.0 +121.6  +20.1 +104.7    +19.6 +83.7
+   BIST                        1           +90.8         +64.8           +6.2
+   port registers over 58.8    -           48            8               1
+
+The correction moved the intake gate up its chain by one buffer and the BIST gate by six, and clocked the core reset
+synchronizer's output register (``u_reset_core.rst_q_reg``) from above its leaf buffer twice. It split 23 clock nets
+whose sinks saw more than 60 ps. The one register still over the limit is ``u_reset_core.rst_q_reg`` at +83.7 ps
+(SS) and +74.7 ps (FF). One split had put it behind a buffer of its own (+134.6 ps), and the two moves took back
+only part of that.
+
+The repairs then ran on a new global route of the corrected tree, first under the flow's constraints, then hold
+under ``shift`` and ``capture``, then the flow's constraints again. Global routing ended with no overflow (M2 at
+54.1% of its resources, M3 at 47.2%, M4 at 40.0%; 1,055 mm of global wire).
+
+.. code-block:: text
+
+   global route, flow constraints     before repair   after repair   after the test modes and the last pass
+   setup WNS slow (ps)                -60.9           -5.5           +7.1   (TNS 0)
+   hold WNS fast (ps)                 -161.5          -19.6          -0.1
+   shift hold (worst, both corners)   -               -193.5, +14.8 after its pass
+   capture hold                       -               +14.8, +20.0 after its pass
+   hold buffers                       -               6,407          6,597, 6.33% of cell area
+   cells, area                        -               71,553         71,757, 10,521.4 um2, 4.3% LVT, no SLVT
+
+Each mode read on the final global-route database (its own constraints, global-route parasitics):
+
+.. code-block:: text
+
+   mode      setup SS (ps)   TNS (ps)   hold SS (ps)   hold FF (ps)   TNS FF (ps)
+   func      +7.1            0          +28.9          -0.1           -0.1
+   bist      -16.4           -171.4     +43.8          +20.0          0
+   tap       +7.1            0          +40.7          -0.1           -0.1
+   shift     +71.4           0          +28.9          -13.6          -13.7
+   capture   +71.4           0          +28.9          -13.6          -13.7
+
+The last pass under the flow's constraints took back part of the test-mode repair: ``shift`` and ``capture`` ended at
++14.8 and +20.0 ps after their own passes and at -13.6 ps after it, on ``rst_core_n`` into
+``u_reset_core.meta_q_reg``. That register hangs on the split net that made ``rst_q`` late, and its scan input held
+the flow's hold repair at -78.9 ps for most of an hour. ``bist`` is not among the modes that the flow repairs, and
+its setup misses by 16.4 ps. The margins of 20 ps were therefore not reached at global route.
+
+The stage times, at ten threads to the tree and twelve from global route (the machine also ran a CI rehearsal and
+checks of other work beside it):
+
+.. code-block:: text
+
+   placement 32 min, scan 0.5 min, clock tree 17 min,
+   global route: clock corrections 17 min, flow repair 117 min (of which about 85 min hold repair of 7,281
+   endpoints, which inserted only a few hundred buffers after the first minutes), shift 2.4 min, capture 2.4 min,
+   last flow pass 5 min
+
+Moving the whole hold repair from the tree stage to global route cost more than an hour, because each change is
+timed on routed parasitics, and the one endpoint that it could not fix kept it busy. The next run gets back a hold
+repair after the tree with the global-route margin, leaving global route the remainder.
+
+What the run leaves open, with the fix that follows from it:
+
+- The slew split puts a buffer at the far group's centre, which adds its delay to that group. It made the core reset
+  synchronizer 50 ps later and caused both the remaining port-register miss and the reset hold misses. A split must
+  not add delay to a port register or a synchronizer: its buffer goes beside the driver, or the group joins the
+  nearest leaf of its own gate.
+- The test-mode passes and the flow pass have to repeat until no mode moves, and ``bist`` joins them.
+- The detailed route was started after global route, at fourteen threads, and did not finish in this session; the
+  router now writes its markers after every iteration, to find the cause of the first iteration's 23,000 M2
+  markers.
+- A held-net ECO route was tried on run 8's database: the nets that keep their wires were made special with their
+  shapes copied into special wires, so that the router would take only the changed ones. Pin access then crashed
+  (SIGSEGV in ``odb::dbITerm::setAccessPoint``), and without a new pin access the router stopped on stale guides
+  (DRT-0218 on 1,002 of 1,897 changed nets). The ECO keeps the plain reroute, which costs about as much as the route.
+- The sign-off of the func-mode scan-pin constraints is not yet judged by a full run; the early run of CI passes
+  ``sdc`` (54 of 54), ``constrained`` (40 of 40) and ``exceptions`` (3 of 3) with them.

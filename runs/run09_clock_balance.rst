@@ -96,7 +96,8 @@ repair after the tree with the global-route margin, leaving global route the rem
 What the run leaves open, with the fix that follows from it:
 
 - The slew split puts a buffer at the far group's centre, which adds its delay to that group. It made the core reset
-  synchronizer 50 ps later and caused both the remaining port-register miss and the reset hold misses. A split must
+  synchronizer about 30 ps later at SS (65 ps through the split buffer and its wire at FF) and caused both the
+  remaining port-register miss and the reset hold misses. A split must
   not add delay to a port register or a synchronizer: its buffer goes beside the driver, or the group joins the
   nearest leaf of its own gate.
 - The test-mode passes and the flow pass have to repeat until no mode moves, and ``bist`` joins them.

@@ -20,7 +20,18 @@ clocks and sdc stand in `signoff/pending` with their figures. Every own script p
 Run 9 (Run Record, section 2.8) takes up those four classes before routing: the clock tree is corrected at global
 route so that the port registers sit at the mean, slow clock nets are split, and hold is repaired under the flow,
 shift and capture constraints with margins taken from runs 7 and 8. It was judged at global route, where one of 757
-port registers is still over the limit; it has not been routed yet, so the table below still gives run 8.
+port registers is still over the limit; it has not been routed yet, so the targets table below still gives run 8.
+The next table compares the two runs by class. Run 9's figures are on global-route parasitics, under each mode's
+own constraints, and are not sign-off figures.
+
+| Class | Run 8, routed, sign-off | Run 9, global route |
+|---|---|---|
+| Port registers off the core_clk mean (limit 58.8 ps) | 267 of 757 over at SS, worst +107 ps | 1 of 757 over, `u_reset_core.rst_q_reg` +83.7 ps at SS |
+| Setup `func`, `tap` / `bist` at SS | -24.8 ps / -24.8 ps | +7.1 ps / -16.4 ps |
+| Hold `func`, `bist`, `tap` at FF | -16.3 ps | -0.1 ps / +20.0 ps / -0.1 ps |
+| Hold `shift`, `capture` at FF | -83.8 ps | -13.6 ps (`rst_core_n` into its synchronizer) |
+| Hold buffers | 4.21% of cell area | 6.33% of cell area |
+| Global-route overflow | 0 | 0 |
 
 ## RTL freeze
 

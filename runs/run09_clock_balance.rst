@@ -101,9 +101,13 @@ What the run leaves open, with the fix that follows from it:
   not add delay to a port register or a synchronizer: its buffer goes beside the driver, or the group joins the
   nearest leaf of its own gate.
 - The test-mode passes and the flow pass have to repeat until no mode moves, and ``bist`` joins them.
-- The detailed route was started after global route, at fourteen threads, and did not finish in this session; the
-  router now writes its markers after every iteration, to find the cause of the first iteration's 23,000 M2
-  markers.
+- The detailed route was started after global route at fourteen threads and stopped with the session after its
+  first iteration. That iteration left 22,688 violations, as runs 7 and 8 did (22,851 and 22,974), with the same
+  share on M2 (6,630 end-of-line keep-out, 3,215 recheck, 1,633 short, 1,144 end-of-line). It took 40 min 27 s and
+  8.6 CPU hours, against 39 min 49 s and 7.6 CPU hours at twelve threads in run 8, so fourteen threads buy nothing
+  and twelve stay the setting. The count does not follow the placement density (0.62 in run 7, 0.45 since) or the
+  repairs, which points at pin access on M2 rather than congestion. The router was asked for its markers after every
+  iteration, but wrote none after the first, so their places are still unread.
 - A held-net ECO route was tried on run 8's database: the nets that keep their wires were made special with their
   shapes copied into special wires, so that the router would take only the changed ones. Pin access then crashed
   (SIGSEGV in ``odb::dbITerm::setAccessPoint``), and without a new pin access the router stopped on stale guides

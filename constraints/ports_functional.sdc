@@ -60,11 +60,9 @@ if {[info exists scan_pins_timed] && $scan_pins_timed} {
     # With scan_en held at 0 in func, bist and tap, no flop selects its scan
     # input, so a scan_in value reaches no register and the pins are held.
     set_case_analysis 0 $scan_in_ports
-    # scan_out shows the last flop of its chain, which nothing outside reads
-    # in these modes. It keeps the dispatch budget, so that the path from
-    # the chain end stays timed.
-    set_output_delay {*}$core_outside -max 470 $scan_out_ports
-    set_output_delay {*}$core_outside -min 0   $scan_out_ports
+    # scan_out gets no output delay here. The scan stage gates each chain
+    # end with scan_mode, which these modes hold at 0, so the pins are a
+    # constant 0.
 }
 
 # ----------------------------------------------------------------------------

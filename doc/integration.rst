@@ -41,11 +41,11 @@ one hand-off, which the manifest's checksums tie together.
 1.1 Chain Order File
 --------------------
 
-The chain order is traced on the routed database of the judged stage, from each ``scan_in`` port through buffers,
-hold buffers and inverters to the next scan input, and on to the ``scan_out`` port of the same index. The clock of
-every element is traced from its clock pin through buffers and clock gates to a clock port, and every polarity is
-taken from the cell functions in the Liberty. The file is written only when every chain reaches its own ``scan_out``
-and agrees with the chain file of the scan stage element for element.
+The chain order is traced on the routed database of the judged stage, from each ``scan_in`` port through buffers, hold
+buffers and inverters to the next scan input, and on through the ``scan_mode`` gate (section 5) to the ``scan_out``
+port of the same index. The clock of every element is traced from its clock pin through buffers and clock gates to a
+clock port, and every polarity is taken from the cell functions in the Liberty. The file is written only when every
+chain reaches its own ``scan_out`` and agrees with the chain file of the scan stage element for element.
 
 The file is plain ASCII with one record per line. A line that begins with ``#`` is a comment. Fields are separated
 by one or more spaces, and no field contains a space. The first field names the record. The records stand in the
@@ -148,10 +148,10 @@ so that shift and capture never write a macro and BIST cannot start during scan 
 the tester drives every input and strobes every output of the block, and each pin has the scan-pin budget against
 its own domain's clock.
 
-In ``func``, ``bist`` and ``tap`` the ``scan_in`` pins are held at 0 for timing. ``scan_en`` is held at 0 there, so
-no flop takes its scan input and a ``scan_in`` value never reaches a register. ``scan_out`` carries the last flop of
-its chain in every mode, so it toggles in mission use, and it must not be read outside shift and capture. It keeps
-the dispatch budget in these modes, which the specification does not give it (section 8).
+In ``func``, ``bist`` and ``tap`` the ``scan_in`` pins are held at 0 for timing. ``scan_en`` is held at 0 there, so no
+flop takes its scan input and a ``scan_in`` value never reaches a register. ``scan_out`` is gated by ``scan_mode``
+(section 5), so it is a constant 0 there and has no budget. Runs 8 and 9 were stitched before the gate was added, and
+their ``scan_out`` pins carry the last flop of each chain in every mode with the dispatch budget.
 
 2.3 Port Budgets
 ----------------
@@ -170,7 +170,7 @@ Ports                                    Clock                            Functi
 ``reg_*``                                ``reg_clk``                      4 ns                4.5 ns
 ``tap_*``                                ``tck``                          18 ns               4.5 ns
 ``scan_in[15:0]``                        ``core_clk``                     Held at 0           4.5 ns
-``scan_out[15:0]``                       ``core_clk``                     470 ps              4.5 ns
+``scan_out[15:0]``                       ``core_clk``                     Constant 0          4.5 ns
 ``scan_en``                              ``core_clk``                     Held at 0           4.5 ns in shift
 ``rst_core_n``, ``rst_reg_n``            Own clock, to the first stage    1.176 ns            4.5 ns
 ``trst_n``                               ``tck``, to the TAP group        1.176 ns            Held at 0
@@ -268,6 +268,11 @@ must fit in what remains of the chip's own limit.
 Scan test runs with ``scan_mode`` at 1 and ``trst_n`` at 0 throughout, and all three clocks driven from one tester
 source at up to 100 MHz. ``scan_en`` at 1 shifts the 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, and at
 0 captures. The TAP group (11 flops) is the only logic outside the chains.
+
+The last flop of each chain drives its ``scan_out`` pin through a two-input AND with ``scan_mode``
+(``scan_out_gate0`` to ``scan_out_gate15``) and a port buffer. The pins are therefore held at 0 whenever
+``scan_mode`` is 0 and need no output budget in ``func``, ``bist`` and ``tap``. Runs 8 and 9 were stitched before the
+gate was added.
 
 In run 8 the chains hold 738 or 739 flops each. Chain 10 passes from ``core_clk`` to ``reg_clk`` and to ``tck``
 through two lockup latches, and every other chain is on ``core_clk``. The scan flops have an inverting output, so

@@ -8,14 +8,15 @@ HANDOFF_STAGE     := $(FLOW_BUILD)/$(SIGNOFF_STAGE)
 HANDOFF_VIEWS     := $(FLOW_BUILD)/views
 HANDOFF_MODES     := $(filter-out flow,$(FLOW_MODES))
 HANDOFF_THREADS   ?= 2
-HANDOFF_CASES     := flop_dropped scan_link_cut clock_cut
+HANDOFF_CASES     := flop_dropped scan_link_cut clock_cut gate_scan_en
 HANDOFF_CASE_DIR  ?= $(BUILD)/handoff/cases
 HANDOFF_CASE_DB   ?= $(HANDOFF_STAGE).odb
 
-# Only the functions of the sequential cells and repeaters are read, and
-# they are the same at every corner.
+# Only the functions of the sequential cells, repeaters and the scan_mode
+# gates are read, and they are the same at every corner.
 HANDOFF_LIBERTY   := $(wildcard $(BACKEND_KIT)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib) \
-                     $(wildcard $(BACKEND_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz)
+                     $(wildcard $(BACKEND_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz) \
+                     $(wildcard $(BACKEND_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz)
 HANDOFF_CHAIN_CMD := $(OPENROAD) -python -no_splash -exit -threads $(HANDOFF_THREADS) scripts/write_chain_order.py
 
 HANDOFF_INPUTS    := $(HANDOFF_STAGE).odb $(HANDOFF_STAGE).gds $(HANDOFF_STAGE).spef $(FLOW_CHAINS) \

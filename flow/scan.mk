@@ -13,8 +13,9 @@ SCAN_THREADS  ?= 4
 SCAN_DB       ?= $(FLOW_SCAN)
 SCAN_CHAINS   ?= $(FLOW_CHAINS)
 SCAN_COUNT    ?= 16
-SCAN_CASES    := bypass unbalanced missing_lockup extra_lockup sync_end swapped_file
-SCAN_CASE_DIR := build/scan/cases
+SCAN_CASES    := bypass unbalanced missing_lockup extra_lockup sync_end swapped_file \
+                 gate_tied gate_scan_en gate_bypassed
+SCAN_CASE_DIR ?= build/scan/cases
 
 .PHONY: scan check_chains shift_sim scan_cases
 

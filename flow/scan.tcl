@@ -461,10 +461,12 @@ set hpwl_before [total_hpwl]
 # Stitching
 # ----------------------------------------------------------------------------
 set scan_lockup   DLLx1_ASAP7_75t_R
+set scan_gate     AND2x2_ASAP7_75t_$base_vt
 set lockup_master [[ord::get_db] findMaster $scan_lockup]
+set gate_master   [[ord::get_db] findMaster $scan_gate]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
-if {$lockup_master eq "NULL" || $buffer_master eq "NULL"} {
-    error "scan: $scan_lockup or $port_buffer is not in the database"
+if {$lockup_master eq "NULL" || $gate_master eq "NULL" || $buffer_master eq "NULL"} {
+    error "scan: $scan_lockup, $scan_gate or $port_buffer is not in the database"
 }
 
 proc place_at {inst point} {
@@ -494,8 +496,26 @@ proc connect_scan_input {iterm net} {
     $iterm connect $net
 }
 
+# Each chain end passes an AND with scan_mode before its port buffer. The
+# mission modes hold scan_mode at 0, so scan_out is a constant there and
+# needs no output budget, which the specification gives only in test.
+set mode_port [$block findBTerm scan_mode]
+if {$mode_port eq "NULL"} {
+    error "scan: the design has no scan_mode port"
+}
+set mode_net [$mode_port getNet]
+set mode_loads [$mode_net getITerms]
+if {[llength $mode_loads] == 1 && [is_repeater [[lindex $mode_loads 0] getInst]]} {
+    set mode_buffer [[lindex $mode_loads 0] getInst]
+    if {[string match INV* [[$mode_buffer getMaster] getName]]} {
+        error "scan: scan_mode enters through the inverter [$mode_buffer getName]"
+    }
+    set mode_net [[lindex [signal_pins $mode_buffer OUTPUT] 0] getNet]
+}
+
 set released {}
 set added_buffers 0
+set added_gates 0
 set link_length 0.0
 set edge_y [expr {[[$block getCoreArea] yMin] / $dbu}]
 
@@ -542,11 +562,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # The chain end drives the buffer in front of scan_out
+    # Chain end through the scan_mode gate to the port buffer
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $mode_net
+    set gated_net [odb::dbNet_create $block scan_out_gated$chain]
+    [$gate findITerm Y] connect $gated_net
+    incr added_gates
+
     set port_net [$scan_out($chain) getNet]
     set driver [net_driver $port_net]
     if {$driver ne "" && [is_repeater [$driver getInst]]} {
-        connect_scan_input [lindex [signal_pins [$driver getInst] INPUT] 0] $net
+        set buffer [$driver getInst]
+        connect_scan_input [lindex [signal_pins $buffer INPUT] 0] $gated_net
     } else {
         if {$driver ne ""} {
             set tie [$driver getInst]
@@ -555,10 +583,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer$chain]
         place_at $buffer [list [lindex [port_centre $scan_out($chain)] 0] $edge_y]
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $gated_net
         [$buffer findITerm Y] connect $port_net
         incr added_buffers
     }
+    place_at $gate [centre $buffer]
     set link_length [expr {$link_length + [distance $point [port_centre $scan_out($chain)]]}]
     set chain_elements($chain) $elements
     set chain_lockups($chain) $lockups
@@ -606,6 +635,7 @@ puts $file "# One line per chain: name, scan-in port, scan-out port, length in f
 puts $file "# domains (comma-separated), then every element from scan-in to scan-out."
 puts $file "# F is a scan flop, shifting SI to QN with an inversion. L is a lockup latch,"
 puts $file "# transparent while its clock is low, which adds no shift cycle and no inversion."
+puts $file "# Each chain ends on scan_out_gate<N>, an AND with scan_mode, which is not listed."
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set line [list chain$chain [$scan_in($chain) getName] [$scan_out($chain) getName] \
         [llength [lsearch -all -index 0 $chain_elements($chain) F]]]
@@ -648,6 +678,7 @@ puts $report [format "%-40s %10d" "lockup latches" $total_lockups]
 puts $report [format "%-40s %10d" "synchronizer first stages" $first_stages]
 puts $report [format "%-40s %10s" "regions (columns x rows)" "${columns} x ${rows}"]
 puts $report [format "%-40s %10d" "port buffers added" $added_buffers]
+puts $report [format "%-40s %10d" "scan_mode gates at scan_out" $added_gates]
 puts $report [format "%-40s %10d" "tie cells and repeaters removed" $removed]
 puts $report [format "%-40s %10.1f" "scan links, pin to pin (um)" $link_length]
 puts $report [format "%-40s %10.1f" "net HPWL before stitching (um)" $hpwl_before]

@@ -21,6 +21,7 @@ LOCKUP_MASTER = re.compile(r"DLL")
 INVERTER_MASTER = re.compile(r"(CK)?INV")
 HOLD_MASTER = re.compile(r"HB\d")
 HOLD_NAME = re.compile(r"hold\d")
+GATE_MASTER = re.compile(r"AND2x\d")
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]$")
 
 
@@ -105,17 +106,18 @@ def clock_domain(iterm, cache):
 
 
 def scan_successors(net):
-    """Scan inputs, lockups and scan-out ports that a net reaches through repeaters,
-    each with the inverters, repeaters and hold buffers on the way."""
+    """Scan inputs, lockups and scan-out ports that a net reaches through repeaters
+    and at most one two-input AND, each with the inverters, repeaters and hold
+    buffers on the way and the AND with the pin that the chain enters."""
     found = []
-    stack = [(net, 0, 0, 0)]
+    stack = [(net, 0, 0, 0, ())]
     seen = set()
     while stack:
-        net, inverters, repeaters, holds = stack.pop()
+        net, inverters, repeaters, holds, gates = stack.pop()
         if net is None or net.getName() in seen:
             continue
         seen.add(net.getName())
-        link = (inverters, repeaters, holds)
+        link = (inverters, repeaters, holds, gates)
         for bterm in net.getBTerms():
             if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
                 found.append(("port", bterm.getName(), link))
@@ -131,8 +133,33 @@ def scan_successors(net):
             elif is_repeater(inst):
                 inverted = INVERTER_MASTER.match(inst.getMaster().getName()) is not None
                 stack.append((signal_pins(inst, "OUTPUT")[0].getNet(), inverters + inverted,
-                              repeaters + 1, holds + is_hold_buffer(inst)))
+                              repeaters + 1, holds + is_hold_buffer(inst), gates))
+            elif GATE_MASTER.match(inst.getMaster().getName()) and not gates:
+                stack.append((signal_pins(inst, "OUTPUT")[0].getNet(), inverters, repeaters, holds,
+                              gates + ((inst, pin),)))
     return found
+
+
+def gate_enable(inst, chain_pin):
+    """What drives the gate's other input, through repeaters: an input port or
+    an instance pin, and the inverters on the way."""
+    others = [iterm for iterm in signal_pins(inst, "INPUT") if iterm.getMTerm().getName() != chain_pin]
+    if len(others) != 1:
+        return f"{len(others)} other inputs", 0
+    net = others[0].getNet()
+    inverters = 0
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        source = driver(net)
+        if source is None:
+            return input_port(net) or f"undriven net {plain(net.getName())}", inverters
+        inst = source.getInst()
+        if not is_repeater(inst):
+            return f"{plain(inst.getName())}/{source.getMTerm().getName()}", inverters
+        inverters += INVERTER_MASTER.match(inst.getMaster().getName()) is not None
+        net = signal_pins(inst, "INPUT")[0].getNet()
+    return "no net", inverters
 
 
 def first_stage(inst, domain, reset_ports, cache):
@@ -355,6 +382,25 @@ def main():
     if lengths and max(lengths) - min(lengths) > 1:
         miss(f"chain lengths range from {min(lengths)} to {max(lengths)}, more than one flop apart")
 
+    # scan_mode gates, which hold scan_out at 0 outside scan test
+    gate_count = 0
+    for index, name, port, end, elements in chains:
+        for link in links[name][:len(elements)]:
+            for gate, _ in link[3]:
+                miss(f"{name}: AND gate {plain(gate.getName())} inside the chain")
+        if end is None:
+            continue
+        gates = links[name][-1][3]
+        if len(gates) != 1:
+            miss(f"{name} reaches {end} through {len(gates)} AND gates, not through one scan_mode gate")
+        for gate, pin in gates:
+            gate_count += 1
+            source, inverters = gate_enable(gate, pin)
+            if source != "scan_mode" or inverters % 2:
+                inverted = " inverted" if inverters % 2 else ""
+                miss(f"{name}: gate {plain(gate.getName())} takes its other input from {source}{inverted}, "
+                     f"not from scan_mode")
+
     # Scan enable
     sources = {}
     for flop, inst in flops.items():
@@ -406,6 +452,7 @@ def main():
     print(f"scan flops {len(flops)}, on chains {sum(lengths)}, lockups {len(lockups)}, "
           f"synchronizer first stages {len(first)}")
     print(f"repeaters on scan links {totals[1]}, of them hold buffers {totals[2]} and inverters {totals[0]}")
+    print(f"scan_mode gates at scan_out {gate_count}")
     if lengths:
         print(f"chain length {min(lengths)} to {max(lengths)}")
 

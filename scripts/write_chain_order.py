@@ -241,6 +241,22 @@ class Role:
             if polarity is not None:
                 self.kind = "repeater"
                 self.input, self.output, self.inverts = inputs[0], outputs[0], polarity
+        elif len(inputs) == 2 and len(outputs) == 1 and "function" in cell.pins[outputs[0]]:
+            self.gate(parse_expression(cell.pins[outputs[0]]["function"]), inputs, outputs[0])
+
+    def gate(self, function, inputs, output):
+        # A gate whose output is constant while one input is 0 and follows
+        # the other input while it is 1, as the AND before each scan_out
+        self.passes = {}
+        for enable in inputs:
+            data = inputs[1 - inputs.index(enable)]
+            closed = {evaluate(function, {enable: 0, data: bit}) for bit in (0, 1)}
+            polarity = sense(function, data, ({enable: 1},))
+            if len(closed) == 1 and polarity is not None:
+                self.passes[data] = (enable, polarity)
+        if self.passes:
+            self.kind = "mode_gate"
+            self.output = output
 
     def storage(self, cell, outputs, clock_key, levels):
         clock = parse_expression(cell.storage.get(clock_key, ""))
@@ -302,6 +318,7 @@ class Design:
         self.roles = {}
         self.clock_of_net = {}
         self.loads_of_net = {}
+        self.unknown_of_net = {}
 
     def role(self, inst):
         master = inst.getMaster().getName()
@@ -365,21 +382,23 @@ class Design:
     # Scan path
     def scan_loads(self, net):
         """Scan inputs of flops and lockups, and scan_out ports, that a net
-        reaches through repeaters, each with the parity of the way."""
+        reaches through repeaters and at most one mode gate, each with the
+        parity of the way and the gate on it, as (instance, enable pin)."""
         key = net.getName()
         if key in self.loads_of_net:
             return self.loads_of_net[key]
         found = []
-        stack = [(net, 0)]
+        unknown = set()
+        stack = [(net, 0, ())]
         seen = set()
         while stack:
-            net, inverted = stack.pop()
+            net, inverted, gates = stack.pop()
             if net is None or net.getName() in seen:
                 continue
             seen.add(net.getName())
             for bterm in net.getBTerms():
                 if bterm.getIoType() == "OUTPUT" and SCAN_OUT.match(bterm.getName()):
-                    found.append(("port", bterm.getName(), inverted))
+                    found.append(("port", bterm.getName(), inverted, gates))
             for iterm in net.getITerms():
                 if iterm.getIoType() != "INPUT" or not is_signal(iterm):
                     continue
@@ -387,14 +406,22 @@ class Design:
                 role = self.role(inst)
                 pin = iterm.getMTerm().getName()
                 if role is None:
+                    inputs = [other for other in inst.getITerms() if is_signal(other) and other.getIoType() == "INPUT"]
+                    if inst.getMaster().getName() not in self.cells and len(inputs) <= 2:
+                        unknown.add(inst.getMaster().getName())
                     continue
                 if role.kind == "flop" and pin == "SI":
-                    found.append(("flop", inst, inverted))
+                    found.append(("flop", inst, inverted, gates))
                 elif role.kind == "lockup" and pin == role.data_in:
-                    found.append(("lockup", inst, inverted))
+                    found.append(("lockup", inst, inverted, gates))
                 elif role.kind == "repeater":
-                    stack.append((inst.findITerm(role.output).getNet(), inverted ^ role.inverts))
+                    stack.append((inst.findITerm(role.output).getNet(), inverted ^ role.inverts, gates))
+                elif role.kind == "mode_gate" and pin in role.passes and not gates:
+                    enable, inverts = role.passes[pin]
+                    stack.append((inst.findITerm(role.output).getNet(), inverted ^ inverts,
+                                  gates + ((inst, enable),)))
         self.loads_of_net[key] = found
+        self.unknown_of_net[key] = unknown
         return found
 
     def scan_output(self, inst):
@@ -426,6 +453,22 @@ class Design:
             net = driver.getInst().findITerm(role.input).getNet()
         return None, inverted
 
+    def check_gates(self, index, end, gates):
+        """A chain passes exactly one mode gate, opened by scan_mode at 1."""
+        if len(gates) != 1:
+            raise TraceError(f"chain {index} reaches {end} through {len(gates)} mode gates, not one")
+        gate, enable = gates[0]
+        label = plain(gate.getName())
+        net = gate.findITerm(enable).getNet()
+        port, inverted = self.enable_source(net)
+        if port != "scan_mode" or inverted:
+            if port is None:
+                driver = net_driver(net) if net is not None else None
+                source = f"{plain(driver.getInst().getName())}/{driver.getMTerm().getName()}" if driver else "nothing"
+            else:
+                source = port + (" inverted" if inverted else "")
+            raise TraceError(f"chain {index}: gate {label} is enabled from {source}, not from scan_mode")
+
 
 # ----------------------------------------------------------------------------
 # Chain trace
@@ -441,15 +484,20 @@ def trace_chain(design, index, bterm, owner):
     while True:
         found = design.scan_loads(net)
         if len(found) != 1:
-            loads = ", ".join(item if kind == "port" else plain(item.getName()) for kind, item, _ in found)
+            loads = ", ".join(item if kind == "port" else plain(item.getName()) for kind, item, _, _ in found)
+            unknown = design.unknown_of_net.get(net.getName())
             raise TraceError(f"chain {index} cannot be traced past {plain(where)}: "
-                             f"{len(found)} scan loads{' (' + loads + ')' if loads else ''}")
-        kind, item, link = found[0]
+                             f"{len(found)} scan loads{' (' + loads + ')' if loads else ''}"
+                             f"{', no Liberty cell for ' + ', '.join(sorted(unknown)) if unknown else ''}")
+        kind, item, link, gates = found[0]
         if kind == "port":
             if item != f"scan_out[{index}]":
                 raise TraceError(f"chain {index} leaves through {item}, not scan_out[{index}]")
+            design.check_gates(index, item, gates)
             return elements, item, link
         label = plain(item.getName())
+        if gates:
+            raise TraceError(f"chain {index}: mode gate {plain(gates[0][0].getName())} before {label}")
         if label in owner:
             raise TraceError(f"chain {index} reaches {label} a second time, first on chain {owner[label]}")
         owner[label] = index

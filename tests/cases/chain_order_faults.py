@@ -6,6 +6,7 @@
 flop_dropped   the scan stage's chain file loses one flop of chain 7
 scan_link_cut  one flop of chain 5 loses the net at its SI pin
 clock_cut      one flop of chain 3 takes its clock from another flop's QN
+gate_scan_en   the scan_mode gate at the end of chain 9 is enabled by scan_en
 
 The chain file goes to OUTPUT.txt, a changed database to OUTPUT.odb, and the
 text that the writer must report to OUTPUT.expect.
@@ -35,6 +36,27 @@ def chain_line(lines, port):
 
 def flops_of(fields):
     return [field[2:] for field in fields[5:] if field.startswith("F:")]
+
+
+def signal_inputs(inst):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getIoType() == "INPUT" and iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.getIoType() == "OUTPUT":
+            return iterm
+    return None
+
+
+def buffered(net):
+    """The net behind an input port's buffer, where it has one."""
+    loads = net.getITerms()
+    if len(loads) == 1 and len(signal_inputs(loads[0].getInst())) == 1:
+        outputs = [iterm for iterm in loads[0].getInst().getITerms() if iterm.getIoType() == "OUTPUT"]
+        return outputs[0].getNet()
+    return net
 
 
 def write(path, text):
@@ -78,6 +100,26 @@ def main():
         clock.connect(source.findITerm("QN").getNet())
         expect = (f"the clock of {flops[100]} cannot be traced: {flops[200]}/QN "
                   f"({source.getMaster().getName()}) is no repeater or clock gate")
+    elif case == "gate_scan_en":
+        _, fields = chain_line(lines, "scan_in[9]")
+        chain_end = insts[flops_of(fields)[-1]].findITerm("QN").getNet()
+        net = block.findBTerm("scan_out[9]").getNet()
+        gate = None
+        while gate is None:
+            source = driver(net)
+            if source is None:
+                raise SystemExit("handoff case: no gate behind scan_out[9]")
+            inputs = signal_inputs(source.getInst())
+            if len(inputs) == 2:
+                gate = source.getInst()
+            else:
+                net = inputs[0].getNet()
+        enable = [iterm for iterm in signal_inputs(gate) if iterm.getNet().getName() != chain_end.getName()]
+        if len(enable) != 1:
+            raise SystemExit(f"handoff case: {plain(gate.getName())} is not fed by the end of chain 9")
+        enable[0].disconnect()
+        enable[0].connect(buffered(block.findBTerm("scan_en").getNet()))
+        expect = f"chain 9: gate {plain(gate.getName())} is enabled from scan_en, not from scan_mode"
     else:
         raise SystemExit(f"handoff case: unknown case {case}")
 

@@ -50,20 +50,72 @@ proc output_pin {inst} {
     return [expr {$pin eq "NULL" ? [$inst findITerm Q] : $pin}]
 }
 
+proc signal_inputs {inst} {
+    set pins {}
+    foreach pin [$inst getITerms] {
+        if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] eq "SIGNAL"} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    return ""
+}
+
+# Net behind an input port's buffer, where placement gave it one.
+proc port_net {name} {
+    global block
+    set net [[$block findBTerm $name] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [llength [signal_inputs [[lindex $loads 0] getInst]]] == 1} {
+        foreach pin [[[lindex $loads 0] getInst] getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} { return [$pin getNet] }
+        }
+    }
+    return $net
+}
+
+# Input pin that the chain end drives: the chain side of the scan_mode gate
+# behind scan_out, or the first repeater where there is no gate.
+proc chain_tail {out_port} {
+    global block
+    set mode_net [port_net scan_mode]
+    set net [[$block findBTerm $out_port] getNet]
+    set tail ""
+    while {[set driver [net_driver $net]] ne ""} {
+        set inst [$driver getInst]
+        set inputs [signal_inputs $inst]
+        if {[string match AND2x* [[$inst getMaster] getName]]} {
+            foreach pin $inputs {
+                if {[$pin getNet] ne $mode_net} { return $pin }
+            }
+        }
+        if {[llength $inputs] != 1} break
+        set tail [lindex $inputs 0]
+        set net [$tail getNet]
+    }
+    if {$tail eq ""} {
+        error "scan case: no chain end found behind $out_port"
+    }
+    return $tail
+}
+
+proc other_input {gate tail} {
+    foreach pin [signal_inputs $gate] {
+        if {$pin ne $tail} { return $pin }
+    }
+    error "scan case: [$gate getName] has one input"
+}
+
 # Connects the elements in the given order between the chain's two ends.
 proc rewire {port insts} {
     global block chains
     set old [chain_insts $port]
     set head [[scan_pin [lindex $old 0]] getNet]
-    set out_port [lindex [dict get $chains $port] 2]
-    set tail ""
-    foreach iterm [[[$block findBTerm $out_port] getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            foreach pin [[$iterm getInst] getITerms] {
-                if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] eq "SIGNAL"} { set tail $pin }
-            }
-        }
-    }
+    set tail [chain_tail [lindex [dict get $chains $port] 2]]
     set net $head
     foreach inst $insts {
         [scan_pin $inst] disconnect
@@ -182,6 +234,42 @@ switch $case {
         dict set chains $port $fields
         set chain_file $out.txt
         expect "the chain file differs from the database on $port at element 15"
+    }
+    gate_tied {
+        # The scan_mode gate of the second chain is opened by a tie cell
+        set port [lindex $ports 1]
+        set tail [chain_tail [lindex [dict get $chains $port] 2]]
+        set gate [$tail getInst]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R] scan_case_tie]
+        $tie setLocation {*}[$gate getLocation]
+        $tie setPlacementStatus PLACED
+        set net [odb::dbNet_create $block scan_case_high]
+        [$tie findITerm H] connect $net
+        set enable [other_input $gate $tail]
+        $enable disconnect
+        $enable connect $net
+        expect "gate [$gate getName] takes its other input from scan_case_tie/H, not from scan_mode"
+    }
+    gate_scan_en {
+        # The scan_mode gate of the third chain is opened by scan_en instead
+        set port [lindex $ports 2]
+        set tail [chain_tail [lindex [dict get $chains $port] 2]]
+        set gate [$tail getInst]
+        set enable [other_input $gate $tail]
+        $enable disconnect
+        $enable connect [port_net scan_en]
+        expect "gate [$gate getName] takes its other input from scan_en, not from scan_mode"
+    }
+    gate_bypassed {
+        # The fourth chain end drives its port buffer around the gate
+        set port [lindex $ports 3]
+        set out_port [lindex [dict get $chains $port] 2]
+        set tail [chain_tail $out_port]
+        set buffer [[net_driver [[$block findBTerm $out_port] getNet]] getInst]
+        set input [lindex [signal_inputs $buffer] 0]
+        $input disconnect
+        $input connect [$tail getNet]
+        expect "reaches $out_port through 0 AND gates, not through one scan_mode gate"
     }
     default {
         error "scan case: unknown case $case"

@@ -40,6 +40,19 @@ fourstate:
 	bash scripts/fourstate.sh
 
 # ----------------------------------------------------------------------------
+# Lane clock-gate hold proof
+# ----------------------------------------------------------------------------
+LANE_HOLD_BUILD ?= $(BUILD)/lane_hold
+
+.PHONY: lane_hold_proof lane_hold_cases
+
+lane_hold_proof:
+	bash tests/formal/lane_hold.sh $(LANE_HOLD_BUILD)
+
+lane_hold_cases:
+	bash tests/formal/lane_hold.sh --cases $(LANE_HOLD_BUILD)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The checks run side by side on a 15-core runner. Until placement ends, the
@@ -64,9 +77,10 @@ early: $(FLOW_PLACED)
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=target \
 	    FLOW_THREADS=$(CI_FLOW_THREADS) ci_checks
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: every check passed"
 
-ci_checks: mutants coverage $(CI_TIMING) ci_gpl_checks early check_floorplan fourstate
+ci_checks: mutants coverage $(CI_TIMING) ci_gpl_checks early check_floorplan fourstate \
+           lane_hold_proof lane_hold_cases
 
 # Each mode of flow_timing, and gpl_checks without it, in a make of its own.
 # These makes take the placed database as built (-o), so that they never

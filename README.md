@@ -81,7 +81,7 @@ an SRAM arc rest on a typical-only model and are estimates.
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` and
 `--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
-scan-target check and the four-state reset check. The checks run side by side: the bench, mutants and coverage
+scan-target check, the four-state reset check, and the lane clock-gate hold proof with its bad inputs. The checks run side by side: the bench, mutants and coverage
 beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 37 minutes on a clean clone at commit 8053906,
 while the machine also ran a twelve-thread global route. The aim of 20 minutes is not met: placement is the long
 pole, and most of it is the resizer inside timing-driven global placement, which runs on one core.
@@ -101,6 +101,7 @@ pole, and most of it is the resizer inside timing-driven global placement, which
 | `make bump_feeds` | Bump feed points for the power check, written to `signoff/barrow_cp.feeds.toml` |
 | `make model` | Murphi model checks of the fill and fence protocols (outside CI) |
 | `make fourstate` | Four-state reset check of the RTL in Icarus |
+| `make lane_hold_proof lane_hold_cases` | SymbiYosys proof that a lane's registers hold whenever its clock gate is closed, and its three bad inputs |
 | `make cases` | Regenerate the bench cases from the reference model |
 
 A stage is redone when the content of its inputs changes. `build/` holds every result and can be a link to a cache
@@ -117,8 +118,7 @@ not come from the judged stage. `make signoff` runs it last and counts it as one
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges everything that the project
 builds), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, Python 3, and for `make model` the Debian package
-`rumur`.
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, Python 3, SymbiYosys with ABC and Yices for the lane hold proof, and for `make model` the Debian package `rumur`.
 
 ## Documents
 

@@ -135,12 +135,12 @@ response timing, and with ``line_valid_q`` taken out of the busy term.
 
 ``make lane_hold_proof`` reruns this check from the repository, with the hold condition bound into the unmodified
 ``cp_lane`` and ``cp_lane_queue``. It passes only when PDR proves the condition and a cover run reaches a granted
-argument response and the lane gate closing after one. ``make lane_hold_cases`` passes only when its three bad
-inputs fail. Without ``line_valid_q`` in the busy term or without the response timing the proof fails, and with an
-argument store that never grants both covers stay unreached. On the frozen RTL of this run, at two threads, the
-proof took 208 s (158 to 208 s over five runs on a shared machine) with the 16 s cover beside it, and the cases
-took 32 s. Neither target is part of ``make ci`` or of the sign-off. The environment that the check assumes was
-read from the RTL, not proved.
+argument response and the lane gate closing after one. ``make lane_hold_cases`` passes only when its three bad inputs
+fail. Without ``line_valid_q`` in the busy term or without the response timing the proof fails, and with an argument
+store that never grants both covers stay unreached. On the frozen RTL of this run, at two threads, the proof took 208
+s (158 to 208 s over five runs on a shared machine) with the 16 s cover beside it, and the cases took 32 s. Both
+targets run in ``make ci``, and neither is part of the sign-off. The environment that the check assumes was read from
+the RTL, not proved.
 
 ``signoff run signoff/barrow_cp.toml -j 4 --only lock,design,bench,mutants`` on the new bench drew the same
 mutants as the run:

@@ -101,10 +101,15 @@ $(BACKEND_FINAL): $(FLOW_BUILD)/stamps/final
 	$(call flow_openroad,final,9_final,$(BACKEND_ENV) QT_QPA_PLATFORM=offscreen)
 	@cat $(FLOW_BUILD)/reports/final_summary.txt
 
+# Each pass swaps threshold flavors first and routes again only for the
+# misses that remain. ECO_REROUTE = 0 stops a pass before that route.
+ECO_REROUTE    ?= 1
+BACKEND_ECO_ENV := $(BACKEND_ENV) FLOW_ECO_REROUTE=$(ECO_REROUTE)
+
 $(BACKEND_ECO): $(FLOW_BUILD)/stamps/eco
-	$(call flow_openroad,eco,10_eco_shift,$(BACKEND_ENV) FLOW_ECO_PASS=shift FLOW_ECO_INPUT=9_final FLOW_ECO_OUTPUT=10_eco_shift)
+	$(call flow_openroad,eco,10_eco_shift,$(BACKEND_ECO_ENV) FLOW_ECO_PASS=shift FLOW_ECO_INPUT=9_final FLOW_ECO_OUTPUT=10_eco_shift)
 	@cat $(FLOW_BUILD)/reports/10_eco_shift_summary.txt
-	$(call flow_openroad,eco,10_eco,$(BACKEND_ENV) FLOW_ECO_PASS=flow FLOW_ECO_INPUT=10_eco_shift FLOW_ECO_OUTPUT=10_eco)
+	$(call flow_openroad,eco,10_eco,$(BACKEND_ECO_ENV) FLOW_ECO_PASS=flow FLOW_ECO_INPUT=10_eco_shift FLOW_ECO_OUTPUT=10_eco)
 	@cat $(FLOW_BUILD)/reports/10_eco_summary.txt
 
 # ----------------------------------------------------------------------------
@@ -128,6 +133,8 @@ define stream_gds
 endef
 
 # An ECO whose two passes changed nothing hands on the final stage's GDS.
+# Flavor swaps keep every wire but change cell masters, so they are
+# streamed again like any other change.
 $(FLOW_BUILD)/10_eco.gds: $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/klayout.lyt
 	@if [ -f $(FLOW_BUILD)/reports/10_eco_shift_unchanged ] && [ -f $(FLOW_BUILD)/reports/10_eco_unchanged ]; then \
 	    $(MAKE) --no-print-directory $(FLOW_BUILD)/9_final.gds && cp $(FLOW_BUILD)/9_final.gds $@ && \

@@ -88,11 +88,23 @@ set final_fillers          $filler_masters
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
+# The flavor swaps aim at the same margins as the repair after them.
 set eco_hold_margin        10
-set eco_setup_margin       0
+set eco_setup_margin       5
 set eco_repair_tns         100
 set eco_slew_margin        10
 set eco_cap_margin         10
+
+# Flavors that the swaps may use, fastest first. SL stays out, since the
+# hand-off views and the repairs read only the kit's R and L views; the
+# limit is the specification's share of SLVT cells, in percent.
+set eco_flavors            {L R}
+set eco_slvt_limit         35
+# A round swaps one cell on each failing path, and reads at most this many
+# failing endpoints. Run 8's 29 setup endpoints closed in 7 rounds, and
+# hold within its 10 ps margin had over 1,000 endpoints.
+set eco_swap_rounds        30
+set eco_swap_endpoints     1000
 
 # ----------------------------------------------------------------------------
 # Views

@@ -6,10 +6,12 @@ source [file join [file dirname [info script]] backend_common.tcl]
 
 # Two passes: the shift constraints first, whose one tester source times
 # the crossings and the reset pins for hold, then the flow's own SDC for
-# setup and the mission hold paths. Each pass routes its own changes.
-set pass   $::env(FLOW_ECO_PASS)
-set input  $::env(FLOW_ECO_INPUT)
-set output $::env(FLOW_ECO_OUTPUT)
+# setup and the mission hold paths. Each pass first swaps threshold flavors,
+# which keeps every wire, and routes again only what the swaps leave.
+set pass    $::env(FLOW_ECO_PASS)
+set input   $::env(FLOW_ECO_INPUT)
+set output  $::env(FLOW_ECO_OUTPUT)
+set reroute [expr {[info exists ::env(FLOW_ECO_REROUTE)] ? $::env(FLOW_ECO_REROUTE) : 1}]
 load_stage $build_dir/$input.odb
 
 set block [ord::get_db_block]
@@ -19,7 +21,10 @@ foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Cell swaps through odb leave the timer's required times stale until they
+# are found again, so every slack read here follows find_requireds.
 proc timing_met {pass} {
+    sta::find_requireds
     set hold [expr {[sta::worst_slack -min -corner slow] >= 0.0
                     && [sta::worst_slack -min -corner fast] >= 0.0}]
     if {$pass eq "shift"} { return $hold }
@@ -30,6 +35,17 @@ proc timing_met {pass} {
 # Pins over the slew or capacitance limit, at any corner.
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc timing_line {pass} {
+    sta::find_requireds
+    set line [format "hold %.1f ps slow, %.1f ps fast" \
+        [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+    if {$pass ne "shift"} {
+        append line [format ", setup %.1f ps, %d electrical" \
+            [sta::worst_slack -max -corner slow] [electrical_misses]]
+    }
+    return $line
 }
 
 # Master of every instance, and the pins of every signal net.
@@ -52,7 +68,195 @@ proc layout_state {} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair on the final stage's parasitics
+# Flavor twins
+# ----------------------------------------------------------------------------
+# The kit names a cell's flavor in the last field of the master's name.
+set flavor_speed {SL L R}
+
+proc split_flavor {name} {
+    if {[regexp {^(.+_ASAP7_75t)_(SL|L|R)$} $name -> base flavor]} {
+        return [list $base $flavor]
+    }
+    return {}
+}
+
+proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                set layer_name [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+                lappend boxes [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shapes [list [$mterm getName] [$mterm getIoType] [lsort $boxes]]
+    }
+    return [lsort -index 0 $shapes]
+}
+
+# A master and its other flavor are twins when width, height and every
+# pin shape agree. A swap between twins needs no placement and no routing.
+proc flavor_twins {} {
+    set groups [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set parts [split_flavor [$master getName]]
+            if {$parts ne ""} { dict set groups {*}$parts $master }
+        }
+    }
+    set twins [dict create]
+    set refused {}
+    dict for {base members} $groups {
+        dict for {flavor master} $members {
+            set outline [list [$master getWidth] [$master getHeight] [pin_shapes $master]]
+            dict for {other twin} $members {
+                if {$other eq $flavor} continue
+                if {[list [$twin getWidth] [$twin getHeight] [pin_shapes $twin]] eq $outline} {
+                    dict set twins [$master getName] $other [$twin getName]
+                } else {
+                    lappend refused [$master getName]/[$twin getName]
+                }
+            }
+        }
+    }
+    return [list $twins $refused]
+}
+
+proc flavor_library {vt} {
+    return asap7sc7p5t_28_${vt}_1x_220121a
+}
+
+# Views of further flavors, and the twins among all that are loaded.
+proc load_flavors {vts} {
+    global platform_dir loaded_flavors twins
+    set added 0
+    foreach vt $vts {
+        if {$vt in $loaded_flavors} continue
+        incr added
+        if {[[ord::get_db] findLib [flavor_library $vt]] eq "NULL"} {
+            read_lef -library $platform_dir/lef/[flavor_library $vt].lef
+        }
+        foreach corner {slow fast} {
+            foreach lib [cell_libs [dict get {slow SS fast FF} $corner] [list $vt]] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        lappend loaded_flavors $vt
+    }
+    if {!$added && [info exists twins]} return
+    lassign [flavor_twins] twins refused
+    if {[llength $refused]} {
+        puts "eco: [llength $refused] flavor pairs differ in outline or pins and are never swapped:"
+        puts "  [join $refused "\n  "]"
+    }
+}
+
+# Nearest twin in the given direction (-1 faster, +1 slower) among the
+# allowed flavors.
+proc flavor_step {master direction allowed} {
+    global twins flavor_speed
+    if {![dict exists $twins $master]} { return "" }
+    set flavor [lindex [split_flavor $master] 1]
+    set index [lsearch $flavor_speed $flavor]
+    for {set i [expr {$index + $direction}]} {$i >= 0 && $i < [llength $flavor_speed]} {incr i $direction} {
+        set next [lindex $flavor_speed $i]
+        if {$next in $allowed && [dict exists $twins $master $next]} {
+            return [dict get $twins $master $next]
+        }
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Swap loop
+# ----------------------------------------------------------------------------
+# Each failing endpoint's worst path, as its cells with their stage delays.
+# Path ends die at the next timing update, so they are read out at once.
+proc failing_paths {delay floor count} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $floor \
+                          -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set stages {}
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                set stage_delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+                set cell [$pin instance]
+                lappend stages [list [sta::sta_to_db_inst $cell] $cell $stage_delay]
+            }
+            set previous $arrival
+        }
+        lappend found $stages
+    }
+    return $found
+}
+
+# Worst slack of the paths through any pin of a cell. A register's own
+# checks at its data pins count, since a swap changes its setup and hold.
+proc cell_slack {cell guard} {
+    set slack INF
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [expr {min($slack, [get_property $pin $guard])}]
+    }
+    return $slack
+}
+
+# Each round swaps, on every failing path, the slowest cell not yet tried
+# by one flavor step, then takes back each swap that brought the other
+# check's slack at that cell below its margin.
+proc swap_flavors {delay direction allowed floor guard_floor} {
+    global eco_swap_rounds eco_swap_endpoints eco_slvt_limit tried swaps slvt_cells standard_cells
+    set guard [expr {$delay eq "max" ? "slack_min" : "slack_max"}]
+    for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
+        set paths [failing_paths $delay $floor $eco_swap_endpoints]
+        if {![llength $paths]} break
+
+        set picks [dict create]
+        foreach stages $paths {
+            foreach stage [lsort -real -decreasing -index 2 $stages] {
+                lassign $stage inst cell
+                set name [$inst getName]
+                if {[dict exists $tried $name] || [dict exists $picks $name] || [$inst isDoNotTouch]} continue
+                set master [[$inst getMaster] getName]
+                set twin [flavor_step $master $direction $allowed]
+                if {$twin eq ""} continue
+                if {[string match *_SL $twin]
+                    && 100.0 * ($slvt_cells + 1) / $standard_cells > $eco_slvt_limit} continue
+                dict set picks $name [list $inst $cell $master $twin [cell_slack $cell $guard]]
+                break
+            }
+        }
+        if {![dict size $picks]} break
+
+        dict for {name pick} $picks {
+            lassign $pick inst cell master twin
+            dict set tried $name 1
+            $inst swapMaster [[ord::get_db] findMaster $twin]
+        }
+        sta::find_requireds
+        set kept 0
+        dict for {name pick} $picks {
+            lassign $pick inst cell master twin before
+            if {[cell_slack $cell $guard] < min($before, $guard_floor)} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            incr kept
+            if {![dict exists $swaps $name]} { dict set swaps $name $master }
+            incr slvt_cells [expr {[string match *_SL $twin] - [string match *_SL $master]}]
+        }
+        sta::find_requireds
+        puts [format "eco: %s swaps, round %d, %d endpoints, %d swapped, %d taken back, worst %.1f ps" \
+            $delay $round [llength $paths] $kept [expr {[dict size $picks] - $kept}] [sta::worst_slack -$delay]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the final stage's parasitics
 # ----------------------------------------------------------------------------
 # Extraction in this session would drop the router's patches from the
 # database that is written below, so the input's SPEF is read instead.
@@ -71,17 +275,86 @@ report_to ${output}_before.txt {
     report_worst_slack -min -digits 1
 }
 
-set repaired 0
-file delete $build_dir/reports/${output}_unchanged
+set swaps [dict create]
+set rerouted 0
+set missed 0
+file delete $build_dir/reports/${output}_unchanged $build_dir/reports/${output}_swaps.txt
 if {[timing_met $pass]} {
-    # Nothing to repair: the database passes through unchanged, and the
-    # marker lets make copy the input's GDS instead of streaming it again.
-    puts "eco: $pass pass finds nothing to repair, $input passes through unchanged"
-    set marker [open $build_dir/reports/${output}_unchanged w]
-    puts $marker $input
-    close $marker
+    puts "eco: $pass pass finds nothing to repair"
 } else {
-    set repaired 1
+    puts "eco: $pass pass before swaps: [timing_line $pass]"
+    set swap_start [clock seconds]
+
+    # Flavor views, for the flavors that the database holds already
+    set loaded_flavors $repair_vts
+    set present {}
+    foreach vt $eco_flavors {
+        if {[[ord::get_db] findLib [flavor_library $vt]] ne "NULL"} { lappend present $vt }
+    }
+    load_flavors $present
+    set figures [cell_figures]
+    set standard_cells [dict get $figures cells]
+    set slvt_cells [dict get $figures slvt]
+
+    # The shift pass's swaps are kept out of this pass, whose constraints
+    # can't see the shift hold paths that they mended.
+    set tried [dict create]
+    set shift_swaps $build_dir/reports/${input}_swaps.txt
+    if {[file exists $shift_swaps]} {
+        set handle [open $shift_swaps]
+        foreach line [split [read $handle] "\n"] {
+            if {[llength $line] == 3} { dict set tried [lindex $line 0] 1 }
+        }
+        close $handle
+    }
+
+    # Setup goes one flavor faster at a time, to LVT first and to SLVT only
+    # for the misses that LVT leaves. Hold goes slower, where setup allows.
+    set excluded $tried
+    if {$pass ne "shift"} {
+        set base_index [lsearch $eco_flavors $base_vt]
+        for {set index [expr {$base_index - 1}]} {$index >= 0} {incr index -1} {
+            sta::find_requireds
+            if {[sta::worst_slack -max -corner slow] >= $eco_setup_margin} break
+            set tried $excluded
+            load_flavors [lrange $eco_flavors $index end]
+            swap_flavors max -1 [lrange $eco_flavors $index end] $eco_setup_margin $eco_hold_margin
+        }
+    }
+    set tried $excluded
+    load_flavors [lrange $eco_flavors [lsearch $eco_flavors $base_vt] end]
+    swap_flavors min 1 $eco_flavors $eco_hold_margin $eco_setup_margin
+
+    # Swapped masters, for the record and the next pass. A cell that went
+    # faster for setup and back for hold is left out.
+    set handle [open $build_dir/reports/${output}_swaps.txt w]
+    dict for {name master} $swaps {
+        set current [[[$block findInst $name] getMaster] getName]
+        if {$current eq $master} {
+            dict unset swaps $name
+        } else {
+            puts $handle [list $name $master $current]
+        }
+    }
+    close $handle
+    puts "eco: [dict size $swaps] cells swapped in [expr {[clock seconds] - $swap_start}] s, [timing_line $pass]"
+    set missed [expr {![timing_met $pass]}]
+}
+
+# ----------------------------------------------------------------------------
+# Insertion, resizing and a new route
+# ----------------------------------------------------------------------------
+# Only for what the swaps left. The router rips up every net of each window
+# in its first three passes whatever was changed, so this costs about as
+# much as the whole route. FLOW_ECO_REROUTE=0 stops before it, for trials.
+if {$missed && !$reroute} {
+    puts "eco: $pass pass still misses after the swaps, and rerouting is off: [timing_line $pass]"
+} elseif {$missed} {
+    set rerouted 1
+    # Repair keeps to the flow's own flavors, as before the swaps.
+    foreach vt $loaded_flavors {
+        if {$vt ni $repair_vts} { set_dont_use [get_lib_cells */*_$vt] }
+    }
     lassign [layout_state] instances_before nets_before
 
     remove_fillers
@@ -135,8 +408,6 @@ if {[timing_met $pass]} {
     }
     puts "eco: [llength $changed] new or resized cells, [dict size $rewire] nets routed again"
 
-    # The router rips up every net of each window in its first three passes
-    # whatever was changed, so this costs about as much as the whole route.
     global_route -end_incremental -congestion_report_file $build_dir/reports/${output}_congestion.rpt
     detailed_route \
         -output_drc $build_dir/reports/${output}_drc.rpt \
@@ -150,6 +421,14 @@ if {[timing_met $pass]} {
 # ----------------------------------------------------------------------------
 # ECO database, DEF and netlist
 # ----------------------------------------------------------------------------
+# A pass that changed nothing leaves a marker, which lets make copy the
+# input's GDS instead of streaming it again.
+if {![dict size $swaps] && !$rerouted} {
+    puts "eco: $pass pass leaves $input unchanged"
+    set marker [open $build_dir/reports/${output}_unchanged w]
+    puts $marker $input
+    close $marker
+}
 check_placement -verbose
 if {![design_is_routed]} {
     error "eco: some nets are not routed"
@@ -162,12 +441,19 @@ write_verilog -remove_cells [physical_only_masters] $build_dir/$output.v
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-read_extracted $spef
+# A swap keeps every wire, so without a new route the input's parasitics
+# still hold and are handed on as they are.
+if {$rerouted} {
+    read_extracted $spef
+} else {
+    file copy -force $build_dir/$input.spef $spef
+}
 write_summary $output
 write_timing_reports $output
 set summary [open $build_dir/reports/${output}_summary.txt a]
-puts $summary [format "%-30s %12s" "repaired" [expr {$repaired ? "yes" : "no, timing met"}]]
-if {$repaired} {
+puts $summary [format "%-30s %12d" "flavor swaps" [dict size $swaps]]
+puts $summary [format "%-30s %12s" "routed again" [expr {$rerouted ? "yes" : "no"}]]
+if {$rerouted} {
     puts $summary [format "%-30s %12d" "router violations" $violations]
 }
 close $summary

@@ -32,7 +32,7 @@ stripe core M7 $pdn_m7
 stripe core M8 $pdn_m8
 stripe core M9 $pdn_m9
 
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $pdn_cut_pitch_m1_m2
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 

@@ -10,7 +10,11 @@ set platform_dir     $::env(FLOW_HOME)/platforms/asap7
 set site             asap7sc7p5t
 set base_vt          R
 set repair_vts       {R L}
-set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+# The router could not reach the pins of these gates without breaking the
+# M2 end-of-line rules between them. After its second iteration in run 9
+# they kept 0.15 to 0.95 markers per instance, against 0.017 for a scan flop.
+set pin_access_cells {AO221x1_* AO32x1_* AO33x2_* OA222x2_* OA33x2_*}
+set dont_use         [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*} $pin_access_cells]
 set macro_masters    {fakeram7_64x256 fakeram_256x128}
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tie_lo           {TIELOx1_ASAP7_75t_R L}
@@ -36,6 +40,7 @@ set synth_dont_use {
     DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
     SDF* ICG*
 }
+lappend synth_dont_use {*}$pin_access_cells
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -69,6 +74,11 @@ set pdn_m6              {width 0.288 spacing 0.096 pitch 5.4   offset 0.513}
 set pdn_m7              {width 0.544 spacing 0.544 pitch 10.8  offset 1.0}
 set pdn_m8              {width 1.6   spacing 1.6   pitch 10.8  offset 2.0}
 set pdn_m9              {width 1.6   spacing 1.6   pitch 10.8  offset 2.0}
+# The M1 and M2 rails overlap along their whole length, and a default
+# connection fills the overlap with cuts (2.8 million V1 in run 9) that
+# every detailed-route window loads. One cut each 0.54 um keeps the rails
+# in parallel, and took a tenth off the router's first iteration.
+set pdn_cut_pitch_m1_m2 0.54
 set pdn_cut_pitch_m6_m7 0.078
 set pdn_cut_pitch_m8_m9 0.114
 set pdn_m8_resistance   8.4e-3

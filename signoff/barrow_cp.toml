@@ -228,13 +228,14 @@ from   = ["scan_mode", "scan_en"]
 reason = "test controls, held at 0 in mission use, BIST and TAP access, and driven by the tester in scan test, where one source clocks every domain"
 
 # The chain that passes through all three domains ends on a tck flop, a bit
-# of the TAP's data register in this stitching (chain 10 of the chain-order
-# hand-off), while the tester strobes scan_out against core_clk. One tester
-# source drives every clock in shift, and the port carries nothing in mission
-# use. The flop follows the placement, so this entry follows each stitching.
+# of the TAP's data register (chain 10 of the chain-order hand-off), while
+# the tester strobes scan_out against core_clk. One tester source drives
+# every clock in shift, and the port carries nothing in mission use. The
+# bit follows the placement (31 in run 8, 15 in run 9), so the entry names
+# the whole register.
 [[crossing]]
 scheme = "other"
-from   = ["u_tap.dr_shift_q[31]_reg"]
+from   = ["u_tap.dr_shift_q"]
 to     = ["scan_out"]
 reason = "scan_out is read only by the tester in shift, where one 10 ns source drives every clock"
 

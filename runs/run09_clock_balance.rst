@@ -106,11 +106,106 @@ What the run leaves open, with the fix that follows from it:
   share on M2 (6,630 end-of-line keep-out, 3,215 recheck, 1,633 short, 1,144 end-of-line). It took 40 min 27 s and
   8.6 CPU hours, against 39 min 49 s and 7.6 CPU hours at twelve threads in run 8, so fourteen threads buy nothing
   and twelve stay the setting. The count does not follow the placement density (0.62 in run 7, 0.45 since) or the
-  repairs, which points at pin access on M2 rather than congestion. The router was asked for its markers after every
-  iteration, but wrote none after the first, so their places are still unread.
+  repairs, which points at pin access on M2 rather than congestion. The router writes its markers from the second
+  iteration on, and none after the first (section 2.8.1 reads them).
 - A held-net ECO route was tried on run 8's database: the nets that keep their wires were made special with their
   shapes copied into special wires, so that the router would take only the changed ones. Pin access then crashed
   (SIGSEGV in ``odb::dbITerm::setAccessPoint``), and without a new pin access the router stopped on stale guides
   (DRT-0218 on 1,002 of 1,897 changed nets). The ECO keeps the plain reroute, which costs about as much as the route.
 - The sign-off of the func-mode scan-pin constraints is not yet judged by a full run; the early run of CI passes
   ``sdc`` (54 of 54), ``constrained`` (40 of 40) and ``exceptions`` (3 of 3) with them.
+
+2.8.1 Detailed route and final stage
+------------------------------------
+
+The global-route database of run 9 was routed to the router's end in a session of its own at twelve threads, with
+the route script of commit 3792df6. The final stage, the ECO and the sign-off then ran on a clean clone of that
+commit, with the ECO of commit 4f31f4c, which changes only the ECO script, its settings and its make rules (section
+2.8.2). The route left no violation after eight iterations and took 2 h 53 min (29.6 CPU hours), against 2 h 46 min
+in run 8, while the machine also ran three other flow sessions of three threads or less.
+
+The table gives each router iteration, with its violations at the end, its time and its memory.
+
+.. code-block:: text
+
+   iteration           violations   elapsed    CPU        peak memory
+   0                   22,688       50:26      8:34:01    30.6 GB
+   1                   2,553        1:10:24    11:57:09   33.9 GB
+   2                   1,279        31:45      5:54:32    33.9 GB
+   3                   25           15:34      2:32:40    33.9 GB
+   4 to 6 (guides)     14, 4, 4     2:00       0:05:05
+   7 (stubborn)        0            3:10       0:33:29
+   total               0            2:53:28    29:37:03
+
+The markers of iteration 1 do not point at the power grid. Of its 2,553 markers, 1,522 are on M2 (948 end-of-line
+keep-out, 225 recheck, 209 end-of-line spacing). They show no phase against the M5 straps, only 3 involve a supply
+net, and they sit in the middle of the rows, between the rails. For 1,140 of the 1,439 that lie over a cell, both
+nets of the marker are pins of that cell, so the router cannot reach the pins of one cell without breaking the
+end-of-line rules of M2 between them. A few complex gates give most of them. The table counts the markers on M1,
+V1, M2 and V2 over each master:
+
+.. code-block:: text
+
+   master        markers   instances   per instance
+   OA211x2       307       3,910       0.079
+   AO221x1       296       313         0.946
+   SDFHx1        188       10,981      0.017
+   AO32x1        159       1,004       0.158
+   AO33x2        43        131         0.328
+   OA222x2       38        256         0.148
+   OA33x2        15        97          0.155
+   every other master of more than 100 instances: below 0.07 per instance
+
+The same database holds 2.8 million V1 cuts of the power grid, since the M1 and M2 rails are joined along their
+whole length, and the router loads 2.98 million V1 shapes into every iteration. Section 2.8.3 gives the test of a
+grid with one cut each 0.54 um.
+
+The final stage, under the flow's constraints with extracted parasitics, is close to the global-route figures. Setup
+moved 9.1 ps from global route, less than the 20 ps margin, and hold at FF improved.
+
+.. code-block:: text
+
+   final stage (flow constraints)   setup WNS -2.0 ps, TNS -3.2 ps at SS
+                                    hold WNS +32.4 ps at SS, +2.5 ps at FF
+                                    71,757 cells, 10,521.4 um2, 4.3% LVT, no SLVT
+                                    hold buffers 6,597 (6.33% of area), clock buffers 1,525 (3.65%)
+                                    core_clk mean arrival 546.0 ps at SS, 313.3 ps at FF
+   final stage time                 7 min, GDS included
+
+2.8.2 ECO by flavor swaps
+-------------------------
+
+The ECO of commit 4f31f4c swaps a cell's threshold flavor on the routed database before it inserts anything, since
+an R cell and its L twin have the same outline and pins and need no new wire. It was run with ``ECO_REROUTE=0``, so
+a pass that still misses after its swaps writes its database without the reroute, which would cost about as much as
+the route itself. The reroute was not run in this run.
+
+.. code-block:: text
+
+   pass    before                                  swaps       after                                time
+   shift   hold +32.4 ps at SS, -22.2 ps at FF     3 (L to R)  hold -17.7 ps at FF, one endpoint    4 min
+   flow    setup -2.0 ps, hold +5.7 ps at FF       7 (R to L)  setup +7.0 ps, hold +5.7 ps at FF    4.5 min
+   GDS     streamed again for the swapped masters                                               0.5 min
+
+The shift pass leaves one endpoint 17.7 ps short at FF, where every cell on the path is already the slowest flavor
+that the flow uses (section 2.8.3 names it).
+
+2.8.3 Power-rail cuts and the router
+------------------------------------
+
+The grid of run 9's global-route database was built again with one V1 cut each 0.54 um between the M1 and M2 rails,
+in place of the cuts along the whole overlap, and the router's first iteration was run on it alone at eight
+threads, beside the sign-off run. V1 cuts fell from 2,802,093 to 188,027, and every other layer's cuts stayed the
+same.
+
+.. code-block:: text
+
+   first iteration              violations   CPU        peak memory   threads
+   run 9 as routed              22,688       8:34:01    30.6 GB       12
+   0.54 um V1 pitch             22,688       7:42:31    21.1 GB       8
+
+The violations were the same in count and in kind on every layer, so the rail cuts do not cause them. They cost a
+tenth of the first iteration's CPU time, and the next run takes the sparse cuts. The violations follow the cells of
+section 2.8.1, and the next run keeps AO221x1, AO32x1, AO33x2, OA222x2 and OA33x2 out of synthesis and repair.
+OA211x2, with 307 markers on 3,910 instances, is the next in line if the route is still slow. Neither change has yet
+been routed.

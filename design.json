@@ -74,7 +74,7 @@
       "+test=reset_reg",
       "+test=reset_tap",
       "+test=bist",
-      "+test=bist_fault +ram_fault=5",
+      "+test=bist_fault +ram_fault=2",
       "+test=regs",
       "+test=idle"
     ]

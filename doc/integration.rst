@@ -403,10 +403,12 @@ in one ring never sets the bit of its partner.
 The testbench's BIST fault case covers this with SRAM models whose read data have one bit stuck at 1 in the macros
 that ``+ram_fault`` names (bit 141 of a ring word, bit 77 of a bank word), and it requires exactly those fail bits to
 be set. Each model finds its macro number from its instance name, which the flattened netlist keeps. Sign-off runs the
-case with macro 5 (``u_ring_q5.u_sram``, status bit 6) alone faulty, on RTL and on both netlists, so the final netlist
-must show that macro's fail bit and no other. Up to run 8, sign-off ran it with macros 2, 5 and 9 faulty together.
-Each single macro, 0 to 9 in turn, was also run on RTL and on the final netlist of run 8 from the four starts that
-sign-off uses, and every run showed exactly the fail bit of its macro.
+case with macro 2 (``u_ring_q2.u_sram``, status bit 3) alone faulty, on RTL and on both netlists, so the final netlist
+must show that macro's fail bit and no other. An even ring is chosen because the first pass tests the even rings only
+at the addresses below 64, so a fault in the ring-range compare leaves an even ring untested, and with macro 5 alone a
+mutant of that compare survived. Up to run 8, sign-off ran the case with macros 2, 5 and 9 faulty together. Each
+single macro, 0 to 9 in turn, was also run on RTL and on the final netlist of run 8 from the four starts that sign-off
+uses, and every run showed exactly the fail bit of its macro.
 
 6.6 Stopping and Resets During a Run
 ------------------------------------

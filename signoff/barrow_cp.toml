@@ -232,10 +232,10 @@ reason = "test controls, held at 0 in mission use, BIST and TAP access, and driv
 # the tester strobes scan_out against core_clk. One tester source drives
 # every clock in shift, and the port carries nothing in mission use. The
 # bit follows the placement (31 in run 8, 15 in run 9), so the entry names
-# the whole register.
+# every bit of the register.
 [[crossing]]
 scheme = "other"
-from   = ["u_tap.dr_shift_q"]
+from   = ["u_tap.dr_shift_q*_reg"]
 to     = ["scan_out"]
 reason = "scan_out is read only by the tester in shift, where one 10 ns source drives every clock"
 

@@ -89,9 +89,10 @@ the lane count.
      - ``make flow_timing`` (no unconstrained endpoint in ``shift``, and hold at the fast corner after
        placement), ``make signoff`` (``constrained``, and ``slack`` with hold in ``shift`` at the fast corner).
        In run 8 ``constrained`` passes, and hold in ``shift`` misses by 88.3 ps at SS and 83.8 ps at FF on
-       ``rst_core_n`` into its synchronizer, since the ECO pass that repairs it was stopped (pending). From run 9
-       the global-route stage repairs hold under the ``shift`` and ``capture`` constraints before detailed
-       routing (Run Record, section 2.8), not yet judged on a routed database
+       ``rst_core_n`` into its synchronizer, since the ECO pass that repairs it was stopped. Run 9 repairs hold
+       under the ``shift`` and ``capture`` constraints at global route, and its sign-off passes ``constrained``
+       and misses hold in ``shift`` and ``capture`` on one endpoint by 17.8 ps at FF, the same synchronizer
+       behind a clock buffer of its own (Run Record, section 2.8.4, pending)
    * - R8
      - With queue q on lane q mod ``LANES`` and a lane count other than 4, one ring pair fed two lanes, the
        256-bit lane select could not stay in one channel, and the even and odd BIST passes named rings of one

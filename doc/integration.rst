@@ -463,12 +463,11 @@ section 5, and the chain order file and the netlist apply to every instance alik
 8. Status
 =========
 
-The block is not signed off. The README gives each target of the specification with its measured figure and run,
-and ``signoff/pending`` lists every open sign-off item with its figure. The items that bear on integration are the
-timing misses of run 8 at the ports. The ``core_clk`` port registers arrive up to 107 ps from their mean at SS,
-against a limit of 58.8 ps, so the port budgets of section 2.3 hold only within that skew. Hold from the
-``fill_tag`` ports misses by 16.3 ps at FF in ``func``, ``bist`` and ``tap``, and hold in ``shift`` and ``capture``
-misses by 88.3 ps on ``rst_core_n`` into its synchronizer. Until a routed run repairs these two, the top level must
-give ``fill_tag`` a minimum delay of at least 16.3 ps at FF, counted like the budgets, and the tester should keep
-``rst_core_n`` steady in shift and capture. ``scan_out`` carries the dispatch budget in ``func``, ``bist`` and
-``tap`` (section 2.2), which the specification does not give it.
+The block is not signed off. The README gives each target of the specification with its measured figure and run, and
+``signoff/pending`` lists every open sign-off item with its figure. The items that bear on integration are the misses
+of run 9 at the ports. Setup and hold are met at every port in ``func``, ``bist`` and ``tap``. Seventeen of the 741
+``core_clk`` port registers arrive more than 58.8 ps from their mean at SS, the worst 106 ps from it
+(``u_req_sync.sync_q_reg``), so the port budgets of section 2.3 hold only within that skew for them. Hold in ``shift``
+and ``capture`` misses by 17.8 ps at FF on ``rst_core_n`` into its synchronizer, so the tester should keep
+``rst_core_n`` steady in shift and capture. In run 9 ``scan_out`` still carries the dispatch budget in ``func``,
+``bist`` and ``tap`` (section 2.2).

@@ -209,3 +209,79 @@ tenth of the first iteration's CPU time, and the next run takes the sparse cuts.
 section 2.8.1, and the next run keeps AO221x1, AO32x1, AO33x2, OA222x2 and OA33x2 out of synthesis and repair.
 OA211x2, with 307 markers on 3,910 instances, is the next in line if the route is still slow. Neither change has yet
 been routed.
+
+2.8.4 Sign-off of the ECO stage
+-------------------------------
+
+``make signoff`` judged the ECO stage with the sign-off command on the clean clone. The command reported SIGNOFF
+FAIL, with 24 checks passed, ``crossings`` and ``electrical`` failed, and ``slack``, ``clocks`` and ``sdc`` open. The
+``electrical`` failure is the pending row of run 8, under which nothing fails any more. The ``crossings`` failure
+is an entry that named the chain-10 end bit of run 8's stitching (``u_tap.dr_shift_q[31]_reg``), while run 9's
+chain 10 ends on bit 15. The entry now names every bit of the register by a pattern (commit 6b550aa), and
+``--only crossings`` on the same database then passed 22 of 22 items.
+
+The table gives the worst slack of each mode at each corner, in ps.
+
+.. code-block:: text
+
+   mode              setup SS   setup TT   setup FF   hold SS   hold TT   hold FF
+   func, tap, bist   +7.0       +173.8     +237.8     +32.4     +18.1     +5.7
+   shift, capture    +137.6     +261.4     +326.1     +32.4     +18.1     -17.8
+
+The one hold miss is ``rst_core_n`` into ``u_reset_core.meta_q_reg/D`` in ``shift`` and ``capture`` at FF, on one
+endpoint of 38,106. Port registers of ``core_clk`` sit up to 106 ps from their mean at SS, 17 of 741 over the
+limit of 58.8 ps (run 8: 267 of 757), the worst ``u_req_sync.sync_q_reg`` at 652 ps against 546 ps; 2 are over at TT
+and FF. Clock-pin slew at TT is 171.5 ps on ``u_reset_core.rst_q_reg/CLK``, with 64 of 11,828 pins over 60 ps. The
+registers that remain over both limits are synchronizer stages and port registers that the slew split and the
+single-register moves of section 2.8 put behind buffers of their own. ``sdc`` keeps the three ``scan_out`` items of
+a database stitched before the ``scan_mode`` gate.
+
+.. code-block:: text
+
+   routing         0 router violations, 934.6 mm of wire on M2 to M7, 864,074 vias
+   drc, lvs        pass
+   ir              1.52% (10.6 mV) at 53.9 mW
+   power           53.9 mW in the workload at TT, 36.1 mW of it in the macros
+   cells           71,757 placed (61,300 synthesized), 57.6% utilization
+   mutants         93.3% and 100% (control); survivors: the BIST ring-range compare and a lane's busy term
+   bench, gatesim  17 of 17 and 24 of 24
+   coverage        99.9% of lines, 99.8% of branches
+
+The BIST ring-range survivor is new. It follows from the bench's single-macro fault case, which took macro 5, an
+odd ring. The mutant stops the first BIST pass from testing the even rings, so only a fault in an even ring shows
+it. The case now takes macro 2 (commit 955ee52), and a mutants run with it leaves only the busy-term survivor.
+
+2.8.5 Stage times
+-----------------
+
+The table gives each stage of run 9 with its threads. Placement to global route ran in session 4, the rest in one
+session beside other flow work, so the times are those of a shared machine.
+
+.. code-block:: text
+
+   stage                         threads   time
+   placement                     10        32 min
+   scan                          4         0.5 min
+   clock tree                    10        17 min
+   global route, all sessions    12        144 min (hold repair about 85 min)
+   detailed route                12        173 min
+   final stage and GDS           8         7 min
+   ECO, two passes, and GDS      8         9 min
+   views                         8         7 min
+   sign-off command              8 jobs    71 min (the timing audit of tap last)
+   own scripts and hand-off      2 to 3    17 min (hand-off 13 min, idle power 8 min, side by side)
+
+The stages to GDS took 6 h 22 min and the sign-off with the scripts another 95 min, against the aim of four hours
+at twelve threads for the whole. Global route and detailed route are the stages to shorten. The hold repair moves
+back to the clock tree in the script under development, and the cell changes of section 2.8.3 address the router's
+first two iterations, which took two of its three hours.
+
+The own scripts all passed on the ECO stage: ``check_chains_routed`` (16 chains of 738 or 739 flops, 2 lockup
+latches), ``check_cells`` (no SLVT, 4.3% LVT, hold buffers 6.33% of cell area), ``check_outline``,
+``shift_sim_final`` (16 chains in 803 cycles at 10 ns), ``fourstate_final``, ``idle_power`` (idle 7.0% of the
+workload's standard-cell power, 98.3% of flops gated) and ``handoff`` (13 files and the manifest). The scripts after
+``check_outline`` were run by hand with the stages marked as built, since ``make`` took the constraints of commit
+3792df6 as a new input to the placement of session 4 and began to place again.
+
+CI on a clean clone of commit 1f3180b, which adds the cell and rail-cut changes, passed in 38 min. Its placement met
+the flow's constraints within 6.5 ps at SS (run 9: 4.1 ps), with 0.3 ps in ``func``, ``bist`` and ``tap``.

@@ -24,7 +24,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 6     first tree and route        global rt.   -192.9      -203,384      +1.1        0         -      10,324
 7     first full pass             GDS          -35.9       -315          -3.7        0         22851  9,818
 8     frozen RTL, full route      final        -24.8       -233          -16.3       0         0      10,298
-9     port gates balanced         global rt.   +7.1        0             -0.1        0         -      10,521
+9     port gates balanced         ECO          +7.0        0             +5.7        0         0      10,521
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -37,8 +37,9 @@ enables low. Its mode constraints give -50.6 ps (TNS -2,873 ps) in ``func``, ``b
 stage with extracted parasitics under the flow's constraints, and its DRC count is the router's own. Run 8 is the
 frozen RTL of commit 2ec433d, routed to the router's end; its row gives the final stage before the ECO, in the same
 terms, and its record gives the ECO and the sign-off run. Run 9 is the same RTL with the clock tree corrected and
-hold repaired in every test mode at global route; its row is the global-route stage under the flow's constraints
-with global-route parasitics, and its record gives each mode.
+hold repaired in every test mode at global route, routed to the router's end and finished by an ECO of flavor swaps;
+its row is the sign-off run of the ECO stage (setup at SS and hold at FF in ``func``, ``bist`` and ``tap``), and its
+record gives each mode and stage.
 
 2. Records
 ==========

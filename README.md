@@ -8,30 +8,35 @@ scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 8 of the Barrow-CP Run Record (final stage, before the ECO): eight staging rings in facing pairs on the
-north and south edges, the two argument banks on the north edge to the east, and the lanes, fences and dispatch
-logic in the middle band.
+The picture shows the routed design of run 9 of the Barrow-CP Run Record (final stage, whose wires the ECO keeps):
+eight staging rings in facing pairs on the north and south edges, the two argument banks on the north edge to the
+east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: not signed off.** The last sign-off is that of run 8, which took the frozen RTL from an empty build folder
-through a clean detailed route (no router violation) to GDS; `make signoff SIGNOFF_STAGE=9_final` judged its final
-stage, since its ECO was stopped. On that stage routing, DRC and LVS pass, and the misses in slack, electrical,
-clocks and sdc stand in `signoff/pending` with their figures. Every own script passes on its final netlist.
+**Status: not signed off.** The last sign-off is that of run 9, which took the frozen RTL through a clean detailed
+route (no router violation), the final stage and an ECO of ten threshold-flavor swaps, and judged the ECO stage
+(`make signoff`). Setup is met in every mode at SS, TT and FF, hold in `func`, `bist` and `tap`, slew and
+capacitance, routing, DRC and LVS pass, and every own script ran on its netlist and routed database. What stays open
+is in `signoff/pending` and in the table below, with its cause and the fix that the flow takes next.
 
-Run 9 (Run Record, section 2.8) takes up those four classes before routing: the clock tree is corrected at global
-route so that the port registers sit at the mean, slow clock nets are split, and hold is repaired under the flow,
-shift and capture constraints with margins taken from runs 7 and 8. It was judged at global route, where one of 757
-port registers is still over the limit; it has not been routed yet, so the targets table below still gives run 8.
-The next table compares the two runs by class. Run 9's figures are on global-route parasitics, under each mode's
-own constraints, and are not sign-off figures.
+Since run 9 the flow gates each chain end with `scan_mode`, so `scan_out` needs no budget outside test, joins the M1
+and M2 rails with sparser cuts, and keeps five complex gates whose pins the router could not reach cleanly out of
+synthesis (Run Record, sections 2.8.1 and 2.8.3). These changes have passed CI to placement but are not yet in a
+routed run. A clock-tree script that keeps synchronizers and port registers off added stages and moves the hold
+repair back to the tree is under development and not in the flow: its tree stage put every port register within
+the limit on placement estimates, but its global-route session stops with EST-0104 after a gate move.
 
-| Class | Run 8, routed, sign-off | Run 9, global route |
+The next table compares runs 8 and 9 by class, both from their sign-off runs.
+
+| Class | Run 8 (final stage, no ECO) | Run 9 (ECO stage) |
 |---|---|---|
-| Port registers off the core_clk mean (limit 58.8 ps) | 267 of 757 over at SS, worst +107 ps | 1 of 757 over, `u_reset_core.rst_q_reg` +83.7 ps at SS |
-| Setup `func`, `tap` / `bist` at SS | -24.8 ps / -24.8 ps | +7.1 ps / -16.4 ps |
-| Hold `func`, `bist`, `tap` at FF | -16.3 ps | -0.1 ps / +20.0 ps / -0.1 ps |
-| Hold `shift`, `capture` at FF | -83.8 ps | -13.6 ps (`rst_core_n` into its synchronizer) |
-| Hold buffers | 4.21% of cell area | 6.33% of cell area |
-| Global-route overflow | 0 | 0 |
+| Setup `func`, `bist`, `tap` at SS | -24.8 ps, 29 endpoints | met |
+| Hold `func`, `bist`, `tap` at FF | -16.3 ps, 84 endpoints | met (+5.7 ps) |
+| Hold `shift`, `capture` | -88.3 ps at SS, -83.8 ps at FF, 100 endpoints | met at SS and TT; -17.8 ps at FF on one endpoint (`rst_core_n` into `u_reset_core.meta_q_reg`) |
+| Slew and capacitance | 24 pins over the slew limit at SS | met |
+| Port registers off the core_clk mean (limit 58.8 ps) | 267 of 757 over at SS, worst +107 ps | 17 of 741 over at SS, worst +106 ps (`u_req_sync.sync_q_reg`) |
+| Clock-pin slew at TT (limit 60 ps) | 122.7 ps, 50 pins over | 171.5 ps, 64 pins over (`u_reset_core.rst_q_reg`) |
+| `sdc` | 6 items (`scan_in`, `scan_out` budgets) | 3 items (`scan_out` budget; stitched before the `scan_mode` gate) |
+| Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass |
 
 ## RTL freeze
 
@@ -43,38 +48,39 @@ test) in its commit. CI measures coverage on every run.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that gave it.
-Figures come from the sign-off run of run 8 (design, constraints and flow of commit 73610eb; final stage, no ECO) unless noted. Figures that include
-an SRAM arc rest on a typical-only model and are estimates.
+Figures come from the sign-off run of run 9 (frozen RTL; constraints and flow of commit 3792df6 with the ECO of
+commit 4f31f4c; the ECO stage) unless noted. Figures that include an SRAM arc rest on a typical-only model and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | -24.8 ps at SS, 29 endpoints, -233 ps in all (fill-tag compare into `u_fetch.fill_tag_error_q`); +166.8 ps at TT, +222.6 ps at FF | run 8, `slack` |
-| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +138.2 ps at SS | run 8, `slack` |
-| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | -16.3 ps at FF (84 endpoints in `func` and `tap`, 61 in `bist`, from the `fill_tag` ports); +18.5 ps at SS | run 8, `slack` |
-| Hold, `shift`, `capture` | >= 0 at SS and FF | -88.3 ps at SS, -86.8 ps at TT, -83.8 ps at FF (`rst_core_n` into its synchronizer; 7 endpoints at SS, 100 at FF) | run 8, `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 24 pins over the 0.32 ns slew limit at SS (worst 0.468 ns), 3 at TT and FF; capacitance met | run 8, `electrical` |
-| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 122.7 ps on 50 of 11,828 clock pins; core_clk port registers up to 107 ps from the mean at SS (267 of 757) | run 8, `clocks` |
-| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_in` and `scan_out` carry a 470 ps budget in `func`, `bist` and `tap`, where the specification gives them none | run 8, `sdc`, `constrained` |
+| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +7.0 ps at SS, +173.8 ps at TT, +237.8 ps at FF | run 9, `slack` |
+| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +137.6 ps at SS | run 9, `slack` |
+| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | +5.7 ps at FF, +18.1 ps at TT, +32.4 ps at SS | run 9, `slack` |
+| Hold, `shift`, `capture` | >= 0 at SS and FF | -17.8 ps at FF on one endpoint (`rst_core_n` into `u_reset_core.meta_q_reg`); +18.1 ps at TT, +32.4 ps at SS | run 9, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner | run 9, `electrical` |
+| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 171.5 ps at TT on `u_reset_core.rst_q_reg/CLK`, 64 of 11,828 clock pins over; core_clk port registers up to 106 ps from the mean at SS (17 of 741, worst `u_req_sync.sync_q_reg`), 2 at TT and FF | run 9, `clocks` |
+| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_out` carries a 470 ps budget in `func`, `bist` and `tap`, where the specification gives it none (run 9 was stitched before the `scan_mode` gate) | run 9, `sdc`, `constrained` |
 | Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload` |
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
-| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan, 56.8% routed | run 8, `check_outline` |
-| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 8, `check_outline` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (949 mm of wire), no router violation; `routing` passes | run 8, `routing` |
-| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 8, `check_chains_routed` |
-| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 8, `shift_sim_final` |
-| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 8, `gatesim` |
-| Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist | bench `test=bist`, `gatesim` |
-| Idle power | <= 15% of the workload's standard-cell power | 6.8% (1.203 mW against 17.590 mW, TT, extracted parasitics) | run 8, `idle_power` |
-| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 8, `idle_power` |
-| SLVT share | <= 35% of cells | 0% (2,591 LVT of 69,434 cells) | run 8, `check_cells` |
-| Hold buffers | < 8% of cell area | 4.21% (4,317 cells, 433.7 um2) | run 8, `check_cells` |
-| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.51% (10.6 mV) at 53.8 mW (macros at 3 mW each) | run 8, `power`, `ir` |
-| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's, on the 98 of 486 windows that the deck ran on | run 8, `drc` |
-| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 8, `lvs` |
-| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 22 of 22 crossing items | run 8, `equiv`, `rtl`, `crossings` |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | run 8, `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 100%; two survivors listed in the Run Record | run 8, `mutants` |
-| Size | about 50,000 instances | 61,310 synthesized cells, 54,757 without buffers; 69,434 after routing | run 8 |
+| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan, 57.6% routed | run 9, `check_outline` |
+| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 9, `check_outline` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (935 mm of wire), no router violation; `routing` passes | run 9, `routing` |
+| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 9, `check_chains_routed` |
+| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 9, `shift_sim_final` |
+| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 9, `gatesim` |
+| Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist; a single faulty macro shows its own fail bit only | bench `test=bist`, `test=bist_fault`, `gatesim` |
+| Idle power | <= 15% of the workload's standard-cell power | 7.0% (1.229 mW against 17.681 mW, TT, extracted parasitics) | run 9, `idle_power` |
+| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 9, `idle_power` |
+| SLVT share | <= 35% of cells | 0% (3,115 LVT of 71,757 cells) | run 9, `check_cells` |
+| Hold buffers | < 8% of cell area | 6.33% (6,597 cells, 665.6 um2) | run 9, `check_cells` |
+| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.52% (10.6 mV) at 53.9 mW (macros at 3 mW each) | run 9, `power`, `ir` |
+| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 9, `drc` |
+| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 9, `lvs` |
+| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 22 of 22 crossing items with the entry of commit 6b550aa (the full run failed 6 on an entry that named run 8's chain end) | run 9, `equiv`, `rtl`, `crossings` |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | run 9, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 100%; two survivors: the ring-range compare of the BIST controller, which the single-macro case of commit 955ee52 kills, and a lane's busy term, which the lane hold proof covers (Run Record) | run 9, `mutants` |
+| Size | about 50,000 instances | 61,300 synthesized cells, 54,745 without buffers; 71,757 after routing | run 9 |
 
 ## Using the repository
 
@@ -82,8 +88,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --onl
 `--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
 scan-target check, the four-state reset check, and the lane clock-gate hold proof with its bad inputs. The checks run side by side: the bench, mutants and coverage
-beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 37 minutes on a clean clone at commit 8053906,
-while the machine also ran a twelve-thread global route. The aim of 20 minutes is not met: placement is the long
+beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 38 minutes on a clean clone at commit 1f3180b,
+while the machine also ran a sign-off run. The aim of 20 minutes is not met: placement is the long
 pole, and most of it is the resizer inside timing-driven global placement, which runs on one core.
 
 | Command | What it does |

@@ -15,7 +15,9 @@ east, and the lanes, fences and dispatch logic in the middle band.
 **Status: not signed off.** The last sign-off is that of run 9, which took the frozen RTL through a clean detailed
 route (no router violation), the final stage and an ECO of ten threshold-flavor swaps, and judged the ECO stage
 (`make signoff`). Setup is met in every mode at SS, TT and FF, hold in `func`, `bist` and `tap`, slew and
-capacitance, routing, DRC and LVS pass, and every own script ran on its netlist and routed database. What stays open
+capacitance, routing, DRC and LVS pass, and every own script passed on its netlist and routed database. The full
+run failed `crossings` on an entry that named run 8's chain end, and with the entry by pattern `--only crossings`
+passes 22 of 22 on the same database. What stays open
 is in `signoff/pending` and in the table below, with its cause and the fix that the flow takes next.
 
 Since run 9 the flow gates each chain end with `scan_mode`, so `scan_out` needs no budget outside test, joins the M1
@@ -48,8 +50,9 @@ test) in its commit. CI measures coverage on every run.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that gave it.
-Figures come from the sign-off run of run 9 (frozen RTL; constraints and flow of commit 3792df6 with the ECO of
-commit 4f31f4c; the ECO stage) unless noted. Figures that include an SRAM arc rest on a typical-only model and are
+Figures come from the sign-off run of run 9 (frozen RTL; placement to global route with the flow of commit d767c97
+and the constraints of commit 8053906, then route, final stage and sign-off at commit 3792df6 with the ECO of commit
+4f31f4c; the ECO stage judged) unless noted. Figures that include an SRAM arc rest on a typical-only model and are
 estimates.
 
 | Target | Limit | Measured | Run |

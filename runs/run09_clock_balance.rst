@@ -187,8 +187,8 @@ the route itself. The reroute was not run in this run.
    flow    setup -2.0 ps, hold +5.7 ps at FF       7 (R to L)  setup +7.0 ps, hold +5.7 ps at FF    4.5 min
    GDS     streamed again for the swapped masters                                               0.5 min
 
-The shift pass leaves one endpoint 17.7 ps short at FF, where every cell on the path is already the slowest flavor
-that the flow uses (section 2.8.3 names it).
+The shift pass leaves one endpoint 17.7 ps short at FF, ``rst_core_n`` into ``u_reset_core.meta_q_reg/D`` (section
+2.8.4), where every cell on the path is already the slowest flavor that the flow uses.
 
 2.8.3 Power-rail cuts and the router
 ------------------------------------

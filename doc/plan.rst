@@ -589,6 +589,15 @@ Hold is repaired first at global route, under the flow's constraints and then un
 ``capture``, whose one tester source times the reset pins, the chains and the ports in a way that the flow's
 constraints do not. The flow's constraints are read again last, and their repair runs once more.
 
+In run 9 the worst setup path under the flow's constraints lost 9.1 ps from global route to the routed database,
+inside the 20 ps margin, and hold at FF gained 2.6 ps.
+
+The ECO on the routed database closes what is left by threshold-flavor swaps first. An R cell and its L twin have the
+same outline and pin shapes, so a swap needs no new placement or wire, only a new GDS. Setup misses go one flavor
+faster and hold misses one flavor slower, and a swap that breaks the other check is undone. Only misses that the swaps
+leave are repaired by new cells and a reroute, which costs about as much as the detailed route. In run 9 ten swaps
+took setup from -2.0 to +7.0 ps in two passes of about four minutes.
+
 12.4 Clock tree
 ---------------
 

@@ -595,8 +595,9 @@ inside the 20 ps margin, and hold at FF gained 2.6 ps.
 The ECO on the routed database closes what is left by threshold-flavor swaps first. An R cell and its L twin have the
 same outline and pin shapes, so a swap needs no new placement or wire, only a new GDS. Setup misses go one flavor
 faster and hold misses one flavor slower, and a swap that breaks the other check is undone. Only misses that the swaps
-leave are repaired by new cells and a reroute, which costs about as much as the detailed route. In run 9 ten swaps
-took setup from -2.0 to +7.0 ps in two passes of about four minutes.
+leave are repaired by new cells and a reroute, which costs about as much as the detailed route. In run 9 the flow
+pass's seven swaps took setup from -2.0 to +7.0 ps, and the shift pass's three took one hold miss from -22.2 to -17.7
+ps at FF. Each pass took about four minutes.
 
 12.4 Clock tree
 ---------------

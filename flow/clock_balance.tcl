@@ -153,6 +153,16 @@ proc balance_port_gates {kind step_ps threshold_ps register_bound_ps} {
 # can end on one leaf buffer whose sinks lie far apart (the BIST select
 # copies sit beside their macros), and its slew then reaches 120 ps. Such a
 # net gets a buffer for each group of sinks that lies away from its driver.
+#
+# Where the net's driver is itself a buffer, the new buffer is its sibling:
+# lift_split_buffers hangs its input on the net above the driver, so that
+# the group keeps its arrival. In run 9 the new buffers stood below the
+# leaf buffer, and the synchronizers and port registers in the far groups
+# arrived up to 106 ps after the mean at SS (limit 58.8 ps); the reset
+# synchronizer then missed hold in shift and capture. A net driven by a
+# clock gate keeps the buffer below the gate.
+set ::split_siblings {}
+
 proc split_slow_clock_nets {slew_ps radius_um buffer} {
     set radius [ord::microns_to_dbu $radius_um]
     set nets [dict create]
@@ -203,12 +213,32 @@ proc split_slow_clock_nets {slew_ps radius_um buffer} {
                 incr sy [lindex $member 2]
             }
             set count [llength $members]
-            insert_buffer -buffer_cell $buffer -load_pins [lmap member $members { lindex $member 0 }] \
+            set loads [lmap member $members { lindex $member 0 }]
+            insert_buffer -buffer_cell $buffer -load_pins $loads \
                 -buffer_name clksplit_ \
                 -location [list [ord::dbu_to_microns [expr {$sx / $count}]] [ord::dbu_to_microns [expr {$sy / $count}]]]
+            set driver_inst [net_driver [sta::sta_to_db_net $net]]
+            set added [net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]
+            if {$driver_inst ne "" && $added ne ""} {
+                lappend ::split_siblings [list [$added getName] [$driver_inst getName]]
+            }
         }
         puts "clock slew: $name, [llength $groups] distant sink groups buffered"
         incr split
     }
     return $split
+}
+
+# Hangs each buffer of the last split beside the buffer that drove its
+# sinks, in an incremental route of its own (see balance_port_gates).
+proc lift_split_buffers {} {
+    set lifted 0
+    foreach pair $::split_siblings {
+        lassign $pair added driver
+        move_pin $added/A $driver/A
+        puts "clock slew: $added beside $driver"
+        incr lifted
+    }
+    set ::split_siblings {}
+    return $lifted
 }

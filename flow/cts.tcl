@@ -97,9 +97,15 @@ report_to cts_pre_repair.txt {
 }
 
 # ----------------------------------------------------------------------------
-# Setup repair at both corners
+# Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
+# Hold is repaired here on the placement estimate, and again only for what
+# moved at global route. Run 9 left all of it to global route, where each
+# buffer goes through an incremental route: 6,597 buffers took about 85
+# minutes there. The test modes follow in sessions of their own
+# (grt_modes.tcl), then the flow's SDC once more.
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -verbose
+repair_hold $cts_hold_margin
 
 detailed_placement
 check_placement -verbose
@@ -108,8 +114,8 @@ check_placement -verbose
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-write_summary cts
-write_timing_reports cts
-report_port_skew cts_port_skew.txt
+write_summary cts_tree
+write_timing_reports cts_tree
+report_port_skew cts_tree_port_skew.txt
 
-write_stage 6_cts
+write_stage 6_cts_tree

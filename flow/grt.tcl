@@ -61,6 +61,7 @@ if {$step eq "clock"} {
     reroute_changes {
         split_slow_clock_nets $grt_clock_slew $grt_clock_group_radius $grt_clock_split_buffer
     }
+    reroute_changes { lift_split_buffers }
     for {set round 0} {$round < $grt_balance_rounds} {incr round} {
         foreach kind {late_gates early_gates late_registers early_registers} {
             reroute_changes {
@@ -68,6 +69,12 @@ if {$step eq "clock"} {
             }
         }
     }
+    # A register clocked from the net above its leaf buffer loads that net,
+    # so the nets are split once more, beside their drivers again.
+    reroute_changes {
+        split_slow_clock_nets $grt_clock_slew $grt_clock_group_radius $grt_clock_split_buffer
+    }
+    reroute_changes { lift_split_buffers }
     write_stage 7_grt_clock
     exit
 }

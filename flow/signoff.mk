@@ -26,23 +26,30 @@ SIGNOFF_VARS    := CHECKS_DB=$(FLOW_BUILD)/$(SIGNOFF_STAGE).odb \
 # ----------------------------------------------------------------------------
 # The command and every own script run even when an earlier one fails, so
 # that one run lists all the open work. SIGNOFF OPEN exits 0 but counts as
-# not passed here.
+# not passed here. The own scripts read the same stage and run one after
+# another beside the command, which leaves them most of the machine's
+# spare cores (they took 17 minutes after it in run 9).
 signoff: bump_feeds $(FLOW_BUILD)/$(SIGNOFF_STAGE).odb $(FLOW_BUILD)/$(SIGNOFF_STAGE).gds views
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/*.log
-	@signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_run.log; \
+	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
+	@( for script in $(SIGNOFF_SCRIPTS); do \
+	    start=$$SECONDS; \
+	    $(MAKE) --no-print-directory $$script $(SIGNOFF_VARS) > $(SIGNOFF_LOGS)/$$script.log 2>&1; \
+	    echo "$$? $$((SECONDS - start))" > $(SIGNOFF_LOGS)/$$script.status; \
+	done ) & scripts=$$!; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_run.log; \
+	wait $$scripts; \
 	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/signoff_run.log | tail -n 1); \
 	summary=$$(printf "%-22s %s" "signoff run" "$${verdict:-no verdict}"); \
 	failed=0; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-	    echo "signoff: $$script"; \
-	    $(MAKE) --no-print-directory $$script $(SIGNOFF_VARS) > $(SIGNOFF_LOGS)/$$script.log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ]; then \
-	        result="pass"; \
+	    read status seconds < $(SIGNOFF_LOGS)/$$script.status || status=none; \
+	    if [ "$$status" = 0 ]; then \
+	        result="pass ($$seconds s)"; \
 	    else \
-	        result="FAIL (exit $$status, $(SIGNOFF_LOGS)/$$script.log)"; \
+	        result="FAIL (exit $$status, $(SIGNOFF_LOGS)/$$script.log, $${seconds:-?} s)"; \
+	        echo "signoff: $$script"; \
 	        tail -n 5 $(SIGNOFF_LOGS)/$$script.log; \
 	        failed=$$((failed + 1)); \
 	    fi; \

@@ -579,15 +579,19 @@ global route to the routed database. The margins are set from those figures and 
 Repair                        Margin      Reason
 ============================  ==========  ==========================================================================
 Setup after the tree          30 ps       What global and detailed routing took in run 8, rounded up
+Hold after the tree           20 ps       As at global route; every mode's hold paths, on the placement estimate
 Setup at global route         20 ps       What detailed routing took in run 8 (18.6 ps)
 Hold at global route          20 ps       What detailed routing took at FF in run 8 (12.5 ps), with the test modes
 Slew at global route          30%         Routed nets reached 0.468 ns against 0.32 ns in run 8
 Capacitance at global route   20%         As the placement stage
 ============================  ==========  ==========================================================================
 
-Hold is repaired first at global route, under the flow's constraints and then under those of ``shift`` and
-``capture``, whose one tester source times the reset pins, the chains and the ports in a way that the flow's
-constraints do not. The flow's constraints are read again last, and their repair runs once more.
+Hold is repaired under the flow's constraints and then under those of ``shift`` and ``capture``, whose one tester
+source times the reset pins, the chains and the ports in a way that the flow's constraints do not. The flow's
+constraints are read again last, and their repair runs once more. This sequence runs twice: after the tree on the
+placement estimate, and at global route for what the routes and the clock corrections moved. Run 9 repaired hold at
+global route only, where every buffer passes through an incremental route; its 6,597 hold buffers took about 85
+minutes there.
 
 In run 9 the worst setup path under the flow's constraints lost 9.1 ps from global route to the routed database,
 inside the 20 ps margin, and hold at FF gained 2.6 ps.
@@ -614,6 +618,13 @@ at SS), and an early one gets delay buffers at its clock pin. A single port regi
 clocked from the net above its leaf buffer, or gets a delay buffer. Two rounds are made, each judged on a new global
 route. A clock net whose sinks see more than 60 ps at SS gets a buffer for each group of distant sinks (30 um), since
 one such net, the BIST select copies beside their macros, reached 123 ps at TT when routed in run 8.
+
+In run 9 that buffer stood below the net's driver, so the far group arrived one buffer later. Those groups held the
+reset and request synchronizers and some port registers: 17 port registers ended over the limit at SS (worst
+``u_req_sync.sync_q_reg``, 106 ps), and the reset synchronizer missed hold in ``shift`` and ``capture``. Where the
+net's driver is a buffer, the new buffer is now its sibling, its input on the net above the driver, so that the far
+group keeps its arrival; a net driven by a clock gate keeps the buffer below the gate. Since a register clocked from
+the net above its leaf buffer loads that net, the split runs again after the port-register moves.
 
 12.5 Power grid
 ---------------

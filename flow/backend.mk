@@ -51,7 +51,7 @@ views: $(BACKEND_VIEWS)
 # Input stamps
 # ----------------------------------------------------------------------------
 $(FLOW_BUILD)/stamps/cts: $(BACKEND_INPUT) flow_force
-	@$(FLOW_STAMP) $@ $(BACKEND_INPUT) flow/cts.tcl flow/grt_modes.tcl flow/port_skew.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAMP) $@ $(BACKEND_INPUT) flow/cts.tcl flow/port_skew.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
 	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Clock tree'
 
 $(FLOW_BUILD)/stamps/grt: $(BACKEND_CTS) flow_force
@@ -78,15 +78,8 @@ $(FLOW_BUILD)/stamps/views: $(FLOW_BUILD)/$(BACKEND_HANDOFF).odb flow_force
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# The tree with setup and hold repair under the flow's SDC, hold repair
-# under the shift and capture constraints, then the flow's SDC again, all
-# on the placement estimate.
 $(BACKEND_CTS): $(FLOW_BUILD)/stamps/cts
-	$(call flow_openroad,cts,6_cts_tree,$(BACKEND_ENV) FLOW_CHECKPOINT=$(BACKEND_INPUT))
-	@cat $(FLOW_BUILD)/reports/cts_tree_summary.txt
-	$(call flow_openroad,grt_modes,6_cts_shift,$(BACKEND_ENV) FLOW_GRT_STAGE=cts FLOW_GRT_MODE=shift FLOW_GRT_INPUT=6_cts_tree FLOW_GRT_OUTPUT=6_cts_shift)
-	$(call flow_openroad,grt_modes,6_cts_capture,$(BACKEND_ENV) FLOW_GRT_STAGE=cts FLOW_GRT_MODE=capture FLOW_GRT_INPUT=6_cts_shift FLOW_GRT_OUTPUT=6_cts_capture)
-	$(call flow_openroad,grt_modes,6_cts,$(BACKEND_ENV) FLOW_GRT_STAGE=cts FLOW_GRT_MODE=flow FLOW_GRT_INPUT=6_cts_capture FLOW_GRT_OUTPUT=6_cts)
+	$(call flow_openroad,cts,6_cts,$(BACKEND_ENV) FLOW_CHECKPOINT=$(BACKEND_INPUT))
 	@cat $(FLOW_BUILD)/reports/cts_summary.txt
 
 # Global route and the clock corrections, the repair under the flow's SDC,

@@ -34,14 +34,12 @@ set cts_cluster_size       20
 set cts_cluster_diameter   40
 # Setup repair after the tree carries what global and detailed routing
 # took from the worst path in runs 7 and 8 (6 to 9 ps to global route, then
-# 19 ps to the routed database). Hold is repaired here too, on the
-# placement estimate, with the margin that run 9 kept from global route to
-# sign-off (20 ps at global route left +5.7 ps at FF); global route then
-# repairs only what its wires and clock corrections moved.
+# 19 ps to the routed database). Hold between registers is repaired here
+# too, with the margin that run 9 kept from global route to sign-off (20 ps
+# at global route left +5.7 ps at FF).
 set cts_setup_margin       30
 set cts_repair_tns         100
 set cts_hold_margin        20
-set cts_test_hold_margin   20
 
 # ----------------------------------------------------------------------------
 # Global route

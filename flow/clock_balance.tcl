@@ -77,13 +77,10 @@ proc net_driver {net} {
     return ""
 }
 
-# One kind of move a call, since a net edited in the database and a buffer
-# inserted by the resizer can't share one incremental route (EST-0104):
-# late_gates, early_gates, late_registers or early_registers.
-proc balance_port_gates {kind step_ps threshold_ps register_bound_ps} {
+# The offsets are measured once, ahead of every edit of the round.
+proc balance_port_gates {offsets step_ps threshold_ps register_bound_ps} {
     global cts_delay_buffer
     set block [ord::get_db_block]
-    set offsets [port_register_offsets]
     set moved 0
 
     # Gates whose port registers sit late or early as a group
@@ -100,7 +97,7 @@ proc balance_port_gates {kind step_ps threshold_ps register_bound_ps} {
         set count [expr {int(round($average / $step_ps))}]
         set inst [$block findInst $gate]
         set clock_pin [$inst findITerm CLK]
-        if {$count > 0 && $kind eq "late_gates"} {
+        if {$count > 0} {
             # The gate's clock pin moves to the input of the k-th buffer
             # above it, which takes that part of the chain out.
             set chain [clock_chain_above $clock_pin]
@@ -110,7 +107,7 @@ proc balance_port_gates {kind step_ps threshold_ps register_bound_ps} {
             move_pin $gate/CLK $source
             puts [format "clock balance: %s %+.1f ps, %d buffers of its chain skipped" $gate $average $count]
             incr moved
-        } elseif {$count < 0 && $kind eq "early_gates"} {
+        } elseif {$count < 0} {
             lassign [$inst getLocation] x y
             for {set index 0} {$index < -$count} {incr index} {
                 insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $gate/CLK] \
@@ -120,7 +117,6 @@ proc balance_port_gates {kind step_ps threshold_ps register_bound_ps} {
             incr moved
         }
     }
-    if {$kind in {late_gates early_gates}} { return $moved }
 
     # Single registers outside the bound: a late one is clocked from the net
     # above its leaf buffer, an early one gets a delay buffer.
@@ -129,13 +125,13 @@ proc balance_port_gates {kind step_ps threshold_ps register_bound_ps} {
         if {$gate in $grouped || abs($offset) <= $register_bound_ps} continue
         set iterm [sta::sta_to_db_pin [get_pins $pin]]
         set name [[$iterm getInst] getName]
-        if {$offset > 0 && $kind eq "late_registers"} {
+        if {$offset > 0} {
             set leaf [net_driver [$iterm getNet]]
             if {$leaf eq ""} continue
             move_pin $name/CLK [$leaf getName]/A
             puts [format "clock balance: %s %+.1f ps, clocked above its leaf buffer %s" $name $offset [$leaf getName]]
             incr moved
-        } elseif {$offset < 0 && $kind eq "early_registers"} {
+        } elseif {$offset < 0} {
             lassign [[$iterm getInst] getLocation] x y
             insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $pin] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbalance_
@@ -163,14 +159,18 @@ proc balance_port_gates {kind step_ps threshold_ps register_bound_ps} {
 # clock gate keeps the buffer below the gate.
 set ::split_siblings {}
 
-proc split_slow_clock_nets {slew_ps radius_um buffer} {
-    set radius [ord::microns_to_dbu $radius_um]
+proc slow_clock_nets {slew_ps} {
     set nets [dict create]
     foreach pin [sta::all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= $slew_ps} continue
         set net [get_nets -of_objects $pin]
         dict set nets [get_full_name $net] $net
     }
+    return $nets
+}
+
+proc split_clock_nets {nets radius_um buffer} {
+    set radius [ord::microns_to_dbu $radius_um]
     set split 0
     dict for {name net} $nets {
         # Groups of sinks within the radius of their first member
@@ -230,7 +230,7 @@ proc split_slow_clock_nets {slew_ps radius_um buffer} {
 }
 
 # Hangs each buffer of the last split beside the buffer that drove its
-# sinks, in an incremental route of its own (see balance_port_gates).
+# sinks.
 proc lift_split_buffers {} {
     set lifted 0
     foreach pair $::split_siblings {

@@ -99,13 +99,20 @@ report_to cts_pre_repair.txt {
 # ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
-# Hold is repaired here on the placement estimate, and again only for what
-# moved at global route. Run 9 left all of it to global route, where each
-# buffer goes through an incremental route: 6,597 buffers took about 85
-# minutes there. The test modes follow in sessions of their own
-# (grt_modes.tcl), then the flow's SDC once more.
+# Hold between registers is repaired here, on the placement estimate. Run 9
+# left all of it to global route, where each buffer passes through an
+# incremental route: 6,597 buffers took about 85 minutes there. Port paths
+# wait for global route, because the clock corrections there move the port
+# registers' gates by up to 90 ps; repaired here, those paths got buffers
+# that the corrections then turned into setup misses. The test modes also
+# wait, since most of their extra hold paths are port and reset paths.
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -verbose
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
 repair_hold $cts_hold_margin
+reset_path -hold -from [all_inputs]
+reset_path -hold -to [all_outputs]
+read_built_sdc
 
 detailed_placement
 check_placement -verbose
@@ -114,8 +121,8 @@ check_placement -verbose
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-write_summary cts_tree
-write_timing_reports cts_tree
-report_port_skew cts_tree_port_skew.txt
+write_summary cts
+write_timing_reports cts
+report_port_skew cts_port_skew.txt
 
-write_stage 6_cts_tree
+write_stage 6_cts

@@ -54,27 +54,24 @@ proc reroute_changes {script} {
 # ----------------------------------------------------------------------------
 # Judged on global-route parasitics, which put the port registers within
 # 20 ps of their routed arrival in run 8, where the placement estimate was
-# up to 80 ps off. A second round corrects what the first one's wires moved.
+# up to 80 ps off. Each round measures first, makes every edit on the
+# placement estimate and then routes the whole design again: edits inside
+# an incremental route stopped the next timing query with EST-0104 once a
+# gate had moved up its chain. A second round corrects what the first
+# one's wires moved.
 if {$step eq "clock"} {
-    set_placement_padding -global -left $place_pad_left -right $place_pad_right
-    detailed_placement
-    reroute_changes {
-        split_slow_clock_nets $grt_clock_slew $grt_clock_group_radius $grt_clock_split_buffer
-    }
-    reroute_changes { lift_split_buffers }
     for {set round 0} {$round < $grt_balance_rounds} {incr round} {
-        foreach kind {late_gates early_gates late_registers early_registers} {
-            reroute_changes {
-                balance_port_gates $kind $grt_balance_step $grt_balance_threshold $grt_register_bound
-            }
-        }
+        set slow_nets [slow_clock_nets $grt_clock_slew]
+        set offsets [port_register_offsets]
+        estimate_parasitics -placement
+        split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer
+        lift_split_buffers
+        balance_port_gates $offsets $grt_balance_step $grt_balance_threshold $grt_register_bound
+        set_placement_padding -global -left $place_pad_left -right $place_pad_right
+        detailed_placement
+        global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion
+        estimate_parasitics -global_routing
     }
-    # A register clocked from the net above its leaf buffer loads that net,
-    # so the nets are split once more, beside their drivers again.
-    reroute_changes {
-        split_slow_clock_nets $grt_clock_slew $grt_clock_group_radius $grt_clock_split_buffer
-    }
-    reroute_changes { lift_split_buffers }
     write_stage 7_grt_clock
     exit
 }

@@ -1,6 +1,5 @@
 # ============================================================================
-# grt_modes.tcl  Hold repair of the test modes after the tree and at global
-#                route
+# grt_modes.tcl  Hold repair of the test modes before detailed routing
 # ============================================================================
 
 source [file join [file dirname [info script]] backend_common.tcl]
@@ -12,35 +11,17 @@ source [file join [file dirname [info script]] port_skew.tcl]
 # flow's own SDC doesn't, so their hold paths are repaired here. The last
 # pass reads the flow's SDC again, repairs what the test-mode buffers moved
 # and writes the stage's reports.
-#
-# FLOW_GRT_STAGE selects the parasitics: cts repairs on the placement
-# estimate right after the tree, so that global route finds little left,
-# and grt on the global routes.
 set mode   $::env(FLOW_GRT_MODE)
 set input  $::env(FLOW_GRT_INPUT)
 set output $::env(FLOW_GRT_OUTPUT)
-set stage  [expr {[info exists ::env(FLOW_GRT_STAGE)] ? $::env(FLOW_GRT_STAGE) : "grt"}]
 load_stage $build_dir/$input.odb
 
-if {$stage eq "cts"} {
-    set parasitics    placement
-    set setup_margin  $cts_setup_margin
-    set repair_tns    $cts_repair_tns
-    set hold_margin   $cts_hold_margin
-    set test_margin   $cts_test_hold_margin
-} else {
-    set parasitics    global_routing
-    set setup_margin  $grt_setup_margin
-    set repair_tns    $grt_repair_tns
-    set hold_margin   $grt_hold_margin
-    set test_margin   $grt_test_hold_margin
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    foreach {layer adjustment} $grt_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    if {![grt::have_routes]} {
-        error "grt_modes: $input.odb holds no global route"
-    }
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+    error "grt_modes: $input.odb holds no global route"
 }
 
 if {$mode eq "flow"} {
@@ -49,7 +30,7 @@ if {$mode eq "flow"} {
     set ::clock_tree_built 1
     read_sdc constraints/barrow_cp_$mode.sdc
 }
-estimate_parasitics -$parasitics
+estimate_parasitics -global_routing
 report_to ${output}_before.txt {
     report_tns -digits 1
     report_wns -digits 1
@@ -60,33 +41,27 @@ report_to ${output}_before.txt {
 # Repair
 # ----------------------------------------------------------------------------
 set congestion $build_dir/reports/grt_congestion.rpt
-if {$stage eq "grt"} {
-    global_route -start_incremental
-}
+global_route -start_incremental
 if {$mode eq "flow"} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
-    repair_hold $hold_margin
-    if {$stage eq "grt"} {
-        repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-    }
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -verbose
+    repair_hold $grt_hold_margin
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 } else {
-    repair_hold $test_margin
+    repair_hold $grt_test_hold_margin
 }
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
-if {$stage eq "grt"} {
-    global_route -end_incremental -congestion_report_file $congestion
-}
+global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-estimate_parasitics -$parasitics
+estimate_parasitics -global_routing
 if {$mode eq "flow"} {
-    write_summary $stage
-    write_timing_reports $stage
-    report_port_skew ${stage}_port_skew.txt
+    write_summary grt
+    write_timing_reports grt
+    report_port_skew grt_port_skew.txt
 } else {
     report_to ${output}_after.txt {
         report_tns -digits 1

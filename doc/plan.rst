@@ -579,19 +579,21 @@ global route to the routed database. The margins are set from those figures and 
 Repair                        Margin      Reason
 ============================  ==========  ==========================================================================
 Setup after the tree          30 ps       What global and detailed routing took in run 8, rounded up
-Hold after the tree           20 ps       As at global route; every mode's hold paths, on the placement estimate
+Hold after the tree           20 ps       As at global route; paths between registers, on the placement estimate
 Setup at global route         20 ps       What detailed routing took in run 8 (18.6 ps)
 Hold at global route          20 ps       What detailed routing took at FF in run 8 (12.5 ps), with the test modes
 Slew at global route          30%         Routed nets reached 0.468 ns against 0.32 ns in run 8
 Capacitance at global route   20%         As the placement stage
 ============================  ==========  ==========================================================================
 
-Hold is repaired under the flow's constraints and then under those of ``shift`` and ``capture``, whose one tester
-source times the reset pins, the chains and the ports in a way that the flow's constraints do not. The flow's
-constraints are read again last, and their repair runs once more. This sequence runs twice: after the tree on the
-placement estimate, and at global route for what the routes and the clock corrections moved. Run 9 repaired hold at
-global route only, where every buffer passes through an incremental route; its 6,597 hold buffers took about 85
-minutes there.
+Hold is repaired at global route under the flow's constraints and then under those of ``shift`` and ``capture``,
+whose one tester source times the reset pins, the chains and the ports in a way that the flow's constraints do not.
+The flow's constraints are read again last, and their repair runs once more. Run 9 repaired all hold there, where
+every buffer passes through an incremental route, and its 6,597 hold buffers took about 85 minutes. Hold between
+registers under the flow's constraints is now repaired after the tree, on the placement estimate. Port paths and the
+test modes wait for global route, since the clock corrections there move the port registers' gates. A first try that
+repaired every mode after the tree gave port and reset paths 2,660 buffers ahead of those corrections, which took
+hold buffers to 8.5% of cell area and setup to -31 ps.
 
 In run 9 the worst setup path under the flow's constraints lost 9.1 ps from global route to the routed database,
 inside the 20 ps margin, and hold at FF gained 2.6 ps.

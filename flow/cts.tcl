@@ -110,8 +110,8 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]
 repair_hold $cts_hold_margin
-reset_path -hold -from [all_inputs]
-reset_path -hold -to [all_outputs]
+unset_path_exceptions -hold -from [all_inputs]
+unset_path_exceptions -hold -to [all_outputs]
 read_built_sdc
 
 detailed_placement

@@ -52,18 +52,66 @@ proc clock_chain_above {iterm} {
     return $chain
 }
 
-# Moves a pin onto the net of another pin through the timer's network
-# edits, which keep the parasitics of the incremental route in step (an
-# edit in the database alone stops the estimate with EST-0104).
+# Pins are looked up by their exact names, since a pattern can't match the
+# escaped brackets of names such as g_lane\[1\]. Looked up by pattern,
+# such pins matched nothing, and a trial on the first try of run 10 left
+# the inputs of the split buffers beside them unconnected.
 proc sta_pin {name} {
-    return [get_pins [string map {[ \\[ ] \\]} $name]]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "clock balance: no pin $name" }
+    return $pin
 }
 
+# Moves a pin onto the net of another pin through the timer's network edits.
 proc move_pin {pin_name to_pin_name} {
     set pin [sta_pin $pin_name]
-    set target [get_nets -of_objects [sta_pin $to_pin_name]]
-    disconnect_pin [get_nets -of_objects $pin] $pin
+    set target [[sta_pin $to_pin_name] net]
+    disconnect_pin [$pin net] $pin
     connect_pin $target $pin
+}
+
+# Arrival of a clock pin's rising edge at the slow corner in ps, midway
+# between early and late.
+proc clock_pin_arrival {name} {
+    global cts_reference_clock
+    set vertex [lindex [[sta_pin $name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    return [sta::time_sta_ui [dict get $times $cts_reference_clock slow]]
+}
+
+# For each gate whose port registers sit late, the time that skipping the
+# first k buffers of its chain takes off, k = 1 to the chain's length. The
+# chain's buffers are the tree's large delay buffers, each worth more than
+# the step of an added delay buffer: counted by that step, the intake gate
+# of the first try of run 10 skipped four buffers for +87.5 ps and came out
+# at -48.7 ps.
+proc chain_savings {offsets threshold_ps} {
+    set block [ord::get_db_block]
+    set savings [dict create]
+    foreach {gate average} [gate_averages $offsets] {
+        if {$average <= $threshold_ps} continue
+        set base [clock_pin_arrival $gate/CLK]
+        set times {}
+        foreach buffer [clock_chain_above [[$block findInst $gate] findITerm CLK]] {
+            lappend times [expr {$base - [clock_pin_arrival [$buffer getName]/A]}]
+        }
+        dict set savings $gate $times
+    }
+    return $savings
+}
+
+# {gate average ...} over the gates' port registers.
+proc gate_averages {offsets} {
+    set gates [dict create]
+    dict for {pin entry} $offsets {
+        lassign $entry offset gate
+        if {[string match "u_*" $gate] || [string match "g_*" $gate]} { dict lappend gates $gate $offset }
+    }
+    set averages {}
+    dict for {gate values} $gates {
+        lappend averages $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $averages
 }
 
 # The buffer that drives a net, or "".
@@ -77,43 +125,48 @@ proc net_driver {net} {
     return ""
 }
 
-# The offsets are measured once, ahead of every edit of the round.
-proc balance_port_gates {offsets step_ps threshold_ps register_bound_ps} {
+# The offsets and chain savings are measured once, ahead of every edit of
+# the round.
+proc balance_port_gates {offsets savings step_ps threshold_ps register_bound_ps} {
     global cts_delay_buffer
     set block [ord::get_db_block]
     set moved 0
 
     # Gates whose port registers sit late or early as a group
-    set gates [dict create]
-    dict for {pin entry} $offsets {
-        lassign $entry offset gate
-        if {[string match "u_*" $gate] || [string match "g_*" $gate]} { dict lappend gates $gate $offset }
-    }
     set grouped {}
-    dict for {gate values} $gates {
-        set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach {gate average} [gate_averages $offsets] {
         if {abs($average) <= $threshold_ps} continue
         lappend grouped $gate
-        set count [expr {int(round($average / $step_ps))}]
         set inst [$block findInst $gate]
-        set clock_pin [$inst findITerm CLK]
-        if {$count > 0} {
+        if {$average > 0} {
             # The gate's clock pin moves to the input of the k-th buffer
-            # above it, which takes that part of the chain out.
-            set chain [clock_chain_above $clock_pin]
-            set count [expr {min($count, [llength $chain])}]
+            # above it, the k whose saving comes nearest the offset.
+            set count 0
+            set best $average
+            set index 0
+            foreach saved [dict get $savings $gate] {
+                incr index
+                if {abs($average - $saved) < abs($best)} {
+                    set best [expr {$average - $saved}]
+                    set count $index
+                }
+            }
             if {$count == 0} continue
+            set chain [clock_chain_above [$inst findITerm CLK]]
             set source [[lindex $chain [expr {$count - 1}]] getName]/A
             move_pin $gate/CLK $source
-            puts [format "clock balance: %s %+.1f ps, %d buffers of its chain skipped" $gate $average $count]
+            puts [format "clock balance: %s %+.1f ps, %d buffers of its chain skipped, %+.1f ps left" \
+                $gate $average $count $best]
             incr moved
-        } elseif {$count < 0} {
+        } else {
+            set count [expr {int(round(-$average / $step_ps))}]
+            if {$count == 0} continue
             lassign [$inst getLocation] x y
-            for {set index 0} {$index < -$count} {incr index} {
-                insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $gate/CLK] \
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $cts_delay_buffer -load_pins [sta_pin $gate/CLK] \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbalance_
             }
-            puts [format "clock balance: %s %+.1f ps, %d delay buffers added" $gate $average [expr {-$count}]]
+            puts [format "clock balance: %s %+.1f ps, %d delay buffers added" $gate $average $count]
             incr moved
         }
     }
@@ -123,7 +176,7 @@ proc balance_port_gates {offsets step_ps threshold_ps register_bound_ps} {
     dict for {pin entry} $offsets {
         lassign $entry offset gate
         if {$gate in $grouped || abs($offset) <= $register_bound_ps} continue
-        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set iterm [sta::sta_to_db_pin [sta_pin $pin]]
         set name [[$iterm getInst] getName]
         if {$offset > 0} {
             set leaf [net_driver [$iterm getNet]]
@@ -133,7 +186,7 @@ proc balance_port_gates {offsets step_ps threshold_ps register_bound_ps} {
             incr moved
         } elseif {$offset < 0} {
             lassign [[$iterm getInst] getLocation] x y
-            insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $pin] \
+            insert_buffer -buffer_cell $cts_delay_buffer -load_pins [sta_pin $pin] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbalance_
             puts [format "clock balance: %s %+.1f ps, one delay buffer added" $name $offset]
             incr moved

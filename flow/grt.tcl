@@ -63,10 +63,11 @@ if {$step eq "clock"} {
     for {set round 0} {$round < $grt_balance_rounds} {incr round} {
         set slow_nets [slow_clock_nets $grt_clock_slew]
         set offsets [port_register_offsets]
+        set savings [chain_savings $offsets $grt_balance_threshold]
         estimate_parasitics -placement
         split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer
         lift_split_buffers
-        balance_port_gates $offsets $grt_balance_step $grt_balance_threshold $grt_register_bound
+        balance_port_gates $offsets $savings $grt_balance_step $grt_balance_threshold $grt_register_bound
         set_placement_padding -global -left $place_pad_left -right $place_pad_right
         detailed_placement
         global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion

@@ -59,7 +59,6 @@ set grt_repair_tns         20
 set grt_clock_slew         60
 set grt_clock_group_radius 30
 set grt_clock_split_buffer BUFx8_ASAP7_75t_L
-set grt_balance_rounds     2
 set grt_balance_step       20.6
 set grt_balance_threshold  15
 set grt_register_bound     55

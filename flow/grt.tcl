@@ -6,11 +6,15 @@ source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# Two sessions: the clock corrections, then the repairs. The repairs stop
-# with EST-0104 on the nets that the corrections moved within one session,
-# so they start from a database and a global route of their own.
-set step $::env(FLOW_GRT_STEP)
-load_stage $build_dir/[expr {$step eq "clock" ? "6_cts" : "7_grt_clock"}].odb
+# A session for each round of clock corrections, then one for the repairs.
+# Each starts from a database and routes it whole: edits inside an
+# incremental route stopped the next timing query with EST-0104 once a gate
+# had moved up its chain, and a second full route in one session kept the
+# old routes of the cells that legalization had moved (EST-0026).
+set step   $::env(FLOW_GRT_STEP)
+set input  $::env(FLOW_GRT_INPUT)
+set output $::env(FLOW_GRT_OUTPUT)
+load_stage $build_dir/$input.odb
 
 # The router finds the clock nets through the timer, so the SDC comes first.
 read_built_sdc
@@ -29,7 +33,7 @@ report_to grt_route.txt {
     global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion -verbose
 }
 estimate_parasitics -global_routing
-report_port_skew [expr {$step eq "clock" ? "grt_port_skew_tree.txt" : "grt_port_skew_balanced.txt"}]
+report_port_skew $::env(FLOW_GRT_SKEW_REPORT)
 
 # Changes to the placement go through an incremental route, so that the
 # parasitics of the next step come from routes again.
@@ -54,26 +58,20 @@ proc reroute_changes {script} {
 # ----------------------------------------------------------------------------
 # Judged on global-route parasitics, which put the port registers within
 # 20 ps of their routed arrival in run 8, where the placement estimate was
-# up to 80 ps off. Each round measures first, makes every edit on the
-# placement estimate and then routes the whole design again: edits inside
-# an incremental route stopped the next timing query with EST-0104 once a
-# gate had moved up its chain. A second round corrects what the first
-# one's wires moved.
+# up to 80 ps off. A round measures first and then makes every edit on the
+# placement estimate. The second round corrects what the first one's
+# wires moved.
 if {$step eq "clock"} {
-    for {set round 0} {$round < $grt_balance_rounds} {incr round} {
-        set slow_nets [slow_clock_nets $grt_clock_slew]
-        set offsets [port_register_offsets]
-        set savings [chain_savings $offsets $grt_balance_threshold]
-        estimate_parasitics -placement
-        split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer
-        lift_split_buffers
-        balance_port_gates $offsets $savings $grt_balance_step $grt_balance_threshold $grt_register_bound
-        set_placement_padding -global -left $place_pad_left -right $place_pad_right
-        detailed_placement
-        global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion
-        estimate_parasitics -global_routing
-    }
-    write_stage 7_grt_clock
+    set slow_nets [slow_clock_nets $grt_clock_slew]
+    set offsets [port_register_offsets]
+    set savings [chain_savings $offsets $grt_balance_threshold]
+    estimate_parasitics -placement
+    split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer
+    lift_split_buffers
+    balance_port_gates $offsets $savings $grt_balance_step $grt_balance_threshold $grt_register_bound
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    write_stage $output
     exit
 }
 
@@ -121,4 +119,4 @@ if {$antenna_layers} {
 write_summary grt_func
 write_timing_reports grt_func
 
-write_stage 7_grt_func
+write_stage $output

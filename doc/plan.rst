@@ -615,10 +615,10 @@ arrived up to 107 ps after the mean at SS. Placement-stage estimates of those ar
 routed figures, and global-route estimates were within 20 ps, so the tree is corrected at global route.
 
 The correction measures the port registers grouped by the clock gate above them. A gate whose registers sit more than
-15 ps late on average has its clock pin moved up its delay chain by one buffer for each 20.6 ps (one buffer's delay
-at SS), and an early one gets delay buffers at its clock pin. A single port register still more than 55 ps off is
-clocked from the net above its leaf buffer, or gets a delay buffer. Two rounds are made, each judged on a new global
-route. A clock net whose sinks see more than 60 ps at SS gets a buffer for each group of distant sinks (30 um), since
+15 ps late on average has its clock pin moved up its delay chain by the number of buffers whose measured delay comes
+nearest that offset, and an early one gets a delay buffer at its clock pin for each 20.6 ps (one such buffer's delay
+at SS). A single port register still more than 55 ps off is clocked from the net above its leaf buffer, or gets a
+delay buffer. Two rounds are made, each in a session of its own that routes its database whole before it measures. A clock net whose sinks see more than 60 ps at SS gets a buffer for each group of distant sinks (30 um), since
 one such net, the BIST select copies beside their macros, reached 123 ps at TT when routed in run 8.
 
 In run 9 that buffer stood below the net's driver, so the far group arrived one buffer later. Those groups held the

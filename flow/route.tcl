@@ -10,6 +10,34 @@ if {![grt::have_routes]} {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers that drive nothing
+# ----------------------------------------------------------------------------
+# A clock gate moved up its delay chain leaves the skipped buffers driving
+# nothing, and the router stops at the first pin without a guide
+# (DRT-0222). Each such buffer goes, and then the one that fed it.
+set block [ord::get_db_block]
+set removed 0
+while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            lappend idle [list $inst $net]
+        }
+    }
+    if {![llength $idle]} break
+    foreach entry $idle {
+        lassign $entry inst net
+        puts "route: [$inst getName] drives nothing, removed"
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+puts "route: $removed buffers that drove nothing removed"
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 # The markers of every iteration are kept, since the first iterations

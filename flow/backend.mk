@@ -83,15 +83,16 @@ $(BACKEND_CTS): $(FLOW_BUILD)/stamps/cts
 	@cat $(FLOW_BUILD)/reports/cts_summary.txt
 
 # Global route and the clock corrections, the repair under the flow's SDC,
-# then hold repair under the shift and capture constraints, then the flow's
-# SDC again.
+# then hold repair under the shift, capture and bist constraints, then the
+# flow's SDC again.
 $(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
 	$(call flow_openroad,grt,7_grt_clock1,$(BACKEND_ENV) FLOW_GRT_STEP=clock FLOW_GRT_INPUT=6_cts FLOW_GRT_OUTPUT=7_grt_clock1 FLOW_GRT_SKEW_REPORT=grt_port_skew_tree.txt)
 	$(call flow_openroad,grt,7_grt_clock,$(BACKEND_ENV) FLOW_GRT_STEP=clock FLOW_GRT_INPUT=7_grt_clock1 FLOW_GRT_OUTPUT=7_grt_clock FLOW_GRT_SKEW_REPORT=grt_port_skew_round1.txt)
 	$(call flow_openroad,grt,7_grt_func,$(BACKEND_ENV) FLOW_GRT_STEP=repair FLOW_GRT_INPUT=7_grt_clock FLOW_GRT_OUTPUT=7_grt_func FLOW_GRT_SKEW_REPORT=grt_port_skew_balanced.txt)
 	$(call flow_openroad,grt_modes,7_grt_shift,$(BACKEND_ENV) FLOW_GRT_MODE=shift FLOW_GRT_INPUT=7_grt_func FLOW_GRT_OUTPUT=7_grt_shift)
 	$(call flow_openroad,grt_modes,7_grt_capture,$(BACKEND_ENV) FLOW_GRT_MODE=capture FLOW_GRT_INPUT=7_grt_shift FLOW_GRT_OUTPUT=7_grt_capture)
-	$(call flow_openroad,grt_modes,7_grt,$(BACKEND_ENV) FLOW_GRT_MODE=flow FLOW_GRT_INPUT=7_grt_capture FLOW_GRT_OUTPUT=7_grt)
+	$(call flow_openroad,grt_modes,7_grt_bist,$(BACKEND_ENV) FLOW_GRT_MODE=bist FLOW_GRT_INPUT=7_grt_capture FLOW_GRT_OUTPUT=7_grt_bist)
+	$(call flow_openroad,grt_modes,7_grt,$(BACKEND_ENV) FLOW_GRT_MODE=flow FLOW_GRT_INPUT=7_grt_bist FLOW_GRT_OUTPUT=7_grt)
 	@cat $(FLOW_BUILD)/reports/grt_summary.txt
 
 $(BACKEND_ROUTE): $(FLOW_BUILD)/stamps/route
@@ -110,7 +111,9 @@ BACKEND_ECO_ENV := $(BACKEND_ENV) FLOW_ECO_REROUTE=$(ECO_REROUTE)
 $(BACKEND_ECO): $(FLOW_BUILD)/stamps/eco
 	$(call flow_openroad,eco,10_eco_shift,$(BACKEND_ECO_ENV) FLOW_ECO_PASS=shift FLOW_ECO_INPUT=9_final FLOW_ECO_OUTPUT=10_eco_shift)
 	@cat $(FLOW_BUILD)/reports/10_eco_shift_summary.txt
-	$(call flow_openroad,eco,10_eco,$(BACKEND_ECO_ENV) FLOW_ECO_PASS=flow FLOW_ECO_INPUT=10_eco_shift FLOW_ECO_OUTPUT=10_eco)
+	$(call flow_openroad,eco,10_eco_bist,$(BACKEND_ECO_ENV) FLOW_ECO_PASS=bist FLOW_ECO_INPUT=10_eco_shift FLOW_ECO_OUTPUT=10_eco_bist)
+	@cat $(FLOW_BUILD)/reports/10_eco_bist_summary.txt
+	$(call flow_openroad,eco,10_eco,$(BACKEND_ECO_ENV) FLOW_ECO_PASS=flow FLOW_ECO_INPUT=10_eco_bist FLOW_ECO_OUTPUT=10_eco FLOW_ECO_EARLIER="10_eco_shift 10_eco_bist")
 	@cat $(FLOW_BUILD)/reports/10_eco_summary.txt
 
 # ----------------------------------------------------------------------------
@@ -133,11 +136,12 @@ define stream_gds
 	    || { tail -n 30 $(FLOW_LOGS)/$(1)_gds.log; rm -f $(FLOW_BUILD)/$(1).gds; exit 1; }
 endef
 
-# An ECO whose two passes changed nothing hands on the final stage's GDS.
+# An ECO whose passes changed nothing hands on the final stage's GDS.
 # Flavor swaps keep every wire but change cell masters, so they are
 # streamed again like any other change.
 $(FLOW_BUILD)/10_eco.gds: $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/klayout.lyt
-	@if [ -f $(FLOW_BUILD)/reports/10_eco_shift_unchanged ] && [ -f $(FLOW_BUILD)/reports/10_eco_unchanged ]; then \
+	@if [ -f $(FLOW_BUILD)/reports/10_eco_shift_unchanged ] && [ -f $(FLOW_BUILD)/reports/10_eco_bist_unchanged ] && \
+	    [ -f $(FLOW_BUILD)/reports/10_eco_unchanged ]; then \
 	    $(MAKE) --no-print-directory $(FLOW_BUILD)/9_final.gds && cp $(FLOW_BUILD)/9_final.gds $@ && \
 	    echo "flow: 10_eco.gds is 9_final.gds, the ECO changed nothing"; \
 	else \

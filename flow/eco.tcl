@@ -4,13 +4,16 @@
 
 source [file join [file dirname [info script]] backend_common.tcl]
 
-# Two passes: the shift constraints first, whose one tester source times
-# the crossings and the reset pins for hold, then the flow's own SDC for
+# Three passes: hold under the shift constraints, whose one tester source
+# times the crossings and the reset pins, then hold under bist, whose port
+# budgets count from a mean arrival of its own, then the flow's own SDC for
 # setup and the mission hold paths. Each pass first swaps threshold flavors,
 # which keeps every wire, and routes again only what the swaps leave.
 set pass    $::env(FLOW_ECO_PASS)
 set input   $::env(FLOW_ECO_INPUT)
 set output  $::env(FLOW_ECO_OUTPUT)
+set hold_only [expr {$pass in {shift bist}}]
+set earlier [expr {[info exists ::env(FLOW_ECO_EARLIER)] ? $::env(FLOW_ECO_EARLIER) : $input}]
 set reroute [expr {[info exists ::env(FLOW_ECO_REROUTE)] ? $::env(FLOW_ECO_REROUTE) : 1}]
 load_stage $build_dir/$input.odb
 
@@ -27,7 +30,7 @@ proc timing_met {pass} {
     sta::find_requireds
     set hold [expr {[sta::worst_slack -min -corner slow] >= 0.0
                     && [sta::worst_slack -min -corner fast] >= 0.0}]
-    if {$pass eq "shift"} { return $hold }
+    if {$pass in {shift bist}} { return $hold }
     return [expr {$hold && [sta::worst_slack -max -corner slow] >= 0.0
                   && [electrical_misses] == 0}]
 }
@@ -41,7 +44,7 @@ proc timing_line {pass} {
     sta::find_requireds
     set line [format "hold %.1f ps slow, %.1f ps fast" \
         [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
-    if {$pass ne "shift"} {
+    if {$pass ni {shift bist}} {
         append line [format ", setup %.1f ps, %d electrical" \
             [sta::worst_slack -max -corner slow] [electrical_misses]]
     }
@@ -263,9 +266,9 @@ proc swap_flavors {delay direction allowed floor guard_floor} {
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$input.spef
 }
-if {$pass eq "shift"} {
+if {$hold_only} {
     set ::clock_tree_built 1
-    read_sdc constraints/barrow_cp_shift.sdc
+    read_sdc constraints/barrow_cp_$pass.sdc
 } else {
     read_built_sdc
 }
@@ -296,12 +299,13 @@ if {[timing_met $pass]} {
     set standard_cells [dict get $figures cells]
     set slvt_cells [dict get $figures slvt]
 
-    # The shift pass's swaps are kept out of this pass, whose constraints
-    # can't see the shift hold paths that they mended.
+    # The earlier passes' swaps are kept out of this pass, whose constraints
+    # can't see the hold paths that they mended.
     set tried [dict create]
-    set shift_swaps $build_dir/reports/${input}_swaps.txt
-    if {[file exists $shift_swaps]} {
-        set handle [open $shift_swaps]
+    foreach name $earlier {
+        set earlier_swaps $build_dir/reports/${name}_swaps.txt
+        if {![file exists $earlier_swaps]} continue
+        set handle [open $earlier_swaps]
         foreach line [split [read $handle] "\n"] {
             if {[llength $line] == 3} { dict set tried [lindex $line 0] 1 }
         }
@@ -311,7 +315,7 @@ if {[timing_met $pass]} {
     # Setup goes one flavor faster at a time, to LVT first and to SLVT only
     # for the misses that LVT leaves. Hold goes slower, where setup allows.
     set excluded $tried
-    if {$pass ne "shift"} {
+    if {!$hold_only} {
         set base_index [lsearch $eco_flavors $base_vt]
         for {set index [expr {$base_index - 1}]} {$index >= 0} {incr index -1} {
             sta::find_requireds
@@ -359,11 +363,11 @@ if {$missed && !$reroute} {
 
     remove_fillers
     global_route -start_incremental
-    if {$pass ne "shift" && [electrical_misses] > 0} {
+    if {!$hold_only && [electrical_misses] > 0} {
         puts "eco: [electrical_misses] pins over the slew or capacitance limit"
         repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     }
-    if {$pass ne "shift"} {
+    if {!$hold_only} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -verbose
     }
     repair_hold $eco_hold_margin

@@ -586,24 +586,26 @@ Slew at global route          30%         Routed nets reached 0.468 ns against 0
 Capacitance at global route   20%         As the placement stage
 ============================  ==========  ==========================================================================
 
-Hold is repaired at global route under the flow's constraints and then under those of ``shift`` and ``capture``,
-whose one tester source times the reset pins, the chains and the ports in a way that the flow's constraints do not.
-The flow's constraints are read again last, and their repair runs once more. Run 9 repaired all hold there, where
-every buffer passes through an incremental route, and its 6,597 hold buffers took about 85 minutes. Hold between
-registers under the flow's constraints is now repaired after the tree, on the placement estimate. Port paths and the
-test modes wait for global route, since the clock corrections there move the port registers' gates. A first try that
-repaired every mode after the tree gave port and reset paths 2,660 buffers ahead of those corrections, which took
-hold buffers to 8.5% of cell area and setup to -31 ps.
+Hold is repaired at global route under the flow's constraints and then under those of ``shift``, ``capture`` and
+``bist``. The one tester source of the first two times the reset pins, the chains and the ports in a way that the
+flow's constraints do not, and the port budgets of ``bist`` count from a mean arrival of its own. The flow's
+constraints are read again last, and their repair runs once more. Run 9 repaired all hold there, where every buffer
+passes through an incremental route, and its 6,597 hold buffers took about 85 minutes. Hold between registers under
+the flow's constraints is now repaired after the tree, on the placement estimate. Port paths and the test modes wait
+for global route, since the clock corrections there move the port registers' gates. A first try that repaired every
+mode after the tree gave port and reset paths 2,660 buffers ahead of those corrections, which took hold buffers to
+8.5% of cell area and setup to -31 ps.
 
 In run 9 the worst setup path under the flow's constraints lost 9.1 ps from global route to the routed database,
 inside the 20 ps margin, and hold at FF gained 2.6 ps.
 
-The ECO on the routed database closes what is left by threshold-flavor swaps first. An R cell and its L twin have the
-same outline and pin shapes, so a swap needs no new placement or wire, only a new GDS. Setup misses go one flavor
-faster and hold misses one flavor slower, and a swap that breaks the other check is undone. Only misses that the swaps
-leave are repaired by new cells and a reroute, which costs about as much as the detailed route. In run 9 the flow
-pass's seven swaps took setup from -2.0 to +7.0 ps, and the shift pass's three took one hold miss from -22.2 to -17.7
-ps at FF. Each pass took about four minutes.
+The ECO on the routed database closes what is left by threshold-flavor swaps first, in three passes: hold under
+``shift``, hold under ``bist``, then setup and hold under the flow's constraints, each keeping the earlier passes'
+swaps. An R cell and its L twin have the same outline and pin shapes, so a swap needs no new placement or wire, only a
+new GDS. Setup misses go one flavor faster and hold misses one flavor slower, and a swap that breaks the other check
+is undone. Only misses that the swaps leave are repaired by new cells and a reroute, which costs about as much as the
+detailed route. In run 9 the flow pass's seven swaps took setup from -2.0 to +7.0 ps, and the shift pass's three took
+one hold miss from -22.2 to -17.7 ps at FF. Each pass took about four minutes.
 
 12.4 Clock tree
 ---------------

@@ -95,6 +95,9 @@ set eco_setup_margin       5
 set eco_repair_tns         100
 set eco_slew_margin        10
 set eco_cap_margin         10
+# Cells within this distance of a new or resized cell have their nets
+# routed again too (DRT-1231 in run 10).
+set eco_neighbour_um       1.0
 
 # Flavors that the swaps may use, fastest first. SL stays out, since the
 # hand-off views and the repairs read only the kit's R and L views; the

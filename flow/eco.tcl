@@ -400,6 +400,34 @@ if {$missed && !$reroute} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set rewire [$net getName] $net }
         }
     }
+    # The pins beside a new cell can lose their access points. Run 10's
+    # first ECO reroute stopped after 35 minutes with DRT-1231 on the scan
+    # input of a register that sat next to a new hold buffer, on a net that
+    # had not been touched, so the nets of the neighbours are routed again.
+    set reach [ord::microns_to_dbu $eco_neighbour_um]
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set rewire [$net getName] $net }
+            }
+            incr neighbours
+            break
+        }
+    }
+    puts "eco: $neighbours cells beside the new or resized ones"
+
     set nets_after [lindex [layout_state] 1]
     dict for {name pins} $nets_after {
         if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {

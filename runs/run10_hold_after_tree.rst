@@ -142,3 +142,65 @@ Setup lost 16.2 ps from global route, inside its 20 ps margin. Hold at FF lost 2
 run 9, all of it on port paths into the fetch intake registers (``fill_data`` and ``fill_tag`` into
 ``u_fetch.intake_data_q`` and ``intake_tag_q``). The mean arrival of core_clk fell 35 ps at SS and 19 ps at FF from
 the global-route estimate, and the port budgets count from it.
+
+2.9.2 ECO
+---------
+
+The ECO now makes three passes (shift, bist, flow). The first ECO run left the route's margins to its reroute: the
+shift pass found 68 hold endpoints short at FF, swapped five cells and still missed by 5.3 ps, so it inserted and
+resized 62 cells and routed again 124 nets. The router's first iteration on the whole die left 1,302 violations in
+16 minutes and the second 1,029 in 15. In the third it stopped with DRT-1231 on ``u_fetch.wr_slot_q\[1\]_reg/SI``, a
+pin without an access point on a net that the pass had not touched, after 53 minutes in all. ECO passes now also
+route again the nets of every cell within 1 um of a new or resized cell. That change has not yet been run.
+
+The ECO stage was then run with ``ECO_REROUTE=0``, swaps only, so that the session could still judge it:
+
+.. code-block:: text
+
+   pass    before                                  swaps        after                                  time
+   shift   hold +14.0 ps at SS, -5.3 ps at FF      5 (L to R)   hold +23.7 ps at SS, -5.3 ps at FF     2 min
+   bist    hold +35.3 ps at SS, -7.3 ps at FF      none         unchanged                              2 min
+   flow    setup +4.1 ps, hold -5.3 ps at FF       1 (R to L)   setup +6.7 ps, hold -5.3 ps at FF      2 min
+
+The hold misses are port paths whose cells are already R and hold buffers, so no swap can slow them. They need the
+buffers that the reroute would have placed.
+
+2.9.3 Sign-off of the ECO stage
+-------------------------------
+
+``make signoff`` with ``ECO_REROUTE=0`` judged the ECO stage: SIGNOFF OPEN, 27 checks passed, ``slack`` and
+``clocks`` open on their pending rows, nothing failed. ``sdc`` passes 54 of 54 with the ``scan_mode`` gate, and its
+pending row was removed.
+
+.. code-block:: text
+
+   mode              setup SS   setup TT   setup FF   hold SS   hold TT   hold FF
+   func, tap, bist   +6.7       +165.2     +222.8     +33.4     +19.0     -5.8
+   shift, capture    +130.0     +249.2     +313.8     +23.3     +15.2     -5.8
+
+The hold miss is 37 endpoints in every mode (TNS -93.1 ps), ``fill_data`` and ``fill_tag`` into the intake
+registers. Every port register lies within 58.8 ps of its mean in every mode and corner (run 9: 17 over). Clock-pin
+slew at TT reaches 205.7 ps on ``u_reset_core.rst_q_reg/CLK``, 47 of 11,828 pins over 60 ps (run 9: 64).
+
+.. code-block:: text
+
+   electrical, sdc, constrained    pass (31, 54, 40 items)
+   routing, drc, lvs               pass; 939.0 mm of wire, 863,666 vias
+   ir, power                       1.71% (12.0 mV) at 53.8 mW
+   cells                           72,626 placed, 10,598.1 um2, 57.8% utilization, 7,006 hold buffers (6.67%)
+   mutants                         96.7% and 100% (control)
+   own scripts                     check_chains_routed, check_cells, check_outline, shift_sim_final,
+                                   fourstate_final and handoff pass; idle_power fails
+
+``idle_power`` stopped inside its OpenSTA session with ``Error: stoll`` after it had counted the gated flops (11,539
+on core_clk and 84 on reg_clk gated, 203 free). Its cause has not been read; the idle share of run 10 is unmeasured
+and the check stands as a miss.
+
+2.9.4 Stage times
+-----------------
+
+At twelve flow threads, second tries where a stage was run again: synthesis 1 min, floorplan and grid 0.2 min,
+placement 17 min, scan 0.3 min, tree 10 min, global route 43 min, detailed route 55 min, final 3 min, the stopped
+ECO reroute 53 min, ECO by swaps 6 min, GDS 0.2 min, views 3 min, sign-off command 70 min with the own scripts
+beside it (hand-off 7.5 min). Without the stopped reroute, the run from an empty folder to the end of sign-off
+comes to about 3 h 50 min.

@@ -25,6 +25,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 7     first full pass             GDS          -35.9       -315          -3.7        0         22851  9,818
 8     frozen RTL, full route      final        -24.8       -233          -16.3       0         0      10,298
 9     port gates balanced         ECO          +7.0        0             +5.7        0         0      10,521
+10    hold after the tree         ECO          +6.7        0             -5.8        0         0      10,598
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -39,7 +40,9 @@ frozen RTL of commit 2ec433d, routed to the router's end; its row gives the fina
 terms, and its record gives the ECO and the sign-off run. Run 9 is the same RTL with the clock tree corrected and
 hold repaired in every test mode at global route, routed to the router's end and finished by an ECO of flavor swaps;
 its row is the sign-off run of the ECO stage (setup at SS and hold at FF in ``func``, ``bist`` and ``tap``), and its
-record gives each mode and stage.
+record gives each mode and stage. Run 10 is the same RTL from an empty build folder with hold repaired after the
+tree, the clock corrections in sessions of their own and swaps only in the ECO; its row is the sign-off run of the
+ECO stage.
 
 2. Records
 ==========
@@ -52,3 +55,4 @@ record gives each mode and stage.
 .. include:: run07_first_full_pass.rst
 .. include:: run08_frozen_rtl.rst
 .. include:: run09_clock_balance.rst
+.. include:: run10_hold_after_tree.rst

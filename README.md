@@ -12,20 +12,15 @@ The picture shows the routed design of run 9 of the Barrow-CP Run Record (final 
 eight staging rings in facing pairs on the north and south edges, the two argument banks on the north edge to the
 east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: not signed off.** The last sign-off is that of run 9, which took the frozen RTL through a clean detailed
-route (no router violation), the final stage and an ECO of ten threshold-flavor swaps, and judged the ECO stage
-(`make signoff`). Setup is met in every mode at SS, TT and FF, hold in `func`, `bist` and `tap`, slew and
-capacitance, routing, DRC and LVS pass, and every own script passed on its netlist and routed database. The full
-run failed `crossings` on an entry that named run 8's chain end, and with the entry by pattern `--only crossings`
-passes 22 of 22 on the same database. What stays open
-is in `signoff/pending` and in the table below, with its cause and the fix that the flow takes next.
-
-Since run 9 the flow gates each chain end with `scan_mode`, so `scan_out` needs no budget outside test, joins the M1
-and M2 rails with sparser cuts, and keeps five complex gates whose pins the router could not reach cleanly out of
-synthesis (Run Record, sections 2.8.1 and 2.8.3). These changes have passed CI to placement but are not yet in a
-routed run. A clock-tree script that keeps synchronizers and port registers off added stages and moves the hold
-repair back to the tree is under development and not in the flow: its tree stage put every port register within
-the limit on placement estimates, but its global-route session stops with EST-0104 after a gate move.
+**Status: not signed off.** The last sign-off is that of run 10 (Run Record, section 2.9), the frozen RTL built from
+an empty build folder: hold repaired after the tree, the clock corrections at global route in sessions of their own,
+a clean detailed route in 55 minutes, and an ECO of swaps only (`ECO_REROUTE=0`, since the ECO's reroute stopped
+with DRT-1231). `make signoff` gave SIGNOFF OPEN with 27 checks passed and `slack` and `clocks` open: setup is met in
+every mode at SS, TT and FF, hold at SS and TT, and every port register lies within 58.8 ps of its mean. Hold misses
+by 5.8 ps at FF on 37 port paths into the fetch intake registers, and clock-pin slew at TT reaches 205.7 ps on the
+reset synchronizer (47 pins over 60 ps). `sdc`, `electrical`, routing, DRC and LVS pass. Of the own scripts,
+`idle_power` fails (an OpenSTA error in its session, not yet read) and the others pass. The tables below still give
+run 9's figures where run 10's are not entered; `runs/signoff.csv` holds run 10's. The picture is run 9's.
 
 The next table compares runs 8 and 9 by class, both from their sign-off runs.
 

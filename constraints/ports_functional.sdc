@@ -11,24 +11,30 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 set core_outside [at_mean_arrival core_clk]
 
+# The flow's global-route repairs set ::port_hold_margin (ps) to ask the
+# core_clk input paths for more hold than the budget: routing moves the mean
+# arrival that the budgets count from. Sign-off leaves it unset, and the
+# minimum input delays are then 0.
+set core_in_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+
 set l2_in  [get_ports {fetch_ready fill_valid fill_tag[*] fill_data[*]}]
 set l2_out [get_ports {fetch_valid fetch_addr[*] fetch_tag[*] fill_ready}]
 set_input_delay  {*}$core_outside -max 640 $l2_in
-set_input_delay  {*}$core_outside -min 0   $l2_in
+set_input_delay  {*}$core_outside -min $core_in_min $l2_in
 set_output_delay {*}$core_outside -max 640 $l2_out
 set_output_delay {*}$core_outside -min 0   $l2_out
 
 set argw_in  [get_ports {argw_valid argw_addr[*] argw_fence[*] argw_data[*]}]
 set argw_out [get_ports {argw_ready}]
 set_input_delay  {*}$core_outside -max 590 $argw_in
-set_input_delay  {*}$core_outside -min 0   $argw_in
+set_input_delay  {*}$core_outside -min $core_in_min $argw_in
 set_output_delay {*}$core_outside -max 590 $argw_out
 set_output_delay {*}$core_outside -min 0   $argw_out
 
 set disp_in  [get_ports {disp_ready}]
 set disp_out [get_ports {disp_valid disp_last disp_data[*]}]
 set_input_delay  {*}$core_outside -max 470 $disp_in
-set_input_delay  {*}$core_outside -min 0   $disp_in
+set_input_delay  {*}$core_outside -min $core_in_min $disp_in
 set_output_delay {*}$core_outside -max 470 $disp_out
 set_output_delay {*}$core_outside -min 0   $disp_out
 

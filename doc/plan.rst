@@ -582,6 +582,7 @@ Setup after the tree          30 ps       What global and detailed routing took 
 Hold after the tree           20 ps       As at global route; paths between registers, on the placement estimate
 Setup at global route         20 ps       What detailed routing took in run 8 (18.6 ps)
 Hold at global route          20 ps       What detailed routing took at FF in run 8 (12.5 ps), with the test modes
+Hold on core_clk inputs       +30 ps      At global route, in ``func`` and ``bist``: run 10 lost 25.3 ps at FF there
 Slew at global route          30%         Routed nets reached 0.468 ns against 0.32 ns in run 8
 Capacitance at global route   20%         As the placement stage
 ============================  ==========  ==========================================================================
@@ -597,7 +598,11 @@ mode after the tree gave port and reset paths 2,660 buffers ahead of those corre
 8.5% of cell area and setup to -31 ps.
 
 In run 9 the worst setup path under the flow's constraints lost 9.1 ps from global route to the routed database,
-inside the 20 ps margin, and hold at FF gained 2.6 ps.
+inside the 20 ps margin, and hold at FF gained 2.6 ps. In run 10 hold at FF lost 25.3 ps on the core_clk input paths
+(``fill_data`` and ``fill_tag`` into the fetch intake registers), since the core_clk mean arrival that the port
+budgets count from fell 19 ps at FF once routed. The global-route repairs under the flow's and ``bist``'s
+constraints therefore ask those input paths for 30 ps more hold: the port constraints take their minimum input delay
+from a margin that only these repairs set, and sign-off reads it as 0.
 
 The ECO on the routed database closes what is left by threshold-flavor swaps first, in three passes: hold under
 ``shift``, hold under ``bist``, then setup and hold under the flow's constraints, each keeping the earlier passes'
@@ -605,7 +610,9 @@ swaps. An R cell and its L twin have the same outline and pin shapes, so a swap 
 new GDS. Setup misses go one flavor faster and hold misses one flavor slower, and a swap that breaks the other check
 is undone. Only misses that the swaps leave are repaired by new cells and a reroute, which costs about as much as the
 detailed route. In run 9 the flow pass's seven swaps took setup from -2.0 to +7.0 ps, and the shift pass's three took
-one hold miss from -22.2 to -17.7 ps at FF. Each pass took about four minutes.
+one hold miss from -22.2 to -17.7 ps at FF. Each pass took about four minutes. Where the router of a pass stops with
+DRT-1231 (a pin without an access point) on a net that the pass did not hand it, as in run 10, that pin's cell loses
+the wires of all its nets and the route runs again, three routes at most.
 
 12.4 Clock tree
 ---------------
@@ -629,6 +636,14 @@ reset and request synchronizers and some port registers: 17 port registers ended
 net's driver is a buffer, the new buffer is now its sibling, its input on the net above the driver, so that the far
 group keeps its arrival; a net driven by a clock gate keeps the buffer below the gate. Since a register clocked from
 the net above its leaf buffer loads that net, the split runs again after the port-register moves.
+
+Run 10 still ended with 47 clock pins over 60 ps at TT, the worst 205.7 ps on ``u_reset_core.rst_q_reg``. Placement
+leaves each reset synchronizer beside its reset port at the die's edge, and the tree fed it from a branch about 220 um
+away, where neither the moves nor the split (which needed two groups on a net) could help. Each synchronizer now moves
+to the centroid of its clock's registers ahead of the tree: its output is a synchronous reset of all of them, and the
+long wire is then on its reset input. A net whose sinks form one group far (over 60 um) from its driver is now split
+too, and a third session after the two rounds of corrections makes only the slew splits, on the routes that the
+second round's moves left.
 
 12.5 Power grid
 ---------------

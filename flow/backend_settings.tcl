@@ -69,6 +69,12 @@ set grt_register_bound     55
 set grt_setup_margin       20
 set grt_hold_margin        20
 set grt_test_hold_margin   20
+# Added to the hold margin on the core_clk input paths of the mission
+# modes. Run 10 kept +20 ps of hold at FF on fill_data and fill_tag into
+# the fetch intake registers at global route and ended at -5.3 ps once
+# routed: the core_clk mean arrival that the port budgets count from fell
+# 19 ps at FF. The 25.3 ps lost, rounded up.
+set grt_port_hold_margin   30
 set grt_slew_margin        30
 set grt_cap_margin         20
 
@@ -98,6 +104,9 @@ set eco_cap_margin         10
 # Cells within this distance of a new or resized cell have their nets
 # routed again too (DRT-1231 in run 10).
 set eco_neighbour_um       1.0
+# Routes of a pass in all, where each further one follows a stop with
+# DRT-1231 on a net that the pass did not give the router.
+set eco_route_attempts     3
 
 # Flavors that the swaps may use, fastest first. SL stays out, since the
 # hand-off views and the repairs read only the kit's R and L views; the

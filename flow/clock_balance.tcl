@@ -242,10 +242,20 @@ proc split_clock_nets {nets radius_um buffer} {
             }
             if {!$placed} { lappend groups [list $x $y [list [list $pin $x $y]]] }
         }
-        if {[llength $groups] < 2} continue
-        # The group nearest the driver stays on the net.
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} continue
         lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+        # A net whose sinks form one group is split only where that group
+        # lies far from the driver: the tree can hang a lone sink on a
+        # branch far away, and a sink moved above its leaf buffer takes that
+        # buffer's long input net. The group then gets its own buffer,
+        # which takes the driver's place beside it.
+        if {[llength $groups] < 2} {
+            lassign [lindex $groups 0] gx gy
+            if {abs($gx - $dx) + abs($gy - $dy) <= 2 * $radius} continue
+            lappend groups [list $dx $dy {}]
+        }
+        # The group nearest the driver stays on the net.
         set nearest 0
         set best 1e12
         for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -259,6 +269,7 @@ proc split_clock_nets {nets radius_um buffer} {
         set groups [lreplace $groups $nearest $nearest]
         foreach group $groups {
             set members [lindex $group 2]
+            if {![llength $members]} continue
             set sx 0
             set sy 0
             foreach member $members {

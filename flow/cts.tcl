@@ -27,6 +27,48 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Reset synchronizers
+# ----------------------------------------------------------------------------
+# Placement leaves each reset synchronizer beside its reset port at the
+# die's edge, far from the registers of its clock. In run 10 the tree fed
+# u_reset_core from a branch about 220 um away: its clock pin reached
+# 205.7 ps of slew at TT (limit 60 ps) and its arrival sat 57 to 65 ps after
+# the core_clk mean (limit 58.8 ps). Its output is a synchronous reset of
+# every register of its clock, so each synchronizer moves to the centroid
+# of those registers, where the tree's leaves are dense, and the reset
+# input takes the long wire instead.
+proc centre_synchronizer {instance clock} {
+    set block [ord::get_db_block]
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+    }
+    if {!$count} { error "cts: no register of $clock to place $instance among" }
+    set x [expr {int($sx / $count)}]
+    set y [expr {int($sy / $count)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match "$instance.*" [$inst getName]]} continue
+        lassign [$inst getLocation] ox oy
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts [format "cts: %s from (%.1f, %.1f) to the %s register centroid (%.1f, %.1f) um" [$inst getName] \
+            [ord::dbu_to_microns $ox] [ord::dbu_to_microns $oy] $clock [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr moved
+    }
+    if {$moved != 2} { error "cts: $instance has $moved registers, expected the synchronizer's two" }
+}
+centre_synchronizer u_reset_core core_clk
+centre_synchronizer u_reset_reg  reg_clk
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # The platform estimates clock wires at 51 ohm/um, nearly three times the

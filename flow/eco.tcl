@@ -441,10 +441,38 @@ if {$missed && !$reroute} {
     puts "eco: [llength $changed] new or resized cells, [dict size $rewire] nets routed again"
 
     global_route -end_incremental -congestion_report_file $build_dir/reports/${output}_congestion.rpt
-    detailed_route \
-        -output_drc $build_dir/reports/${output}_drc.rpt \
-        -droute_end_iter $drt_end_iteration \
-        -verbose 1
+    # The router can still stop with DRT-1231 (no access point) on a pin of
+    # a net that it was not given. Such a pin's cell then loses the wires of
+    # all its nets, and the route runs again, at most eco_route_attempts
+    # times in all; any other stop ends the pass.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $build_dir/reports/${output}_drc.rpt \
+                -droute_end_iter $drt_end_iteration \
+                -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {No access point for (\S+)/[^/\s]+\.\s} "$route_log\n"]
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $eco_route_attempts} {
+            error "eco: detailed route stopped in attempt $attempt: $message"
+        }
+        foreach {match name} $pins {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+            if {$inst eq "NULL"} { error "eco: DRT-1231 names $name, which is no instance" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                dict set rewire [$net getName] $net
+            }
+            puts "eco: DRT-1231 on $name in attempt $attempt, its nets routed again"
+        }
+    }
     set violations [drt::detailed_route_num_drvs]
     filler_placement $final_fillers
     global_connect

@@ -17,6 +17,9 @@ set output $::env(FLOW_GRT_OUTPUT)
 load_stage $build_dir/$input.odb
 
 # The router finds the clock nets through the timer, so the SDC comes first.
+# The input paths of core_clk carry the port hold margin (settings, Global
+# route) on top of the hold margin of every path.
+set ::port_hold_margin $grt_port_hold_margin
 read_built_sdc
 
 # ----------------------------------------------------------------------------
@@ -69,6 +72,20 @@ if {$step eq "clock"} {
     split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer
     lift_split_buffers
     balance_port_gates $offsets $savings $grt_balance_step $grt_balance_threshold $grt_register_bound
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    write_stage $output
+    exit
+}
+
+# The last round only splits the clock nets that are still slow, since
+# the moves of a balance round can hang a register on a long net that no
+# later round measured (run 10 ended with 47 clock pins over 60 ps at TT).
+if {$step eq "slew"} {
+    set slow_nets [slow_clock_nets $grt_clock_slew]
+    estimate_parasitics -placement
+    split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer
+    lift_split_buffers
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement
     write_stage $output

@@ -24,6 +24,10 @@ if {![grt::have_routes]} {
     error "grt_modes: $input.odb holds no global route"
 }
 
+# The mission modes' input paths carry the port hold margin, as in grt.tcl.
+if {$mode in {flow bist}} {
+    set ::port_hold_margin $grt_port_hold_margin
+}
 if {$mode eq "flow"} {
     read_built_sdc
 } else {

@@ -642,8 +642,10 @@ leaves each reset synchronizer beside its reset port at the die's edge, and the 
 away, where neither the moves nor the split (which needed two groups on a net) could help. Each synchronizer now moves
 to the centroid of its clock's registers ahead of the tree: its output is a synchronous reset of all of them, and the
 long wire is then on its reset input. A net whose sinks form one group far (over 60 um) from its driver is now split
-too, and a third session after the two rounds of corrections makes only the slew splits, on the routes that the
-second round's moves left.
+too, with the new buffer below the driver: hung beside a driver that was a repeater on a long trunk, it took that
+repeater's place, and in the first try of run 11 the fetch intake registers below the trunk came 20 ps later (up to
+61 ps after the mean at FF). A third session after the two rounds of corrections makes only the slew splits, on the
+routes that the second round's moves left, and a fourth moves clock gates only, for what the splits moved.
 
 12.5 Power grid
 ---------------

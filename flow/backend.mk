@@ -83,14 +83,15 @@ $(BACKEND_CTS): $(FLOW_BUILD)/stamps/cts
 	@cat $(FLOW_BUILD)/reports/cts_summary.txt
 
 # Global route and two rounds of clock corrections, a round of clock-net
-# slew splits, the repair under the flow's SDC,
+# slew splits and one of clock-gate moves, the repair under the flow's SDC,
 # then hold repair under the shift, capture and bist constraints, then the
 # flow's SDC again.
 $(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
 	$(call flow_openroad,grt,7_grt_clock1,$(BACKEND_ENV) FLOW_GRT_STEP=clock FLOW_GRT_INPUT=6_cts FLOW_GRT_OUTPUT=7_grt_clock1 FLOW_GRT_SKEW_REPORT=grt_port_skew_tree.txt)
 	$(call flow_openroad,grt,7_grt_clock,$(BACKEND_ENV) FLOW_GRT_STEP=clock FLOW_GRT_INPUT=7_grt_clock1 FLOW_GRT_OUTPUT=7_grt_clock FLOW_GRT_SKEW_REPORT=grt_port_skew_round1.txt)
 	$(call flow_openroad,grt,7_grt_slew,$(BACKEND_ENV) FLOW_GRT_STEP=slew FLOW_GRT_INPUT=7_grt_clock FLOW_GRT_OUTPUT=7_grt_slew FLOW_GRT_SKEW_REPORT=grt_port_skew_round2.txt)
-	$(call flow_openroad,grt,7_grt_func,$(BACKEND_ENV) FLOW_GRT_STEP=repair FLOW_GRT_INPUT=7_grt_slew FLOW_GRT_OUTPUT=7_grt_func FLOW_GRT_SKEW_REPORT=grt_port_skew_balanced.txt)
+	$(call flow_openroad,grt,7_grt_balance,$(BACKEND_ENV) FLOW_GRT_STEP=balance FLOW_GRT_INPUT=7_grt_slew FLOW_GRT_OUTPUT=7_grt_balance FLOW_GRT_SKEW_REPORT=grt_port_skew_slew.txt)
+	$(call flow_openroad,grt,7_grt_func,$(BACKEND_ENV) FLOW_GRT_STEP=repair FLOW_GRT_INPUT=7_grt_balance FLOW_GRT_OUTPUT=7_grt_func FLOW_GRT_SKEW_REPORT=grt_port_skew_balanced.txt)
 	$(call flow_openroad,grt_modes,7_grt_shift,$(BACKEND_ENV) FLOW_GRT_MODE=shift FLOW_GRT_INPUT=7_grt_func FLOW_GRT_OUTPUT=7_grt_shift)
 	$(call flow_openroad,grt_modes,7_grt_capture,$(BACKEND_ENV) FLOW_GRT_MODE=capture FLOW_GRT_INPUT=7_grt_shift FLOW_GRT_OUTPUT=7_grt_capture)
 	$(call flow_openroad,grt_modes,7_grt_bist,$(BACKEND_ENV) FLOW_GRT_MODE=bist FLOW_GRT_INPUT=7_grt_capture FLOW_GRT_OUTPUT=7_grt_bist)

@@ -248,12 +248,16 @@ proc split_clock_nets {nets radius_um buffer} {
         # A net whose sinks form one group is split only where that group
         # lies far from the driver: the tree can hang a lone sink on a
         # branch far away, and a sink moved above its leaf buffer takes that
-        # buffer's long input net. The group then gets its own buffer,
-        # which takes the driver's place beside it.
+        # buffer's long input net. The group's buffer then stays below the
+        # driver. Hung beside it, it took the place of a repeater on a long
+        # trunk in the first try of run 11, and the fetch intake registers
+        # below that trunk came 20 ps later.
+        set lone 0
         if {[llength $groups] < 2} {
             lassign [lindex $groups 0] gx gy
             if {abs($gx - $dx) + abs($gy - $dy) <= 2 * $radius} continue
             lappend groups [list $dx $dy {}]
+            set lone 1
         }
         # The group nearest the driver stays on the net.
         set nearest 0
@@ -283,7 +287,7 @@ proc split_clock_nets {nets radius_um buffer} {
                 -location [list [ord::dbu_to_microns [expr {$sx / $count}]] [ord::dbu_to_microns [expr {$sy / $count}]]]
             set driver_inst [net_driver [sta::sta_to_db_net $net]]
             set added [net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]
-            if {$driver_inst ne "" && $added ne ""} {
+            if {!$lone && $driver_inst ne "" && $added ne ""} {
                 lappend ::split_siblings [list [$added getName] [$driver_inst getName]]
             }
         }

@@ -78,7 +78,7 @@ if {$step eq "clock"} {
     exit
 }
 
-# The last round only splits the clock nets that are still slow, since
+# A third round only splits the clock nets that are still slow, since
 # the moves of a balance round can hang a register on a long net that no
 # later round measured (run 10 ended with 47 clock pins over 60 ps at TT).
 if {$step eq "slew"} {
@@ -86,6 +86,22 @@ if {$step eq "slew"} {
     estimate_parasitics -placement
     split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer
     lift_split_buffers
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    write_stage $output
+    exit
+}
+
+# The last round moves clock gates only, for what the splits moved: in the
+# first try of run 11 the fetch intake registers came 20 ps later after the
+# second round's splits, up to 61 ps after the mean at FF. Single registers
+# stay where they are, so that no register is hung on a net that no round
+# measures for slew.
+if {$step eq "balance"} {
+    set offsets [port_register_offsets]
+    set savings [chain_savings $offsets $grt_balance_threshold]
+    estimate_parasitics -placement
+    balance_port_gates $offsets $savings $grt_balance_step $grt_balance_threshold 1e9
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement
     write_stage $output

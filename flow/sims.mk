@@ -6,6 +6,7 @@
 #   fourstate_final    four-state reset check of SIMS_NETLIST
 #   idle_power         idle share of standard-cell power, flops behind gates
 #   sims_cases         each check on its bad input, every one must fail
+#   idle_power_cut_cases  the activity dump's cut on small dumps (in CI)
 
 SIMS_NETLIST  ?= $(FLOW_BUILD)/10_eco.v
 SIMS_SPEF     ?= $(FLOW_BUILD)/10_eco.spef
@@ -23,7 +24,7 @@ IDLE_POWER_OPTIONS ?=
 SIMS_ENV := PYTHON=$(PYTHON) FLOW_BUILD=$(FLOW_BUILD) SIMS_THREADS=$(SIMS_THREADS) \
             IDLE_SHARE_MAX_PCT=$(IDLE_SHARE_MAX_PCT) GATED_MIN_PCT=$(GATED_MIN_PCT)
 
-.PHONY: shift_sim_final fourstate_final idle_power sims_cases
+.PHONY: shift_sim_final fourstate_final idle_power sims_cases idle_power_cut_cases
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -47,3 +48,8 @@ idle_power: $(SIMS_NETLIST) $(SIMS_SPEF)
 # workload, bypassed clock gates and a SPEF of another netlist.
 sims_cases: $(SIMS_NETLIST) $(SIMS_CHAINS)
 	$(SIMS_ENV) bash tests/cases/sims_cases.sh $(SIMS_NETLIST) $(SIMS_CHAINS) "$(SIMS_SPEF)" $(SIMS_BUILD)
+
+# The activity dump's cut on small dumps of its own: codes that start with
+# '#' renamed, an undefined code and a missing time scale refused.
+idle_power_cut_cases:
+	bash tests/cases/idle_power_cut_cases.sh $(PYTHON)

@@ -464,10 +464,8 @@ section 5, and the chain order file and the netlist apply to every instance alik
 =========
 
 The block is not signed off. The README gives each target of the specification with its measured figure and run, and
-``signoff/pending`` lists every open sign-off item with its figure. The items that bear on integration are the misses
-of run 9 at the ports. Setup and hold are met at every port in ``func``, ``bist`` and ``tap``. Seventeen of the 741
-``core_clk`` port registers arrive more than 58.8 ps from their mean at SS, the worst 106 ps from it
-(``u_req_sync.sync_q_reg``), so the port budgets of section 2.3 hold only within that skew for them. Hold in ``shift``
-and ``capture`` misses by 17.8 ps at FF on ``rst_core_n`` into its synchronizer, so the tester should keep
-``rst_core_n`` steady in shift and capture. In run 9 ``scan_out`` still carries the dispatch budget in ``func``,
-``bist`` and ``tap`` (section 2.2).
+``signoff/pending`` lists every open sign-off item with its figure. In run 11 setup and hold are met at every port in
+every mode at SS, TT and FF, and every port register lies within 58.8 ps of its clock's mean in every mode and corner,
+so the port budgets of section 2.3 hold as written. The open item is clock-pin slew inside the block: 23 of 11,828
+register clock pins see more than 60 ps at TT, the worst 87.9 ps. It bears on no port budget. ``scan_out`` is held at
+0 by ``scan_mode`` outside shift and capture (section 5).

@@ -602,7 +602,12 @@ inside the 20 ps margin, and hold at FF gained 2.6 ps. In run 10 hold at FF lost
 (``fill_data`` and ``fill_tag`` into the fetch intake registers), since the core_clk mean arrival that the port
 budgets count from fell 19 ps at FF once routed. The global-route repairs under the flow's and ``bist``'s
 constraints therefore ask those input paths for 30 ps more hold: the port constraints take their minimum input delay
-from a margin that only these repairs set, and sign-off reads it as 0.
+from a margin that only these repairs set, and sign-off reads it as 0. In run 11 this left the input paths short of
+setup at global route (-15.8 ps at SS on ``argw_data`` and ``fetch_ready``): the fetch intake registers and the
+reference register scale differently between SS and FF, so a hold buffer sized for FF costs about three times its
+delay at SS. Routing then took 6.7 ps of setup and none of the port hold, and eleven flavor swaps in the ECO closed
+setup at +5.1 ps with hold at +10.3 ps at FF. The 30 ps is therefore more than these paths need; 10 to 15 ps, or an
+intake chain of the same cells as the rest of the tree, would leave setup room at global route.
 
 The ECO on the routed database closes what is left by threshold-flavor swaps first, in three passes: hold under
 ``shift``, hold under ``bist``, then setup and hold under the flow's constraints, each keeping the earlier passes'

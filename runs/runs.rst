@@ -26,6 +26,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 8     frozen RTL, full route      final        -24.8       -233          -16.3       0         0      10,298
 9     port gates balanced         ECO          +7.0        0             +5.7        0         0      10,521
 10    hold after the tree         ECO          +6.7        0             -5.8        0         0      10,598
+11    synchronizers centred       ECO          +5.1        0             +10.3       0         0      10,660
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -42,7 +43,9 @@ hold repaired in every test mode at global route, routed to the router's end and
 its row is the sign-off run of the ECO stage (setup at SS and hold at FF in ``func``, ``bist`` and ``tap``), and its
 record gives each mode and stage. Run 10 is the same RTL from an empty build folder with hold repaired after the
 tree, the clock corrections in sessions of their own and swaps only in the ECO; its row is the sign-off run of the
-ECO stage.
+ECO stage. Run 11 is the same RTL from an empty build folder with the reset synchronizers at their clocks' register
+centroids, a slew round and a gate round at global route and 30 ps more hold asked of the core_clk input paths there;
+its row is the sign-off run of the ECO stage, whose swaps closed setup without a reroute.
 
 2. Records
 ==========
@@ -56,3 +59,4 @@ ECO stage.
 .. include:: run08_frozen_rtl.rst
 .. include:: run09_clock_balance.rst
 .. include:: run10_hold_after_tree.rst
+.. include:: run11_synchronizers_and_port_hold.rst

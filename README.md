@@ -8,32 +8,31 @@ scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 9 of the Barrow-CP Run Record (final stage, whose wires the ECO keeps):
+The picture shows the routed design of run 11 of the Barrow-CP Run Record (final stage, whose wires the ECO keeps):
 eight staging rings in facing pairs on the north and south edges, the two argument banks on the north edge to the
 east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: not signed off.** The last sign-off is that of run 10 (Run Record, section 2.9), the frozen RTL built from
-an empty build folder: hold repaired after the tree, the clock corrections at global route in sessions of their own,
-a clean detailed route in 55 minutes, and an ECO of swaps only (`ECO_REROUTE=0`, since the ECO's reroute stopped
-with DRT-1231). `make signoff` gave SIGNOFF OPEN with 27 checks passed and `slack` and `clocks` open: setup is met in
-every mode at SS, TT and FF, hold at SS and TT, and every port register lies within 58.8 ps of its mean. Hold misses
-by 5.8 ps at FF on 37 port paths into the fetch intake registers, and clock-pin slew at TT reaches 205.7 ps on the
-reset synchronizer (47 pins over 60 ps). `sdc`, `electrical`, routing, DRC and LVS pass. Of the own scripts,
-`idle_power` fails (an OpenSTA error in its session, not yet read) and the others pass. The tables below still give
-run 9's figures where run 10's are not entered; `runs/signoff.csv` holds run 10's. The picture is run 9's.
+**Status: not signed off; one item open.** Run 11 (Run Record, section 2.10) is the frozen RTL built from an empty
+build folder by `make signoff` at twelve flow threads in about 3 h 10 min. Setup and hold are met in every mode at
+SS, TT and FF (setup +5.1 ps at SS, hold +10.3 ps at FF), every port register lies within 58.8 ps of its clock's
+mean, and `electrical`, `sdc`, `constrained`, routing, DRC, LVS, IR drop and every own script pass, `idle_power`
+included. The ECO needed eleven flavor swaps and no reroute. The open item is `clocks`: clock-pin slew at TT reaches
+87.9 ps on `fetch_addr[43]_reg/CLK`, with 23 of 11,828 pins over 60 ps. The first sign-off run gave SIGNOFF FAIL
+only because the pending row of `slack` had nothing left under it; the row was removed and the sign-off command was
+run again on the same build (verdict in the Run Record, section 2.10.4).
 
-The next table compares runs 8 and 9 by class, both from their sign-off runs.
+The next table compares runs 9 to 11 by class, each from its sign-off run of the ECO stage.
 
-| Class | Run 8 (final stage, no ECO) | Run 9 (ECO stage) |
-|---|---|---|
-| Setup `func`, `bist`, `tap` at SS | -24.8 ps, 29 endpoints | met |
-| Hold `func`, `bist`, `tap` at FF | -16.3 ps, 84 endpoints | met (+5.7 ps) |
-| Hold `shift`, `capture` | -88.3 ps at SS, -83.8 ps at FF, 100 endpoints | met at SS and TT; -17.8 ps at FF on one endpoint (`rst_core_n` into `u_reset_core.meta_q_reg`) |
-| Slew and capacitance | 24 pins over the slew limit at SS | met |
-| Port registers off the core_clk mean (limit 58.8 ps) | 267 of 757 over at SS, worst +107 ps | 17 of 741 over at SS, worst +106 ps (`u_req_sync.sync_q_reg`) |
-| Clock-pin slew at TT (limit 60 ps) | 122.7 ps, 50 pins over | 171.5 ps, 64 pins over (`u_reset_core.rst_q_reg`) |
-| `sdc` | 6 items (`scan_in`, `scan_out` budgets) | 3 items (`scan_out` budget; stitched before the `scan_mode` gate) |
-| Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass |
+| Class | Run 9 | Run 10 | Run 11 |
+|---|---|---|---|
+| Setup, all modes, at SS | met (+7.0 ps) | met (+6.7 ps) | met (+5.1 ps) |
+| Hold `func`, `bist`, `tap` at FF | met (+5.7 ps) | -5.8 ps, 37 port paths | met (+10.3 ps) |
+| Hold `shift`, `capture` at FF | -17.8 ps, one endpoint | -5.8 ps, 37 port paths | met (+10.3 ps) |
+| Port registers off the core_clk mean (limit 58.8 ps) | 17 over, worst 106 ps | none over | none over |
+| Clock-pin slew at TT (limit 60 ps) | 171.5 ps, 64 pins over | 205.7 ps, 47 pins over | 87.9 ps, 23 pins over |
+| `sdc` | 3 items (`scan_out` budget) | pass | pass |
+| Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| `idle_power` | pass (7.0%) | failed (OpenSTA dump reader) | pass (6.9%) |
 
 ## RTL freeze
 
@@ -45,40 +44,39 @@ test) in its commit. CI measures coverage on every run.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that gave it.
-Figures come from the sign-off run of run 9 (frozen RTL; placement to global route with the flow of commit d767c97
-and the constraints of commit 8053906, then route, final stage and sign-off at commit 3792df6 with the ECO of commit
-4f31f4c; the ECO stage judged) unless noted. Figures that include an SRAM arc rest on a typical-only model and are
-estimates.
+Figures come from the sign-off run of run 11 (frozen RTL, flow of commit 515f466 from global route on and of commit
+0cd51b6 before it, the ECO stage judged) unless noted. Figures that include an SRAM arc rest on a typical-only model
+and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +7.0 ps at SS, +173.8 ps at TT, +237.8 ps at FF | run 9, `slack` |
-| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +137.6 ps at SS | run 9, `slack` |
-| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | +5.7 ps at FF, +18.1 ps at TT, +32.4 ps at SS | run 9, `slack` |
-| Hold, `shift`, `capture` | >= 0 at SS and FF | -17.8 ps at FF on one endpoint (`rst_core_n` into `u_reset_core.meta_q_reg`); +18.1 ps at TT, +32.4 ps at SS | run 9, `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner | run 9, `electrical` |
-| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 171.5 ps at TT on `u_reset_core.rst_q_reg/CLK`, 64 of 11,828 clock pins over; core_clk port registers up to 106 ps from the mean at SS (17 of 741, worst `u_req_sync.sync_q_reg`), 2 at TT and FF | run 9, `clocks` |
-| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_out` carries a 470 ps budget in `func`, `bist` and `tap`, where the specification gives it none (run 9 was stitched before the `scan_mode` gate) | run 9, `sdc`, `constrained` |
+| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +5.1 ps at SS, +172.8 ps at TT, +232.2 ps at FF | run 11, `slack` |
+| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +128.7 ps at SS | run 11, `slack` |
+| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | +10.3 ps at FF, +27.2 ps at TT, +39.7 ps at SS | run 11, `slack` |
+| Hold, `shift`, `capture` | >= 0 at SS and FF | +10.3 ps at FF, +27.2 ps at TT, +39.7 ps at SS | run 11, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner | run 11, `electrical` |
+| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 87.9 ps at TT on `fetch_addr[43]_reg/CLK`, 23 of 11,828 clock pins over (open); every port register within 58.8 ps of its mean in every mode and corner | run 11, `clocks` |
+| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_out` is held at 0 by `scan_mode` outside shift and capture | run 11, `sdc`, `constrained` |
 | Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload` |
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
-| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan, 57.6% routed | run 9, `check_outline` |
-| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 9, `check_outline` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (935 mm of wire), no router violation; `routing` passes | run 9, `routing` |
-| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 9, `check_chains_routed` |
-| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 9, `shift_sim_final` |
-| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 9, `gatesim` |
+| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan | run 11, `check_outline` |
+| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 11, `check_outline` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (942 mm of wire), no router violation; `routing` passes | run 11, `routing` |
+| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 11, `check_chains_routed` |
+| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 11, `shift_sim_final` |
+| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 11, `gatesim` |
 | Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist; a single faulty macro shows its own fail bit only | bench `test=bist`, `test=bist_fault`, `gatesim` |
-| Idle power | <= 15% of the workload's standard-cell power | 7.0% (1.229 mW against 17.681 mW, TT, extracted parasitics) | run 9, `idle_power` |
-| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 9, `idle_power` |
-| SLVT share | <= 35% of cells | 0% (3,115 LVT of 71,757 cells) | run 9, `check_cells` |
-| Hold buffers | < 8% of cell area | 6.33% (6,597 cells, 665.6 um2) | run 9, `check_cells` |
-| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.52% (10.6 mV) at 53.9 mW (macros at 3 mW each) | run 9, `power`, `ir` |
-| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 9, `drc` |
-| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 9, `lvs` |
-| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 22 of 22 crossing items with the entry of commit 6b550aa (the full run failed 6 on an entry that named run 8's chain end) | run 9, `equiv`, `rtl`, `crossings` |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | run 9, `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 100%; two survivors: the ring-range compare of the BIST controller, which the single-macro case of commit 955ee52 kills, and a lane's busy term, which the lane hold proof covers (Run Record) | run 9, `mutants` |
-| Size | about 50,000 instances | 61,300 synthesized cells, 54,745 without buffers; 71,757 after routing | run 9 |
+| Idle power | <= 15% of the workload's standard-cell power | 6.9% (1.230 mW against 17.757 mW, TT, extracted parasitics) | run 11, `idle_power` |
+| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 11, `idle_power` |
+| SLVT share | <= 35% of cells | 0% (3,181 LVT of 73,231 cells) | run 11, `check_cells` |
+| Hold buffers | < 8% of cell area | 7.22% (7,636 cells, 770.0 um2) | run 11, `check_cells` |
+| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.71% (12.0 mV) at 54.0 mW (macros at 3 mW each) | run 11, `power`, `ir` |
+| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 11, `drc` |
+| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 11, `lvs` |
+| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL (scan pins at 0); 22 of 22 crossing items | run 11, `equiv`, `rtl`, `crossings` |
+| Coverage | 90% of lines and branches | passes (3 of 3 items); run 9: 99.9% lines, 99.8% branches | run 11, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | pass; one survivor, a lane's busy term with `line_valid_q` stuck at 1 (no bench check yet sees that an idle lane's gate stays open) | run 11, `mutants` |
+| Size | about 50,000 instances | 61,543 synthesized cells; 73,231 after routing | run 11 |
 
 ## Using the repository
 

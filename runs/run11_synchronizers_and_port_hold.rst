@@ -139,7 +139,8 @@ The DRT-1231 retry of the ECO's route and the neighbour reroute were therefore n
 ``make signoff`` judged the ECO stage: SIGNOFF FAIL, 27 checks passed, ``slack`` failed and ``clocks`` open. The
 one failed item of ``slack`` was its pending row, which the command refuses once nothing fails under it: every
 timing item of every mode and corner passed. The row was removed and the sign-off command was run once more on the
-same build (``signoff run`` with the flags of ``make signoff``, at fourteen jobs); no stage was built again.
+same build (``signoff run`` with the flags of ``make signoff``, at fourteen jobs); no stage was built again. It
+gave SIGNOFF OPEN: 28 checks passed (``slack`` 99 of 99 items), ``clocks`` open, nothing failed.
 
 .. code-block:: text
 

@@ -19,7 +19,7 @@ mean, and `electrical`, `sdc`, `constrained`, routing, DRC, LVS, IR drop and eve
 included. The ECO needed eleven flavor swaps and no reroute. The open item is `clocks`: clock-pin slew at TT reaches
 87.9 ps on `fetch_addr[43]_reg/CLK`, with 23 of 11,828 pins over 60 ps. The first sign-off run gave SIGNOFF FAIL
 only because the pending row of `slack` had nothing left under it; the row was removed and the sign-off command was
-run again on the same build (verdict in the Run Record, section 2.10.4).
+run again on the same build: SIGNOFF OPEN, 28 checks passed, `clocks` open, nothing failed.
 
 The next table compares runs 9 to 11 by class, each from its sign-off run of the ECO stage.
 

@@ -58,6 +58,13 @@ set grt_repair_tns         20
 # tree's chains gives 20.6 ps at SS.
 set grt_clock_slew         60
 set grt_clock_group_radius 30
+# The slew round also splits every register clock net with a sink farther
+# than this from its driver, and gives a lone group its own buffer beyond
+# it. In run 11 the two leaf nets that missed at TT (88 and 75 ps) had
+# their sinks' centroids 53 and 60 um from their buffers; routed leaf nets
+# centred 30 to 50 um away stayed at or under 53 ps at TT, and those
+# beyond 50 um read 43 to 88 ps.
+set grt_clock_far_distance 50
 set grt_clock_split_buffer BUFx8_ASAP7_75t_L
 set grt_balance_step       20.6
 set grt_balance_threshold  15

@@ -222,8 +222,37 @@ proc slow_clock_nets {slew_ps} {
     return $nets
 }
 
-proc split_clock_nets {nets radius_um buffer} {
+# Register clock nets with a sink farther than the given distance from the
+# driver. The tree hangs each cluster of sinks on the nearest branch point
+# of its H-tree, which can lie 50 to 60 um away; the router then detours
+# such a net in the congestion that hold repair adds. In run 11 two leaf
+# nets of the fetch fill registers, 53 and 60 um from their buffers, read
+# 57 and 83 ps at SS on the last global route, routed to about 100 um and
+# reached 88 and 75 ps at TT (limit 60 ps), while the slew round before
+# the repairs had measured both under its threshold.
+proc far_clock_nets {distance_um} {
+    set reach [ord::microns_to_dbu $distance_um]
+    set nets [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        set name [get_full_name $net]
+        if {[dict exists $nets $name]} continue
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} continue
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach} { dict set nets $name $net }
+    }
+    return $nets
+}
+
+# A lone group of sinks (all within the radius of its first member) is
+# split off only when its centroid lies farther than lone_um from the
+# driver.
+proc split_clock_nets {nets radius_um buffer {lone_um ""}} {
     set radius [ord::microns_to_dbu $radius_um]
+    set lone_reach [expr {$lone_um eq "" ? 2 * $radius : [ord::microns_to_dbu $lone_um]}]
     set split 0
     dict for {name net} $nets {
         # Groups of sinks within the radius of their first member
@@ -254,8 +283,16 @@ proc split_clock_nets {nets radius_um buffer} {
         # below that trunk came 20 ps later.
         set lone 0
         if {[llength $groups] < 2} {
-            lassign [lindex $groups 0] gx gy
-            if {abs($gx - $dx) + abs($gy - $dy) <= 2 * $radius} continue
+            set members [lindex $groups 0 2]
+            set gx 0
+            set gy 0
+            foreach member $members {
+                set gx [expr {$gx + [lindex $member 1]}]
+                set gy [expr {$gy + [lindex $member 2]}]
+            }
+            set gx [expr {$gx / [llength $members]}]
+            set gy [expr {$gy / [llength $members]}]
+            if {abs($gx - $dx) + abs($gy - $dy) <= $lone_reach} continue
             lappend groups [list $dx $dy {}]
             set lone 1
         }

@@ -66,6 +66,19 @@ if {$mode eq "flow"} {
     write_summary grt
     write_timing_reports grt
     report_port_skew grt_port_skew.txt
+    # Register clock pins over the specification's 60 ps, on the last
+    # global route, at either corner: the slew that the route may raise.
+    report_to grt_clock_slew.txt {
+        set over 0
+        foreach pin [sta::all_registers -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {$slew > 60.0} {
+                puts [format "%-60s %6.1f ps  %s" [get_full_name $pin] $slew [get_full_name [get_nets -of_objects $pin]]]
+                incr over
+            }
+        }
+        puts "register clock pins over 60 ps on global-route parasitics: $over"
+    }
 } else {
     report_to ${output}_after.txt {
         report_tns -digits 1

@@ -80,7 +80,7 @@ ci:
 	@echo "ci: every check passed"
 
 ci_checks: mutants coverage $(CI_TIMING) ci_gpl_checks early check_floorplan fourstate \
-           lane_hold_proof lane_hold_cases idle_power_cut_cases
+           lane_hold_proof lane_hold_cases idle_power_cut_cases idle_gates_cases
 
 # Each mode of flow_timing, and gpl_checks without it, in a make of its own.
 # These makes take the placed database as built (-o), so that they never

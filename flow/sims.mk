@@ -7,6 +7,7 @@
 #   idle_power         idle share of standard-cell power, flops behind gates
 #   sims_cases         each check on its bad input, every one must fail
 #   idle_power_cut_cases  the activity dump's cut on small dumps (in CI)
+#   idle_gates_cases   clock gates closed in the idle window, RTL and mutants (in CI)
 
 SIMS_NETLIST  ?= $(FLOW_BUILD)/10_eco.v
 SIMS_SPEF     ?= $(FLOW_BUILD)/10_eco.spef
@@ -24,7 +25,7 @@ IDLE_POWER_OPTIONS ?=
 SIMS_ENV := PYTHON=$(PYTHON) FLOW_BUILD=$(FLOW_BUILD) SIMS_THREADS=$(SIMS_THREADS) \
             IDLE_SHARE_MAX_PCT=$(IDLE_SHARE_MAX_PCT) GATED_MIN_PCT=$(GATED_MIN_PCT)
 
-.PHONY: shift_sim_final fourstate_final idle_power sims_cases idle_power_cut_cases
+.PHONY: shift_sim_final fourstate_final idle_power sims_cases idle_power_cut_cases idle_gates_cases
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -53,3 +54,9 @@ sims_cases: $(SIMS_NETLIST) $(SIMS_CHAINS)
 # '#' renamed, an undefined code and a missing time scale refused.
 idle_power_cut_cases:
 	bash tests/cases/idle_power_cut_cases.sh $(PYTHON)
+
+# Every clock gate, the lane gates among them, closed in the idle window of
+# the RTL. The surviving busy mutant of lane 2 and a copy with the gates of
+# lane 0 and the register port held open must fail.
+idle_gates_cases:
+	SIMS_THREADS=$(SIMS_THREADS) PYTHON=$(PYTHON) bash tests/cases/idle_gates_cases.sh $(SIMS_BUILD)/idle_gates

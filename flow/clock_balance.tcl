@@ -277,10 +277,11 @@ proc split_clock_nets {nets radius_um buffer {lone_um ""}} {
         # A net whose sinks form one group is split only where that group
         # lies far from the driver: the tree can hang a lone sink on a
         # branch far away, and a sink moved above its leaf buffer takes that
-        # buffer's long input net. The group's buffer then stays below the
-        # driver. Hung beside it, it took the place of a repeater on a long
-        # trunk in the first try of run 11, and the fetch intake registers
-        # below that trunk came 20 ps later.
+        # buffer's long input net. Where the driver is a gate, the group
+        # gets a buffer below it. Hung beside the driver, such a buffer took
+        # the place of a repeater on a long trunk in the first try of run
+        # 11, and the fetch intake registers below that trunk came 20 ps
+        # later.
         set lone 0
         if {[llength $groups] < 2} {
             set members [lindex $groups 0 2]
@@ -293,6 +294,25 @@ proc split_clock_nets {nets radius_um buffer {lone_um ""}} {
             set gx [expr {$gx / [llength $members]}]
             set gy [expr {$gy / [llength $members]}]
             if {abs($gx - $dx) + abs($gy - $dy) <= $lone_reach} continue
+            # A buffer that drives the lone group moves to the group, and
+            # its input net takes the long wire: the sinks keep their
+            # number of stages. With a buffer added below it in the first
+            # try of run 12, three argument-write port registers came 70 ps
+            # after the core_clk mean at SS (limit 58.8 ps), where no later
+            # round could take them back.
+            set driver_inst [net_driver [sta::sta_to_db_net $net]]
+            if {$driver_inst ne ""} {
+                lassign [$driver_inst getLocation] ox oy
+                set x [expr {int($gx) - [[$driver_inst getMaster] getWidth] / 2}]
+                set y [expr {int($gy)}]
+                $driver_inst setLocation $x $y
+                $driver_inst setPlacementStatus PLACED
+                puts [format "clock slew: %s, its driver %s moved from (%.1f, %.1f) to its sinks at (%.1f, %.1f) um" \
+                    $name [$driver_inst getName] [ord::dbu_to_microns $ox] [ord::dbu_to_microns $oy] \
+                    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                incr split
+                continue
+            }
             lappend groups [list $dx $dy {}]
             set lone 1
         }

@@ -652,6 +652,16 @@ repeater's place, and in the first try of run 11 the fetch intake registers belo
 61 ps after the mean at FF). A third session after the two rounds of corrections makes only the slew splits, on the
 routes that the second round's moves left, and a fourth moves clock gates only, for what the splits moved.
 
+Run 11 still ended with 23 clock pins over 60 ps at TT, all on two leaf nets of the fetch fill registers (88 and 75 ps)
+whose sinks centred 53 and 60 um from their H-tree buffers. The slew round had read both under 60 ps at SS, but
+hold repair crowded the area, and the last global route and the router detoured them to about 100 um. The slew round
+therefore also takes every register clock net with a sink over 50 um from its driver, whatever its slew reads
+there; run 11's routed leaf nets centred 30 to 50 um from their buffers stayed at or under 53 ps at TT. A lone far
+group no longer gets a buffer below a buffer driver: the driver itself moves to the group and its input net takes the
+long wire, so that the group keeps its number of stages. With a buffer below, in the first try of run 12, three
+argument-write port registers came 70.2 ps after the mean at SS, where no later round could move them. A lone group
+driven by a clock gate still gets a buffer below the gate.
+
 12.5 Power grid
 ---------------
 

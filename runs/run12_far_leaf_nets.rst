@@ -1,0 +1,71 @@
+2.11 Far leaf nets and release run
+----------------------------------
+
+Run 12 is the frozen RTL of commit 2ec433d built from an empty build folder at twelve flow threads by one
+``make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1``, started at commit 52d7a5e. The change of commit 8434956 to the
+global-route scripts was committed while placement ran, before the run reached global route. Global route was
+stopped once in its repair session (see below); the change of commit 48434e4 was committed and ``make signoff`` was
+started again on the same build folder, which made global route again from its first clock round and every later
+stage. Every stage's inputs therefore have the content of commit 48434e4; later commits change only records,
+documents and tests. Synthesis, floorplan, placement, scan and the tree gave the same netlist, placement and tree
+reports as run 11 (the placed DEF is identical).
+
+Changes against run 11, each from a miss of run 11:
+
+- The slew round at global route also takes every register clock net with a sink over 50 um from its driver
+  (``grt_clock_far_distance``), whatever slew it reads there. In run 11 the two leaf nets that missed at TT (88
+  and 75 ps on ``fetch_addr`` registers) had their sinks centred 53 and 60 um from their H-tree buffers; the slew
+  round had read both under 60 ps at SS, but after hold repair the last global route detoured them to about
+  100 um (57 and 83 ps at SS), and the router kept that path.
+- A buffer that drives a lone far group of sinks moves to the group's centroid, and its input net takes the long
+  wire; a gate that drives one still gets a buffer below it. A lone group is now measured from its centroid.
+- The last global route lists every register clock pin over 60 ps at either corner (``grt_clock_slew.txt``).
+- ``make idle_gates_cases`` (in CI): every clock gate closed in the bench's idle window, on the RTL and on the
+  surviving busy mutant (section 2.11.5).
+
+.. code-block:: text
+
+   synthesis   61,553 cells, 9,039.1 um2, 1.1 min
+   placement   same placed DEF as run 11, 17.8 min
+   scan        16 chains of 738 or 739 flops, 2 lockup latches, 14 s
+   tree        setup WNS +22.0 ps, 70,117 cells, 10,280.2 um2, hold buffers 5,360 (5.25%), 7.9 min
+
+2.11.1 Global route
+-------------------
+
+The first try hung a new buffer below the leaf buffer of each lone far group. Three argument-write port registers
+under one of them (``clknet_4_13__leaf_core_clk_regs``, 57 um from its buffer) then came 70.2 ps after the
+core_clk mean at SS on the slew round's global route (limit 58.8 ps). The gate-only round after it cannot move
+single registers, so global route was stopped in its repair session and the driver is now moved instead. In the
+second try the two clock rounds moved eight drivers to their lone groups (the leaf of run 11's 75 ps miss among
+them). The slew round found 15 clock nets over 60 ps at SS and 16 with a sink over 50 um; it moved seven more
+drivers (the leaf of run 11's 88 ps miss among them), gave one ring's clock gate a buffer below it, and buffered
+the far groups of seven other nets beside their drivers.
+
+Port-register arrival against the core_clk mean, ``l2_in`` (fetch intake and fill write gates), min and max in ps,
+and port registers over 58.8 ps in all core_clk interfaces, each on the global route of the session that measured
+it:
+
+.. code-block:: text
+
+   measured after            SS              FF              registers over 58.8 ps
+   tree                      -12.1 .. +80.3  -7.1 .. +69.6   436
+   round 1                   -13.3 .. +23.1  -10.2 .. +28.8  0
+   round 2                   -9.5 .. +29.5   -6.3 .. +41.7   0
+   slew round                -19.8 .. +13.8  -10.4 .. +16.7  0
+   gate round (repair)       -9.4 .. +10.9   -6.8 .. +26.6   0
+   last global route         -9.5 .. +10.9   -6.9 .. +26.6   0
+
+The tree stage's reports equal run 11's, but its first global route read the fetch intake registers up to 80.3 ps
+after the mean at SS (run 11: 58.1 ps); the first clock round moved their gate back. The cause of that difference
+was not looked into.
+
+.. code-block:: text
+
+   last global route   setup WNS +1.6 ps at SS (run 11: -15.8 ps), hold WNS +36.5 ps at SS, -2.5 ps at FF
+                       (run 11: -10.0 ps), no overflow, 1,094 mm of global route
+                       72,858 cells, 10,623.6 um2, 4.2% LVT, hold buffers 7,291 (6.93%)
+                       47 register clock pins over 60 ps at SS on global-route parasitics: the eight ring
+                       macros' clock pins and two argument banks' (79 to 149 ps), and leaf nets of the fence
+                       registers (12 pins, up to 67.2 ps), of fetch queue 0 (12, up to 65.9 ps) and of argument
+                       bank 1's data registers (14)

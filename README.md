@@ -83,7 +83,7 @@ and are estimates.
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` and
 `--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
-scan-target check, the four-state reset check, the lane clock-gate hold proof with its bad inputs, and the idle-power dump cut on small dumps of its own (`make idle_power_cut_cases`). The checks run side by side: the bench, mutants and coverage
+scan-target check, the four-state reset check, the lane clock-gate hold proof with its bad inputs, the idle-power dump cut on small dumps of its own (`make idle_power_cut_cases`), and the idle clock-gate test with its mutated copies (`make idle_gates_cases`). The checks run side by side: the bench, mutants and coverage
 beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 20 min 6 s on a clean clone at commit d1c5629
 (23 min 15 s at commit 515f466, while the machine also ran the global-route repair of run 11). The aim of 20 minutes is not met: placement is the long
 pole, and most of it is the resizer inside timing-driven global placement, which runs on one core.
@@ -104,6 +104,7 @@ pole, and most of it is the resizer inside timing-driven global placement, which
 | `make model` | Murphi model checks of the fill and fence protocols (outside CI) |
 | `make fourstate` | Four-state reset check of the RTL in Icarus |
 | `make lane_hold_proof lane_hold_cases` | SymbiYosys proof that a lane's registers hold whenever its clock gate is closed, and its three bad inputs |
+| `make idle_gates_cases` | Every clock gate closed in the bench's idle window on the RTL; the surviving busy mutant and two other bad inputs must fail |
 | `make cases` | Regenerate the bench cases from the reference model |
 
 A stage is redone when the content of its inputs changes. `build/` holds every result and can be a link to a cache

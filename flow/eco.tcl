@@ -455,7 +455,11 @@ if {$missed && !$reroute} {
         } message]
         set route_log [utl::teeStringEnd]
         if {!$failed} break
-        set pins [regexp -all -inline {No access point for (\S+)/[^/\s]+\.\s} "$route_log\n"]
+        # The router words it two ways: "No access point for CELL/PIN." in
+        # pin access, and "Pin CELL/PIN does not have access point" in a
+        # routing iteration (run 12's first ECO route, in its third
+        # iteration).
+        set pins [regexp -all -inline {(?:No access point for|Pin) (\S+)/[^/\s]+(?:\.\s| does not have access point)} "$route_log\n"]
         if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $eco_route_attempts} {
             error "eco: detailed route stopped in attempt $attempt: $message"
         }

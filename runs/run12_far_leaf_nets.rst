@@ -69,3 +69,23 @@ was not looked into.
                        macros' clock pins and two argument banks' (79 to 149 ps), and leaf nets of the fence
                        registers (12 pins, up to 67.2 ps), of fetch queue 0 (12, up to 65.9 ps) and of argument
                        bank 1's data registers (14)
+
+2.11.2 Detailed route and final stage
+-------------------------------------
+
+.. code-block:: text
+
+   router violations by iteration   21,842 (run 11: 21,925), 2,180, 1,105, 17, 2, then 1 to the 64th
+   routed                           937.9 mm of wire, 869,193 vias, 60.2 min
+   left                             1 violation: M2 spacing between a wire of
+                                    g_lane[3].u_lane.u_queue1.read_data[142] and the macro u_ring_q7.u_sram
+   final stage                      setup WNS -7.0 ps at SS (TNS -12.6 ps), hold WNS +27.8 ps at SS, -6.0 ps at FF
+                                    (one endpoint under the flow's constraints: u_ring_q0.bist_active_reg into
+                                    its ring macro); 72,853 cells, 10,622.0 um2, 4.2% LVT, hold buffers 7,291 (6.94%)
+
+On the final stage's own extraction, the register clock pins see at most 54.3 ps at TT (argument bank 1's data
+registers and the fence registers' leaf net), against 87.9 ps in run 11 on the same extraction, and every port
+register lies within 58.8 ps of the core_clk mean at SS and FF (``l2_out`` up to +50.6 ps at SS). The clock pin
+of the fetch write gate ``u_fetch.u_gate_write.u_icg`` sees 94.9 ps (run 11: 59.6 ps). The sign-off's slew item
+counted 11,828 clock pins in run 11, the 11,826 flip-flops and 2 lockup latches, so clock-gate pins are not judged
+by it; this gate's slew is listed here as a weakness and was not repaired.

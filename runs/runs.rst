@@ -45,7 +45,10 @@ record gives each mode and stage. Run 10 is the same RTL from an empty build fol
 tree, the clock corrections in sessions of their own and swaps only in the ECO; its row is the sign-off run of the
 ECO stage. Run 11 is the same RTL from an empty build folder with the reset synchronizers at their clocks' register
 centroids, a slew round and a gate round at global route and 30 ps more hold asked of the core_clk input paths there;
-its row is the sign-off run of the ECO stage, whose swaps closed setup without a reroute.
+its row is the sign-off run of the ECO stage, whose swaps closed setup without a reroute. Run 12 is the same RTL
+from an empty build folder, in which the slew round at global route also splits every register clock net that
+reaches over 50 um from its driver, and a buffer that drives a lone far group moves to it; its row is the sign-off
+run of the ECO stage.
 
 2. Records
 ==========
@@ -60,3 +63,4 @@ its row is the sign-off run of the ECO stage, whose swaps closed setup without a
 .. include:: run09_clock_balance.rst
 .. include:: run10_hold_after_tree.rst
 .. include:: run11_synchronizers_and_port_hold.rst
+.. include:: run12_far_leaf_nets.rst

@@ -89,3 +89,24 @@ register lies within 58.8 ps of the core_clk mean at SS and FF (``l2_out`` up to
 of the fetch write gate ``u_fetch.u_gate_write.u_icg`` sees 94.9 ps (run 11: 59.6 ps). The sign-off's slew item
 counted 11,828 clock pins in run 11, the 11,826 flip-flops and 2 lockup latches, so clock-gate pins are not judged
 by it; this gate's slew is listed here as a weakness and was not repaired.
+
+2.11.3 ECO
+----------
+
+The shift pass found hold at FF short by 6.0 ps on five endpoints under the ``shift`` constraints, among them the
+one of the final stage (``u_ring_q0.bist_active_reg`` into its ring macro, whose clock pin saw 84 ps of slew at SS
+at global route). No cell on those paths has a slower flavor twin, so it inserted seven hold buffers and routed 209
+nets again (the changed nets and those of 113 cells beside the new ones). Each such route works through the whole
+die, as in run 10. The first stopped in its third iteration after 37 minutes with DRT-1231 on two register pins
+(``u_regs.base_q[87]_reg/SE`` and ``g_lane[0].u_lane.desc_record_q[110]_reg/SI``), which the retry did not
+parse: it read only the pin-access wording of that error. With the retry reading both wordings (commit c9c0759),
+the first route stopped in the same place on the same two pins, the second, with those cells' nets routed again,
+stopped in its second iteration on ``u_fence.g_fence[62].count_q[6]_reg/D``, and the third was stopped by hand
+after about two hours of ECO routing in all. ``make signoff ECO_REROUTE=0`` then finished the run: every pass swaps
+flavors and routes nothing. Why a pin loses its access point in a later iteration of an ECO route was not found.
+
+.. code-block:: text
+
+   shift pass   no swap found, hold -6.0 ps at FF left; the database passes on unchanged
+   bist pass    nothing to repair
+   flow pass    5 cells to LVT, setup -7.0 -> +6.2 ps at SS, hold at FF -6.0 ps left (one endpoint)

@@ -464,8 +464,10 @@ section 5, and the chain order file and the netlist apply to every instance alik
 =========
 
 The block is not signed off. The README gives each target of the specification with its measured figure and run, and
-``signoff/pending`` lists every open sign-off item with its figure. In run 11 setup and hold are met at every port in
-every mode at SS, TT and FF, and every port register lies within 58.8 ps of its clock's mean in every mode and corner,
-so the port budgets of section 2.3 hold as written. The open item is clock-pin slew inside the block: 23 of 11,828
-register clock pins see more than 60 ps at TT, the worst 87.9 ps. It bears on no port budget. ``scan_out`` is held at
+``signoff/pending`` lists every open sign-off item with its figure. In run 12 setup is met at every port in every
+mode at SS, TT and FF, every port register lies within 58.8 ps of its clock's mean in every mode and corner, and
+register clock pins see at most 54.3 ps of slew at TT, so the port budgets of section 2.3 hold as written. Two items
+are open inside the block: hold at FF misses by 6.0 ps on one scan path between two ring BIST registers in
+``func``, ``shift`` and ``capture``, and one M2 spacing violation lies beside ring macro 7. Neither bears on a port
+budget. ``scan_out`` is held at
 0 by ``scan_mode`` outside shift and capture (section 5).

@@ -110,3 +110,68 @@ flavors and routes nothing. Why a pin loses its access point in a later iteratio
    shift pass   no swap found, hold -6.0 ps at FF left; the database passes on unchanged
    bist pass    nothing to repair
    flow pass    5 cells to LVT, setup -7.0 -> +6.2 ps at SS, hold at FF -6.0 ps left (one endpoint)
+
+2.11.4 Sign-off of the ECO stage
+--------------------------------
+
+``make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1 ECO_REROUTE=0`` judged the ECO stage: SIGNOFF OPEN, 27 checks
+passed, ``slack`` and ``routing`` open, nothing failed. ``clocks`` passes for the first time (55 of 55 items): the
+register clock pins see at most 54.3 ps at TT (``u_argstore.bank1_data_q[101]_reg/CLK``, 0 of 11,828 over 60 ps;
+run 11: 87.9 ps, 23 over), and every port register lies within 58.8 ps of its clock's mean in every mode and corner
+(worst +50.6 ps, ``u_reset_core.rst_q_reg`` at SS). The clocks row was taken off the pending list before the run,
+on the final stage's own measure (section 2.11.2).
+
+.. code-block:: text
+
+   mode              setup SS   setup TT   setup FF   hold SS   hold TT   hold FF
+   func              +5.1       +166.0     +247.9     +27.8     +12.6     -6.0 (1 endpoint)
+   shift, capture    +3698      +4289      +4582      +27.8     +12.6     -6.0 (1 endpoint)
+   bist              +6.2       +166.0     +247.9     +29.8     +23.6     +12.0
+   tap               +5.1       +166.0     +247.9     +29.8     +23.6     +12.0
+
+Setup TNS is 0 in every mode; hold TNS is -6.0 ps in ``func``, ``shift`` and ``capture`` at FF, on the scan path
+``u_ring_q7.bist_active_reg/QN`` into ``u_ring_q6.bist_active_reg/SI``. The flow's own constraints read the miss
+on ``u_ring_q0.bist_active_reg`` into its ring macro; both lie in the ring macros' clock subtrees, whose clock
+pins saw 79 to 149 ps at SS at global route. ``routing`` is open on the one M2 spacing of section 2.11.2.
+
+.. code-block:: text
+
+   electrical, sdc, constrained    pass (31, 54, 40 items), exceptions 3 of 3
+   drc, lvs                        pass; 937.9 mm of wire, 869,193 vias
+   ir, power                       1.63% (11.4 mV) at 53.8 mW
+   cells                           72,853 placed, 10,622.0 um2, 4.2% LVT, no SLVT, 7,291 hold buffers (6.94%)
+   mutants                         pass (96.7%, 100% in control logic); one survivor (a lane's busy term with
+                                   line_valid_q stuck at 1), which make idle_gates_cases catches
+   own scripts                     check_chains_routed (16 chains of 738 or 739 flops, 2 lockups),
+                                   check_cells, check_outline, shift_sim_final (16 chains, 803 cycles),
+                                   fourstate_final, idle_power and handoff pass
+
+``idle_power`` on the ECO netlist with its extracted parasitics: idle share 6.8% of the workload's standard-cell
+power (1.197 mW against 17.619 mW at TT), 98.3% of flops behind a clock gate (11,623 of 11,826). The ``make
+signoff`` target ends with status 2, since one of its eight items, the sign-off command, did not pass.
+
+2.11.5 Idle clock gates
+-----------------------
+
+``make idle_gates_cases`` builds the sign-off bench inside a wrapper that counts the edges of every clock gate's
+output in the idle window of ``+test=idle``. On the RTL all 135 gates, the four lane gates among them, stay
+closed from 4,013 to 10,013 ns; the surviving mutant (lane 2's queue 0 with ``line_valid_q`` stuck at 1 in its
+busy term), a copy with lane 0's and the register port's gates held open, and a window past the run's end each
+fail, naming the open gates. It takes about 68 s on three cores. The sign-off's mutants check does not see this
+test, since its bench may not look inside the design, and the survivor stays listed there.
+
+2.11.6 Stage times
+------------------
+
+Twelve flow threads, from an empty build folder:
+
+.. code-block:: text
+
+   synthesis 1.1 min, floorplan and grid 0.2, placement 17.8, scan 0.2, tree 7.9
+   global route 55.4 (clock rounds 4.6, 4.4, slew round 4.6, gate round 4.4, repair 31.6, test modes 3.4,
+                flow 2.3), after a stopped first try of 27 min
+   detailed route 60.2, final 3.2
+   ECO with routing: about 2 h 10 min in three launches, none finished (section 2.11.3)
+   ECO swaps only 4.5 (three passes), GDS and views 3.5
+   sign-off 35, with the own scripts beside it (handoff 16, idle_power 8)
+   total about 3 h 10 min without the stopped tries; about 5 h 50 min with them

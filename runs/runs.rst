@@ -27,6 +27,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 9     port gates balanced         ECO          +7.0        0             +5.7        0         0      10,521
 10    hold after the tree         ECO          +6.7        0             -5.8        0         0      10,598
 11    synchronizers centred       ECO          +5.1        0             +10.3       0         0      10,660
+12    far leaf nets               ECO          +5.1        0             -6.0        0         1      10,622
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of

@@ -8,31 +8,39 @@ scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 11 of the Barrow-CP Run Record (final stage, whose wires the ECO keeps):
+The picture shows the routed design of run 12 of the Barrow-CP Run Record (final stage, whose wires the ECO keeps):
 eight staging rings in facing pairs on the north and south edges, the two argument banks on the north edge to the
 east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: not signed off; one item open.** Run 11 (Run Record, section 2.10) is the frozen RTL built from an empty
-build folder by `make signoff` at twelve flow threads in about 3 h 10 min. Setup and hold are met in every mode at
-SS, TT and FF (setup +5.1 ps at SS, hold +10.3 ps at FF), every port register lies within 58.8 ps of its clock's
-mean, and `electrical`, `sdc`, `constrained`, routing, DRC, LVS, IR drop and every own script pass, `idle_power`
-included. The ECO needed eleven flavor swaps and no reroute. The open item is `clocks`: clock-pin slew at TT reaches
-87.9 ps on `fetch_addr[43]_reg/CLK`, with 23 of 11,828 pins over 60 ps. The first sign-off run gave SIGNOFF FAIL
-only because the pending row of `slack` had nothing left under it; the row was removed and the sign-off command was
-run again on the same build: SIGNOFF OPEN, 28 checks passed, `clocks` open, nothing failed.
+**Status: not signed off; two items open.** Run 12 (Run Record, section 2.11) is the frozen RTL built from an empty
+build folder by `make signoff` at twelve flow threads. The sign-off command gives SIGNOFF OPEN: 27 checks passed,
+`slack` and `routing` open, nothing failed. `clocks` passes for the first time: register clock pins see at most
+54.3 ps at TT and every port register lies within 58.8 ps of its clock's mean. Setup is met in every mode at SS, TT
+and FF (+5.1 ps at SS). Hold misses by 6.0 ps at FF on one scan endpoint in `func`, `shift` and `capture`
+(`u_ring_q7.bist_active_reg` into `u_ring_q6.bist_active_reg/SI`), and the router left one M2 spacing violation at
+ring macro 7. The ECO's hold buffers for that miss needed a route of the changed nets, which stopped three times
+with DRT-1231, so the run was finished with `ECO_REROUTE=0` (flavor swaps only). `electrical`, `sdc`,
+`constrained`, DRC, LVS, IR drop and every own script pass, `idle_power` included.
 
-The next table compares runs 9 to 11 by class, each from its sign-off run of the ECO stage.
+The next table compares runs 10 to 12 by class, each from its sign-off run of the ECO stage.
 
-| Class | Run 9 | Run 10 | Run 11 |
+| Class | Run 10 | Run 11 | Run 12 |
 |---|---|---|---|
-| Setup, all modes, at SS | met (+7.0 ps) | met (+6.7 ps) | met (+5.1 ps) |
-| Hold `func`, `bist`, `tap` at FF | met (+5.7 ps) | -5.8 ps, 37 port paths | met (+10.3 ps) |
-| Hold `shift`, `capture` at FF | -17.8 ps, one endpoint | -5.8 ps, 37 port paths | met (+10.3 ps) |
-| Port registers off the core_clk mean (limit 58.8 ps) | 17 over, worst 106 ps | none over | none over |
-| Clock-pin slew at TT (limit 60 ps) | 171.5 ps, 64 pins over | 205.7 ps, 47 pins over | 87.9 ps, 23 pins over |
-| `sdc` | 3 items (`scan_out` budget) | pass | pass |
-| Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| `idle_power` | pass (7.0%) | failed (OpenSTA dump reader) | pass (6.9%) |
+| Setup, all modes, at SS | met (+6.7 ps) | met (+5.1 ps) | met (+5.1 ps) |
+| Hold `func`, `bist`, `tap` at FF | -5.8 ps, 37 port paths | met (+10.3 ps) | `func` -6.0 ps, one scan endpoint; `bist`, `tap` met (+12.0 ps) |
+| Hold `shift`, `capture` at FF | -5.8 ps, 37 port paths | met (+10.3 ps) | -6.0 ps, one scan endpoint |
+| Port registers off the core_clk mean (limit 58.8 ps) | none over | none over | none over (worst 50.6 ps) |
+| Clock-pin slew at TT (limit 60 ps) | 205.7 ps, 47 pins over | 87.9 ps, 23 pins over | met (54.3 ps) |
+| `sdc` | pass | pass | pass |
+| Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 1 (M2 spacing at a macro), pass, pass |
+| `idle_power` | failed (OpenSTA dump reader) | pass (6.9%) | pass (6.8%) |
+
+## Release
+
+No release has been tagged. Release 1.0 asks for SIGNOFF PASS from one clean run, or only misses that have stood
+through repeated closure attempts; run 12 leaves two new ones, listed in `signoff/pending`: the 6.0 ps hold miss
+(the ECO route that would place its buffers does not finish) and the one router violation. Run 12 writes the whole
+hand-off set (`make handoff`, below) from its ECO stage, and every figure in the tables here is that run's.
 
 ## RTL freeze
 
@@ -44,39 +52,39 @@ test) in its commit. CI measures coverage on every run.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that gave it.
-Figures come from the sign-off run of run 11 (frozen RTL, flow of commit 515f466 from global route on and of commit
-0cd51b6 before it, the ECO stage judged) unless noted. Figures that include an SRAM arc rest on a typical-only model
-and are estimates.
+Figures come from the sign-off run of run 12 (frozen RTL, flow of commit 48434e4 to the final stage and of commit
+c9c0759 for the ECO, which ran with `ECO_REROUTE=0`) unless noted. Figures that include an SRAM arc rest on a
+typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +5.1 ps at SS, +172.8 ps at TT, +232.2 ps at FF | run 11, `slack` |
-| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +128.7 ps at SS | run 11, `slack` |
-| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | +10.3 ps at FF, +27.2 ps at TT, +39.7 ps at SS | run 11, `slack` |
-| Hold, `shift`, `capture` | >= 0 at SS and FF | +10.3 ps at FF, +27.2 ps at TT, +39.7 ps at SS | run 11, `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner | run 11, `electrical` |
-| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 87.9 ps at TT on `fetch_addr[43]_reg/CLK`, 23 of 11,828 clock pins over (open); every port register within 58.8 ps of its mean in every mode and corner | run 11, `clocks` |
-| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_out` is held at 0 by `scan_mode` outside shift and capture | run 11, `sdc`, `constrained` |
+| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +5.1 ps at SS, +166.0 ps at TT, +247.9 ps at FF | run 12, `slack` |
+| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +3,698 ps at SS | run 12, `slack` |
+| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | `func` -6.0 ps at FF on one scan endpoint (open), +12.6 ps at TT, +27.8 ps at SS; `bist`, `tap` +12.0 ps at FF | run 12, `slack` |
+| Hold, `shift`, `capture` | >= 0 at SS and FF | -6.0 ps at FF on one scan endpoint (open), +12.6 ps at TT, +27.8 ps at SS | run 12, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner | run 12, `electrical` |
+| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 54.3 ps at TT on `u_argstore.bank1_data_q[101]_reg/CLK`, 0 of 11,828 register clock pins over; every port register within 58.8 ps of its mean in every mode and corner (worst 50.6 ps) | run 12, `clocks` |
+| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_out` is held at 0 by `scan_mode` outside shift and capture | run 12, `sdc`, `constrained` |
 | Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload` |
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
-| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan | run 11, `check_outline` |
-| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 11, `check_outline` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (942 mm of wire), no router violation; `routing` passes | run 11, `routing` |
-| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 11, `check_chains_routed` |
-| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 11, `shift_sim_final` |
-| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 11, `gatesim` |
+| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan | run 12, `check_outline` |
+| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 12, `check_outline` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (937.9 mm of wire); one M2 spacing violation at ring macro 7 left by the router (open) | run 12, `routing` |
+| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 12, `check_chains_routed` |
+| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 12, `shift_sim_final` |
+| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 12, `gatesim` |
 | Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist; a single faulty macro shows its own fail bit only | bench `test=bist`, `test=bist_fault`, `gatesim` |
-| Idle power | <= 15% of the workload's standard-cell power | 6.9% (1.230 mW against 17.757 mW, TT, extracted parasitics) | run 11, `idle_power` |
-| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 11, `idle_power` |
-| SLVT share | <= 35% of cells | 0% (3,181 LVT of 73,231 cells) | run 11, `check_cells` |
-| Hold buffers | < 8% of cell area | 7.22% (7,636 cells, 770.0 um2) | run 11, `check_cells` |
-| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.71% (12.0 mV) at 54.0 mW (macros at 3 mW each) | run 11, `power`, `ir` |
-| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 11, `drc` |
-| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 11, `lvs` |
-| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL (scan pins at 0); 22 of 22 crossing items | run 11, `equiv`, `rtl`, `crossings` |
-| Coverage | 90% of lines and branches | passes (3 of 3 items); run 9: 99.9% lines, 99.8% branches | run 11, `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | pass; one survivor, a lane's busy term with `line_valid_q` stuck at 1 (no bench check yet sees that an idle lane's gate stays open) | run 11, `mutants` |
-| Size | about 50,000 instances | 61,543 synthesized cells; 73,231 after routing | run 11 |
+| Idle power | <= 15% of the workload's standard-cell power | 6.8% (1.197 mW against 17.619 mW, TT, extracted parasitics) | run 12, `idle_power` |
+| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 12, `idle_power` |
+| SLVT share | <= 35% of cells | 0% (3,032 LVT of 72,853 cells) | run 12, `check_cells` |
+| Hold buffers | < 8% of cell area | 6.94% (7,291 cells) | run 12, `check_cells` |
+| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.63% (11.4 mV) at 53.8 mW (macros at 3 mW each) | run 12, `power`, `ir` |
+| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 12, `drc` |
+| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 12, `lvs` |
+| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL (scan pins at 0); 22 of 22 crossing items | run 12, `equiv`, `rtl`, `crossings` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | run 12, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | pass (96.7%, 100%); one survivor, a lane's busy term with `line_valid_q` stuck at 1, which the sign-off bench cannot see; `make idle_gates_cases` fails on it | run 12, `mutants` |
+| Size | about 50,000 instances | 61,543 synthesized cells; 72,853 after routing | run 12 |
 
 ## Using the repository
 

@@ -92,7 +92,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --onl
 `--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
 scan-target check, the four-state reset check, the lane clock-gate hold proof with its bad inputs, the idle-power dump cut on small dumps of its own (`make idle_power_cut_cases`), and the idle clock-gate test with its mutated copies (`make idle_gates_cases`). The checks run side by side: the bench, mutants and coverage
-beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 20 min 6 s on a clean clone at commit d1c5629
+beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 20 min 6 s on a clean clone at commit d1c5629 (30 min 48 s at commit 48434e4, run at low priority beside the ECO of run 12, every check passed)
 (23 min 15 s at commit 515f466, while the machine also ran the global-route repair of run 11). The aim of 20 minutes is not met: placement is the long
 pole, and most of it is the resizer inside timing-driven global placement, which runs on one core.
 

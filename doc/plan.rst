@@ -619,6 +619,27 @@ one hold miss from -22.2 to -17.7 ps at FF. Each pass took about four minutes. W
 DRT-1231 (a pin without an access point) on a net that the pass did not hand it, as in run 10, that pin's cell loses
 the wires of all its nets and the route runs again, three routes at most.
 
+In run 12 that reroute stopped with DRT-1231 in all three routes, on register pins of nets that no pass had changed,
+and the run's one hold miss (-6.0 ps at FF, the scan path from ``u_ring_q7.bist_active_reg`` into
+``u_ring_q6.bist_active_reg``) stayed open. The path's only cell is its launching register, already of the slowest
+flavor. Its launch clock was the cause: the register's clock buffer stands beside it, about 100 ps of wire from the
+BIST clock's branch, and that wire's delay at FF fell 22.8 ps from the global-route estimate to the routed
+extraction, while the capture register's fell 3.6 ps less. Of the 20,801 endpoints that ``shift`` times under 80 ps
+of hold at both stages, the mean moved -0.6 ps from global route to the routed database and the six largest losses
+(28 to 38 ps) all start at that register. A hold miss left after the data-path swaps is therefore now also mended at
+its launch: a clock buffer that drives the launching register's clock pin alone goes one flavor slower. That delays
+this register's launches and captures and nothing else, and the swap is taken back unless the failing endpoint gains,
+the register's launches keep their setup margin and its captures their hold margin. On run 12's final database the
+step moved that buffer from L to R and took the path to +5.0 ps, and the worst hold at FF to +3.3 ps, with no new
+cell or wire.
+
+A marker that the detailed router leaves after its 64 iterations is cleared by a wire patch: a correction of one net's
+route, written as DEF route statements to take out and to put in, which the ECO's last pass applies where the net
+still holds every statement to take out, and then checks with the router's own DRC over the patch's box. Run 12's one
+marker, an M2 via landing 13 nm from ``u_ring_q7.u_sram``'s obstruction where the rule is 18 nm, has such a patch: the
+net drops from its M4 wire straight onto the M3 track that it climbs, instead of jogging on M2 next to the macro. A
+route that differs leaves the patch unused, and the ECO's summary says so.
+
 12.4 Clock tree
 ---------------
 

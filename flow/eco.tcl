@@ -258,6 +258,86 @@ proc swap_flavors {delay direction allowed floor guard_floor} {
     }
 }
 
+# A hold miss whose data path has no slower twin left can still be mended
+# at its launch: a clock buffer that drives the launching register's clock
+# pin alone goes one flavor slower, which delays that register's launches
+# and its captures, and nothing else. Run 12 ended at -6.0 ps at FF on the
+# scan path from u_ring_q7.bist_active_reg to u_ring_q6.bist_active_reg,
+# whose only cell is the launching register; its own clock buffer from L
+# to R gave +9.3 ps on that path. Only real misses (below 0) take this
+# step. A swap is taken back when the failing endpoint doesn't gain, when
+# the register's launches lose setup below the setup margin (or below what
+# they had), or when its captures lose hold below the hold margin (or below
+# what they had).
+proc pins_slack {cell direction property} {
+    set slack INF
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ne $direction} continue
+        if {[[sta::sta_to_db_pin $pin] getSigType] eq "CLOCK"} continue
+        set slack [expr {min($slack, [get_property $pin $property])}]
+    }
+    return $slack
+}
+
+proc swap_launch_clocks {allowed setup_floor hold_floor} {
+    global tried swaps block
+    sta::find_requireds
+    # Path ends die at the next timing update, so their pins are read first.
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        lappend misses [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
+    }
+    set count 0
+    foreach miss $misses {
+        lassign $miss start end
+        if {[$start is_top_level_port]} continue
+        # The path starts at the register's output; its clock pin is the
+        # one that the cell's LEF marks USE CLOCK.
+        set register [$start instance]
+        set net NULL
+        foreach iterm [[sta::sta_to_db_inst $register] getITerms] {
+            if {[$iterm getSigType] eq "CLOCK" && [$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+        if {$net eq "NULL"} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]]} continue
+        set name [$driver getName]
+        if {[dict exists $tried $name]} continue
+        set end_before [get_property $end slack_min]
+        if {$end_before >= 0.0} continue
+        dict set tried $name 1
+        set master [[$driver getMaster] getName]
+        set twin [flavor_step $master 1 $allowed]
+        if {$twin eq ""} continue
+        set launch_before [pins_slack $register output slack_max]
+        set capture_before [pins_slack $register input slack_min]
+        $driver swapMaster [[ord::get_db] findMaster $twin]
+        sta::find_requireds
+        set end_after [get_property $end slack_min]
+        set launch_after [pins_slack $register output slack_max]
+        set capture_after [pins_slack $register input slack_min]
+        set kept [expr {$end_after > $end_before
+                        && $launch_after >= min($launch_before, $setup_floor)
+                        && $capture_after >= min($capture_before, $hold_floor)}]
+        puts [format "eco: launch clock %s (%s to %s) of %s: hold at %s %.1f to %.1f ps, launch setup %.1f to %.1f ps, capture hold %.1f to %.1f ps, %s" \
+            $name $master $twin [get_full_name $register] [get_full_name $end] $end_before $end_after \
+            $launch_before $launch_after $capture_before $capture_after [expr {$kept ? "kept" : "taken back"}]]
+        if {!$kept} {
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            sta::find_requireds
+            continue
+        }
+        if {![dict exists $swaps $name]} { dict set swaps $name $master }
+        incr count
+    }
+    return $count
+}
+
 # ----------------------------------------------------------------------------
 # Timing on the final stage's parasitics
 # ----------------------------------------------------------------------------
@@ -328,6 +408,9 @@ if {[timing_met $pass]} {
     set tried $excluded
     load_flavors [lrange $eco_flavors [lsearch $eco_flavors $base_vt] end]
     swap_flavors min 1 $eco_flavors $eco_hold_margin $eco_setup_margin
+    if {[sta::worst_slack -min] < 0.0} {
+        puts "eco: [swap_launch_clocks $eco_flavors $eco_setup_margin $eco_hold_margin] launch clock buffers swapped"
+    }
 
     # Swapped masters, for the record and the next pass. A cell that went
     # faster for setup and back for hold is left out.
@@ -483,11 +566,115 @@ if {$missed && !$reroute} {
 }
 
 # ----------------------------------------------------------------------------
+# Wire patches
+# ----------------------------------------------------------------------------
+# The last pass applies the route corrections of wire_patches.tcl to what
+# the router left, unless a pass of this stage routed again, whose wires
+# the patches were not drawn on. The route statements of a net are read
+# from the input's DEF.
+proc def_net_route {def name} {
+    set handle [open $def]
+    set in_nets 0
+    set text ""
+    set found 0
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {!$in_nets} {
+            if {[string match "NETS *" $line]} { set in_nets 1 }
+            continue
+        }
+        if {!$found} {
+            if {[string match "END NETS*" $line]} break
+            if {[string first "- $name " $line] != 0} continue
+            set found 1
+        }
+        append text " " $line
+        if {[string index $line end] eq ";"} break
+    }
+    close $handle
+    if {!$found} { error "eco: net $name is not in $def" }
+    set start [string first "+ ROUTED " $text]
+    if {$start < 0} { return {} }
+    set route [string trimright [string range $text [expr {$start + 9}] end] " ;"]
+    set statements {}
+    foreach part [split [string map {" NEW " "\x01"} $route] "\x01"] {
+        lappend statements [regsub -all {\s+} [string trim $part] " "]
+    }
+    return $statements
+}
+
+proc apply_wire_patch {patch def} {
+    global block build_dir output
+    set name [dict get $patch net]
+    set statements [def_net_route $def $name]
+    foreach statement [dict get $patch remove] {
+        if {$statement ni $statements} {
+            puts "eco: wire patch [dict get $patch name] does not apply: $name holds no '$statement'"
+            return 0
+        }
+    }
+    set kept [lmap statement $statements {
+        if {$statement in [dict get $patch remove]} continue
+        set statement
+    }]
+    set statements [concat $kept [dict get $patch add]]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: wire patch [dict get $patch name] names no net $name" }
+    set file $build_dir/reports/${output}_patch_[dict get $patch name].def
+    set handle [open $file w]
+    puts $handle "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;"
+    puts $handle "DESIGN [$block getName] ;\nUNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;\nNETS 1 ;"
+    puts $handle "- $name + ROUTED [join $statements "\n  NEW "] ;"
+    puts $handle "END NETS\nEND DESIGN"
+    close $handle
+    odb::dbWire_destroy [$net getWire]
+    read_def -floorplan_initialize $file
+    if {[$net getWire] eq "NULL"} { error "eco: wire patch [dict get $patch name] left $name unrouted" }
+    puts "eco: wire patch [dict get $patch name] applied to $name"
+    return 1
+}
+
+set patches_applied 0
+set patch_markers 0
+if {$pass eq "flow"} {
+    source [file join [file dirname [info script]] wire_patches.tcl]
+    set earlier_rerouted 0
+    foreach name $earlier {
+        set summary_file $build_dir/reports/${name}_summary.txt
+        if {[file exists $summary_file]} {
+            set handle [open $summary_file]
+            if {[regexp {routed again\s+yes} [read $handle]]} { set earlier_rerouted 1 }
+            close $handle
+        }
+    }
+    if {$rerouted || $earlier_rerouted} {
+        puts "eco: [llength $wire_patches] wire patches left out, since this stage routed again"
+    } else {
+        set boxes {}
+        foreach patch $wire_patches {
+            if {[apply_wire_patch $patch $build_dir/$input.def]} {
+                incr patches_applied
+                lappend boxes [lmap value [dict get $patch box] { ord::microns_to_dbu $value }]
+            }
+        }
+        # The router's check over each applied patch's box, in a session
+        # that has not routed, so its view of the design is this database.
+        foreach box $boxes {
+            drt::check_drc -box $box -output_file $build_dir/reports/${output}_patch_drc.rpt \
+                -marker_name eco_patch
+            incr patch_markers [[$block findMarkerCategory eco_patch] getMarkerCount]
+            odb::dbMarkerCategory_destroy [$block findMarkerCategory eco_patch]
+        }
+        puts "eco: $patches_applied of [llength $wire_patches] wire patches applied, $patch_markers markers in their boxes"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # ECO database, DEF and netlist
 # ----------------------------------------------------------------------------
 # A pass that changed nothing leaves a marker, which lets make copy the
 # input's GDS instead of streaming it again.
-if {![dict size $swaps] && !$rerouted} {
+if {![dict size $swaps] && !$rerouted && !$patches_applied} {
     puts "eco: $pass pass leaves $input unchanged"
     set marker [open $build_dir/reports/${output}_unchanged w]
     puts $marker $input
@@ -507,7 +694,7 @@ write_verilog -remove_cells [physical_only_masters] $build_dir/$output.v
 # ----------------------------------------------------------------------------
 # A swap keeps every wire, so without a new route the input's parasitics
 # still hold and are handed on as they are.
-if {$rerouted} {
+if {$rerouted || $patches_applied} {
     read_extracted $spef
 } else {
     file copy -force $build_dir/$input.spef $spef
@@ -519,5 +706,9 @@ puts $summary [format "%-30s %12d" "flavor swaps" [dict size $swaps]]
 puts $summary [format "%-30s %12s" "routed again" [expr {$rerouted ? "yes" : "no"}]]
 if {$rerouted} {
     puts $summary [format "%-30s %12d" "router violations" $violations]
+}
+if {$pass eq "flow"} {
+    puts $summary [format "%-30s %12s" "wire patches applied" "$patches_applied of [llength $wire_patches]"]
+    puts $summary [format "%-30s %12d" "markers in patch boxes" $patch_markers]
 }
 close $summary

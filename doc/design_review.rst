@@ -96,7 +96,9 @@ the lane count.
        at their clocks' register centroids, and its sign-off passes ``constrained`` and ``slack`` with hold met in
        ``shift`` and ``capture`` at SS, TT and FF (+10.3 ps at FF; Run Record, section 2.10.4). Run 12 misses hold at FF by
        6.0 ps on one scan path in ``func``, ``shift`` and ``capture``, between two ring BIST registers, since its
-       ECO route did not finish (Run Record, section 2.11.3, pending); ``constrained`` passes.
+       ECO route did not finish (Run Record, section 2.11.3). Run 13, the release run, slows that path's launch
+       clock buffer in the ECO, and its sign-off passes ``constrained`` and ``slack`` with hold met in every mode
+       at SS, TT and FF (+3.3 ps at FF; Run Record, section 2.12.5).
    * - R8
      - With queue q on lane q mod ``LANES`` and a lane count other than 4, one ring pair fed two lanes, the
        256-bit lane select could not stay in one channel, and the even and odd BIST passes named rings of one

@@ -256,10 +256,10 @@ each instance. A grid that falls elsewhere on the block needs the feed points an
 positions.
 
 The specification allows 3% static drop per rail at 1.25 times the workload's power, with 3 mW per macro. Drop is
-linear in current, so the sign-off check (``ir``) holds the drop at the workload's own power to 2.4%. On the final
-stage of run 8 the workload's power was 53.8 mW at TT, 36.2 mW of it in the macros, and the worst drop was 1.51%
-(10.6 mV) with ideal supplies at the feed points. Scaled to 1.25 times that power, which was not run separately,
-the drop is 1.89% (13.3 mV). The drops of the levels add, so the package and the chip's supply up to the bumps
+linear in current, so the sign-off check (``ir``) holds the drop at the workload's own power to 2.4%. On the ECO
+stage of run 13, the release run, the workload's power was 53.9 mW at TT, 36.2 mW of it in the macros, and the
+worst drop was 1.63% (11.4 mV) with ideal supplies at the feed points. Scaled to 1.25 times that power, which was not
+run separately, the drop is 2.04% (14.2 mV). The drops of the levels add, so the package and the chip's supply up to the bumps
 must fit in what remains of the chip's own limit.
 
 5. Scan Test
@@ -274,10 +274,10 @@ The last flop of each chain drives its ``scan_out`` pin through a two-input AND 
 ``scan_mode`` is 0 and need no output budget in ``func``, ``bist`` and ``tap``. Runs 8 and 9 were stitched before the
 gate was added.
 
-In run 8 the chains hold 738 or 739 flops each. Chain 10 passes from ``core_clk`` to ``reg_clk`` and to ``tck``
+In run 13, the release run, as in run 8, the chains hold 738 or 739 flops each. Chain 10 passes from ``core_clk`` to ``reg_clk`` and to ``tck``
 through two lockup latches, and every other chain is on ``core_clk``. The scan flops have an inverting output, so
 the chain order file gives for each element whether its value arrives inverted from the scan input and leaves
-inverted to the scan output. A shift simulation on the final netlist of run 8 passes every chain in 803 cycles at
+inverted to the scan output. A shift simulation on the ECO netlist of run 13 passes every chain in 803 cycles at
 10 ns.
 
 6. Memory BIST Through the TAP
@@ -453,9 +453,9 @@ fills are in.
 ===============
 
 The four engines of the GPU are four instances of this block, each with its own clocks, resets, TAP and scan pins,
-and they share no logic. Each instance must sit on the chip's bump grid as section 4 gives. On the final stage of
-run 8 one engine drew 53.8 mW at TT on the sustained workload, so four draw about 215 mW, and one idle engine drew
-1.203 mW of standard-cell power. Every instance returns the same IDCODE, 0x1B0C0001, whose manufacturer field is 0,
+and they share no logic. Each instance must sit on the chip's bump grid as section 4 gives. On the ECO stage of
+run 13 one engine drew 53.9 mW at TT on the sustained workload, so four draw about 215 mW, and one idle engine drew
+1.201 mW of standard-cell power. Every instance returns the same IDCODE, 0x1B0C0001, whose manufacturer field is 0,
 so the chip's TAP network must tell the engines apart by their position in it. The four BIST runs are independent
 and may overlap, but the power of a BIST run was not analysed. Each instance has its own 16 chains of the lengths in
 section 5, and the chain order file and the netlist apply to every instance alike.
@@ -463,11 +463,9 @@ section 5, and the chain order file and the netlist apply to every instance alik
 8. Status
 =========
 
-The block is not signed off. The README gives each target of the specification with its measured figure and run, and
-``signoff/pending`` lists every open sign-off item with its figure. In run 12 setup is met at every port in every
-mode at SS, TT and FF, every port register lies within 58.8 ps of its clock's mean in every mode and corner, and
-register clock pins see at most 54.3 ps of slew at TT, so the port budgets of section 2.3 hold as written. Two items
-are open inside the block: hold at FF misses by 6.0 ps on one scan path between two ring BIST registers in
-``func``, ``shift`` and ``capture``, and one M2 spacing violation lies beside ring macro 7. Neither bears on a port
-budget. ``scan_out`` is held at
+The block is signed off: release 1.0 is run 13 of the Barrow-CP Run Record (section 2.12), whose sign-off of the ECO
+stage gives SIGNOFF PASS with an empty ``signoff/pending``. The README gives each target of the specification with
+its measured figure. In run 13 setup and hold are met at every port in every mode at SS, TT and FF, every port
+register lies within 54.5 ps of its clock's mean in every mode and corner (limit 58.8 ps), and register clock pins
+see at most 55.4 ps of slew at TT, so the port budgets of section 2.3 hold as written. ``scan_out`` is held at
 0 by ``scan_mode`` outside shift and capture (section 5).

@@ -638,7 +638,9 @@ route, written as DEF route statements to take out and to put in, which the ECO'
 still holds every statement to take out, and then checks with the router's own DRC over the patch's box. Run 12's one
 marker, an M2 via landing 13 nm from ``u_ring_q7.u_sram``'s obstruction where the rule is 18 nm, has such a patch: the
 net drops from its M4 wire straight onto the M3 track that it climbs, instead of jogging on M2 next to the macro. A
-route that differs leaves the patch unused, and the ECO's summary says so.
+route that differs leaves the patch unused, and the ECO's summary says so. In run 13, the release run, the router left
+no marker and the patch went unused; the same launch clock buffer went from L to R and took the same scan path from
+-4.0 to +7.0 ps at FF, three flavor swaps closed setup at +6.1 ps, and no cell was added or wire routed again.
 
 12.4 Clock tree
 ---------------

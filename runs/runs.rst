@@ -28,6 +28,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 10    hold after the tree         ECO          +6.7        0             -5.8        0         0      10,598
 11    synchronizers centred       ECO          +5.1        0             +10.3       0         0      10,660
 12    far leaf nets               ECO          +5.1        0             -6.0        0         1      10,622
+13    launch clocks, release      ECO          +4.1        0             +3.3        0         0      10,627
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -49,7 +50,9 @@ centroids, a slew round and a gate round at global route and 30 ps more hold ask
 its row is the sign-off run of the ECO stage, whose swaps closed setup without a reroute. Run 12 is the same RTL
 from an empty build folder, in which the slew round at global route also splits every register clock net that
 reaches over 50 um from its driver, and a buffer that drives a lone far group moves to it; its row is the sign-off
-run of the ECO stage.
+run of the ECO stage. Run 13 is the same RTL and flow from an empty build folder with an ECO that also slows a
+failing hold path's launch clock buffer and applies wire patches; its row is the sign-off run of the ECO stage,
+which gives SIGNOFF PASS, and it is the run of release 1.0.
 
 2. Records
 ==========
@@ -65,3 +68,4 @@ run of the ECO stage.
 .. include:: run10_hold_after_tree.rst
 .. include:: run11_synchronizers_and_port_hold.rst
 .. include:: run12_far_leaf_nets.rst
+.. include:: run13_release.rst

@@ -126,6 +126,10 @@ the hand-off set of the ECO stage into ``build/flow/handoff`` with its manifest 
 153,946,217, one extraction for every corner, and the SDC of the five modes, 397,807 to 415,689). The manifest
 names commit b267a10 with the run's records (``runs/routed.png``, this record) changed in the work tree.
 
+``signoff run signoff/barrow_cp.toml --release`` on the same build after the run, with the run's figures committed to
+``runs/signoff.csv`` (commit 03fd29f): SIGNOFF PASS, 30 checks passed (``record`` now compares 20 figures with that
+file), ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` with nothing to judge; 35 min.
+
 2.12.6 Stage times
 ------------------
 

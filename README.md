@@ -43,8 +43,9 @@ have the same content, and the ECO change was committed while global route ran).
 records and documents to it.
 
 - Signed off: every check of the sign-off command (SIGNOFF PASS, 29 passed, 5 with nothing to judge), with an empty
-  pending list, on the ECO stage, which is the stage handed off. `signoff run --release` was run on the same build
-  as well (see the Run Record, section 2.12.5).
+  pending list, on the ECO stage, which is the stage handed off. `signoff run --release`, which applies the release
+  bars, gives SIGNOFF PASS on the same build too (30 passed; `record` compares the run's figures with
+  `runs/signoff.csv`; Run Record, section 2.12.5).
 - Handed off: `make handoff` wrote the GDS, the scan-inserted netlist, the chain order, the SDC of all five modes,
   the LEF, Liberty at SS, TT and FF and the SPEF into `build/flow/handoff/` with its manifest (sizes and checksums
   in the Run Record, section 2.12.5). None of these is committed.

@@ -29,6 +29,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 11    synchronizers centred       ECO          +5.1        0             +10.3       0         0      10,660
 12    far leaf nets               ECO          +5.1        0             -6.0        0         1      10,622
 13    launch clocks, release      ECO          +4.1        0             +3.3        0         0      10,627
+14    clean rebuild of 1.0        global rt.   -60.6       -1,192        -56.7       GRT-0116  -      10,690
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -52,7 +53,9 @@ from an empty build folder, in which the slew round at global route also splits 
 reaches over 50 um from its driver, and a buffer that drives a lone far group moves to it; its row is the sign-off
 run of the ECO stage. Run 13 is the same RTL and flow from an empty build folder with an ECO that also slows a
 failing hold path's launch clock buffer and applies wire patches; its row is the sign-off run of the ECO stage,
-which gives SIGNOFF PASS, and it is the run of release 1.0.
+which gives SIGNOFF PASS, and it is the run of release 1.0. Run 14 is a clean checkout of the release commit built
+from an empty build folder on a second machine of the same kind; it stopped at the last global route with
+overflow (GRT-0116), and its row gives the repair session at global route.
 
 2. Records
 ==========
@@ -69,3 +72,4 @@ which gives SIGNOFF PASS, and it is the run of release 1.0.
 .. include:: run11_synchronizers_and_port_hold.rst
 .. include:: run12_far_leaf_nets.rst
 .. include:: run13_release.rst
+.. include:: run14_rebuild_v1_0.rst

@@ -12,7 +12,16 @@ The picture shows the routed design of run 13 of the Barrow-CP Run Record (final
 the run of release 1.0: eight staging rings in facing pairs on the north and south edges, the two argument banks on
 the north edge to the east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: signed off (release 1.0).** Run 13 (Run Record, section 2.12) is the frozen RTL built from an empty build
+**Status: release 1.0 does not rebuild from its commit.** Run 14 (Run Record, section 2.13), a clean checkout of the
+release commit 24d10ac with an empty build folder, built by `make signoff FLOW_THREADS=12` on a second machine of
+the same kind, stopped after 2 h 38 min at the last global route with overflow (GRT-0116); nothing after global
+route was built. Its tree stage matched run 13's reports, but its first global route read the fetch intake
+registers 22 ps apart from run 13's (+58.4 against +80.3 ps off the core_clk mean at SS), the clock rounds at global
+route left that spread at +77.2 ps (limit 58.8 ps), and the repair session ended at setup -60.6 ps at SS and hold
+-56.7 ps at FF with 7,675 hold buffers (7.25% of cell area). The sign-off below therefore stands for run 13's build
+alone.
+
+**Signed off (release 1.0), for run 13's build.** Run 13 (Run Record, section 2.12) is the frozen RTL built from an empty build
 folder by one `make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1`, ECO included. The sign-off command gives SIGNOFF PASS:
 29 checks passed, and `frozen`, `antenna` (the kit has no antenna rules), `rebuilt`, `levels` and `record` have
 nothing to judge. `signoff/pending` is empty, and all seven own scripts pass on the ECO's netlist and routed
@@ -36,7 +45,9 @@ The next table compares runs 11 to 13 by class, each from its sign-off run of th
 
 ## Release
 
-**Release 1.0** is tagged `v1.0`. Its run is run 13 (Run Record, section 2.12): the frozen RTL of commit 2ec433d,
+**Release 1.0** is tagged `v1.0`. It does not yet rebuild: a clean checkout of its commit with an empty build
+folder (run 14, Run Record, section 2.13) stopped at the last global route with overflow (GRT-0116), after setup
+-60.6 ps at SS and hold -56.7 ps at FF in the repair session at global route. Its run is run 13 (Run Record, section 2.12): the frozen RTL of commit 2ec433d,
 built from an empty build folder by `make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1` in 3 h 6 min, every stage's
 inputs with the content of commit 71a5466 (the run was started at commit 9e4a4d0, whose stages up to the final one
 have the same content, and the ECO change was committed while global route ran). The release commit adds only

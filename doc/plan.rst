@@ -685,6 +685,27 @@ long wire, so that the group keeps its number of stages. With a buffer below, in
 argument-write port registers came 70.2 ps after the mean at SS, where no later round could move them. A lone group
 driven by a clock gate still gets a buffer below the gate.
 
+These rounds were an open loop. Each one edited on the placement estimate and was judged only by the next session's
+global route, and a clean rebuild of release 1.0 (run 14) shows where that leads. Its first global route read the
+intake registers 22 ps earlier than runs 12 and 13 did on a tree of the same cells and places, and the slew and gate
+rounds then left them at +77.2 ps at SS, worse than they found them. The cause lay in the tree. The tree builder
+hung the intake gate, which stands in the intake gap at x = 85 um, on a leaf buffer in the channel west of ring q1,
+so its delay chain crossed the macro twice. Over a macro M4 is blocked, and global routes took those two nets of
+about 40 um to 131 and 139 um. The intake registers then read 45 ps later at global route than on the placement
+estimate, where the rest of the tree moved 19 ps.
+
+The tree stage therefore mends the feed of every port-register gate. A gate whose driver lies over 20 um away is
+moved to the output of the last buffer of its own chain that stands within 20 um of it, and the latency it loses is
+put back by delay buffers at its clock pin, one measured and the rest counted from its step. The intake gate now
+takes its clock from ``delaybuf_48_core_clk`` beside it through seven delay buffers. With every port gate fed over
+short wires the placement estimate of its registers holds, so the gates are balanced in the tree stage as well, by
+the rule above. Single port registers still wait for global route, since their leaf nets can be long.
+
+The rounds at global route are now judged. Each session writes, for the database it starts from, the number of port
+registers over the limit, the number of register clock pins over 60 ps at SS and the worst port register. A round
+that leaves more registers or pins over than it found, or moves the worst register further out beyond 45 ps, is
+undone: the next session stops, says so in its log, and make runs it again from the round's own input.
+
 12.5 Power grid
 ---------------
 

@@ -38,7 +38,7 @@ BACKEND_LEFS   := $(BACKEND_KIT)/lef/asap7_tech_1x_201209.lef \
 BACKEND_GDS    := $(foreach vt,R L SL,$(BACKEND_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BACKEND_EMPTY  := fakeram.*
 
-.PHONY: cts grt route final eco views
+.PHONY: cts grt route final eco views checksums
 
 cts:   $(BACKEND_CTS)
 grt:   $(BACKEND_GRT)
@@ -51,7 +51,7 @@ views: $(BACKEND_VIEWS)
 # Input stamps
 # ----------------------------------------------------------------------------
 $(FLOW_BUILD)/stamps/cts: $(BACKEND_INPUT) flow_force
-	@$(FLOW_STAMP) $@ $(BACKEND_INPUT) flow/cts.tcl flow/port_skew.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAMP) $@ $(BACKEND_INPUT) flow/cts.tcl flow/port_skew.tcl flow/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
 	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Clock tree'
 
 $(FLOW_BUILD)/stamps/grt: $(BACKEND_CTS) flow_force
@@ -82,16 +82,32 @@ $(BACKEND_CTS): $(FLOW_BUILD)/stamps/cts
 	$(call flow_openroad,cts,6_cts,$(BACKEND_ENV) FLOW_CHECKPOINT=$(BACKEND_INPUT))
 	@cat $(FLOW_BUILD)/reports/cts_summary.txt
 
+# One global-route session: step (1) from database (2) to (3), with the
+# port-register report (4). A session that finds the round before it worse
+# than that round's input (5) leaves a note, and runs again from the input.
+define grt_round
+	$(call flow_openroad,grt,$(3),$(BACKEND_ENV) FLOW_GRT_STEP=$(1) FLOW_GRT_INPUT=$(2) FLOW_GRT_OUTPUT=$(3) FLOW_GRT_SKEW_REPORT=$(4) FLOW_GRT_PREVIOUS=$(5))
+	@if [ -f $(FLOW_BUILD)/reports/$(3).undo ]; then \
+	    base=$$(cat $(FLOW_BUILD)/reports/$(3).undo); \
+	    echo "flow: $(3) again from $$base"; \
+	    $(FLOW_ENV) $(BACKEND_ENV) FLOW_GRT_STEP=$(1) FLOW_GRT_INPUT=$$base FLOW_GRT_OUTPUT=$(3) FLOW_GRT_SKEW_REPORT=$(basename $(4))_again.txt \
+	        $(FLOW_FIXED) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	        -log $(FLOW_LOGS)/$(3)_again.log flow/grt.tcl > $(FLOW_LOGS)/$(3)_again.out 2>&1 \
+	        || { tail -n 30 $(FLOW_LOGS)/$(3)_again.out; exit 1; }; \
+	fi
+	@test -f $(FLOW_BUILD)/$(3).odb
+endef
+
 # Global route and two rounds of clock corrections, a round of clock-net
 # slew splits and one of clock-gate moves, the repair under the flow's SDC,
 # then hold repair under the shift, capture and bist constraints, then the
 # flow's SDC again.
 $(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
-	$(call flow_openroad,grt,7_grt_clock1,$(BACKEND_ENV) FLOW_GRT_STEP=clock FLOW_GRT_INPUT=6_cts FLOW_GRT_OUTPUT=7_grt_clock1 FLOW_GRT_SKEW_REPORT=grt_port_skew_tree.txt)
-	$(call flow_openroad,grt,7_grt_clock,$(BACKEND_ENV) FLOW_GRT_STEP=clock FLOW_GRT_INPUT=7_grt_clock1 FLOW_GRT_OUTPUT=7_grt_clock FLOW_GRT_SKEW_REPORT=grt_port_skew_round1.txt)
-	$(call flow_openroad,grt,7_grt_slew,$(BACKEND_ENV) FLOW_GRT_STEP=slew FLOW_GRT_INPUT=7_grt_clock FLOW_GRT_OUTPUT=7_grt_slew FLOW_GRT_SKEW_REPORT=grt_port_skew_round2.txt)
-	$(call flow_openroad,grt,7_grt_balance,$(BACKEND_ENV) FLOW_GRT_STEP=balance FLOW_GRT_INPUT=7_grt_slew FLOW_GRT_OUTPUT=7_grt_balance FLOW_GRT_SKEW_REPORT=grt_port_skew_slew.txt)
-	$(call flow_openroad,grt,7_grt_func,$(BACKEND_ENV) FLOW_GRT_STEP=repair FLOW_GRT_INPUT=7_grt_balance FLOW_GRT_OUTPUT=7_grt_func FLOW_GRT_SKEW_REPORT=grt_port_skew_balanced.txt)
+	$(call grt_round,clock,6_cts,7_grt_clock1,grt_port_skew_tree.txt,)
+	$(call grt_round,clock,7_grt_clock1,7_grt_clock,grt_port_skew_round1.txt,7_grt_clock1)
+	$(call grt_round,slew,7_grt_clock,7_grt_slew,grt_port_skew_round2.txt,7_grt_clock)
+	$(call grt_round,balance,7_grt_slew,7_grt_balance,grt_port_skew_slew.txt,7_grt_slew)
+	$(call grt_round,repair,7_grt_balance,7_grt_func,grt_port_skew_balanced.txt,7_grt_balance)
 	$(call flow_openroad,grt_modes,7_grt_shift,$(BACKEND_ENV) FLOW_GRT_MODE=shift FLOW_GRT_INPUT=7_grt_func FLOW_GRT_OUTPUT=7_grt_shift)
 	$(call flow_openroad,grt_modes,7_grt_capture,$(BACKEND_ENV) FLOW_GRT_MODE=capture FLOW_GRT_INPUT=7_grt_shift FLOW_GRT_OUTPUT=7_grt_capture)
 	$(call flow_openroad,grt_modes,7_grt_bist,$(BACKEND_ENV) FLOW_GRT_MODE=bist FLOW_GRT_INPUT=7_grt_capture FLOW_GRT_OUTPUT=7_grt_bist)
@@ -168,3 +184,19 @@ $(BACKEND_VIEWS): $(FLOW_BUILD)/stamps/views $(FLOW_BUILD)/$(BACKEND_HANDOFF).gd
 	$(call flow_openroad,views,views_fast,$(BACKEND_ENV) FLOW_VIEW=fast FLOW_CHECKPOINT=$(FLOW_BUILD)/$(BACKEND_HANDOFF).odb)
 	@cp $(FLOW_BUILD)/$(BACKEND_HANDOFF).gds $(FLOW_BUILD)/views/barrow_cp.gds
 	@ls -l $(FLOW_BUILD)/views
+
+# ----------------------------------------------------------------------------
+# Stage checksums
+# ----------------------------------------------------------------------------
+# SHA-256 of every stage's database in build order, for comparing two builds
+# of the same commit. A stage not built is listed as such.
+BACKEND_SUMMED := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 4_place.def scan_chains.txt 5_scan.odb \
+                  6_cts.odb 7_grt_clock1.odb 7_grt_clock.odb 7_grt_slew.odb 7_grt_balance.odb 7_grt_func.odb \
+                  7_grt_shift.odb 7_grt_capture.odb 7_grt_bist.odb 7_grt.odb 8_route.odb 9_final.odb \
+                  10_eco_shift.odb 10_eco_bist.odb 10_eco.odb
+
+checksums:
+	@cd $(FLOW_BUILD) && for file in $(BACKEND_SUMMED); do \
+	    if [ -f $$file ]; then sha256sum $$file; else echo "not built         $$file"; fi; \
+	done > checksums.txt
+	@cat $(FLOW_BUILD)/checksums.txt

@@ -32,6 +32,14 @@ set cts_reference_clock    core_clk
 set cts_balanced_clocks    {reg_clk tck}
 set cts_cluster_size       20
 set cts_cluster_diameter   40
+# A port-register gate whose driver lies farther than this is fed from a
+# buffer of its chain within it, with at most this many delay buffers.
+set cts_gate_reach         20
+set cts_gate_delay_limit   12
+# Port gates whose registers sit further than this from the mean on the
+# estimate are moved along their chains; a delay buffer gives the step.
+set cts_gate_threshold     15
+set cts_gate_step          20.6
 # Setup repair after the tree carries what global and detailed routing
 # took from the worst path in runs 7 and 8 (6 to 9 ps to global route, then
 # 19 ps to the routed database). Hold between registers is repaired here
@@ -69,6 +77,9 @@ set grt_clock_split_buffer BUFx8_ASAP7_75t_L
 set grt_balance_step       20.6
 set grt_balance_threshold  15
 set grt_register_bound     55
+# A round that moves the worst port register further out is undone only
+# beyond this spread, 13.8 ps inside the 58.8 ps limit.
+set grt_spread_margin      45
 
 # Margins over what detailed routing took in run 8: setup 18.6 ps from
 # global route to the routed database, hold at FF 12.5 ps, and slew on the

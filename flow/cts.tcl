@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The scan stage's database, or the placed one before scan stitching exists.
 set checkpoint $build_dir/5_scan.odb
@@ -87,6 +88,82 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+detailed_placement
+estimate_parasitics -placement
+read_built_sdc
+
+# ----------------------------------------------------------------------------
+# Port gates fed from afar
+# ----------------------------------------------------------------------------
+# The tree can feed a port-register gate from a leaf buffer across a macro.
+# The fetch intake gate of runs 11 to 13 sits in the intake gap at x = 85 um,
+# but its delay chain runs to the channel west of ring q1 and back, two
+# 40 um crossings over the macro where M4 is blocked. Global routes took
+# those nets to 131 and 139 um, and the intake registers read 22 to 50 ps
+# later there than on the placement estimate. Such a gate is moved to the
+# output of the last buffer of its own chain that stands beside it, and the
+# latency it loses is put back by delay buffers at its clock pin, so that
+# every wire of its feed is short and reads the same on both estimates.
+set gate_reach [ord::microns_to_dbu $cts_gate_reach]
+set offsets [port_register_offsets]
+foreach {gate average} [gate_averages $offsets] {
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    lassign [$clock_pin getAvgXY] ok gx gy
+    set chain [clock_chain_above $clock_pin]
+    if {![llength $chain]} continue
+    lassign [[[lindex $chain 0] findITerm Y] getAvgXY] ok dx dy
+    if {abs($dx - $gx) + abs($dy - $gy) <= $gate_reach} continue
+
+    set source ""
+    foreach buffer [lrange $chain 1 end] {
+        lassign [[$buffer findITerm Y] getAvgXY] ok bx by
+        if {abs($bx - $gx) + abs($by - $gy) <= $gate_reach} {
+            set source $buffer
+            break
+        }
+    }
+    if {$source eq ""} {
+        puts "cts: $gate has no buffer of its chain within $cts_gate_reach um"
+        continue
+    }
+
+    set target [get_property [get_pins $gate/CLK] arrival_max_rise]
+    set load ""
+    foreach term [[[$source findITerm Y] getNet] getITerms] {
+        if {[$term isInputSignal]} { set load [[$term getInst] getName]/[[$term getMTerm] getName]; break }
+    }
+    move_pin $gate/CLK $load
+    estimate_parasitics -placement
+    set start [get_property [get_pins $gate/CLK] arrival_max_rise]
+
+    # One buffer gives the step, the rest follow from it.
+    set added 0
+    set step 0.0
+    while {$added < $cts_gate_delay_limit} {
+        set arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+        if {$added && $target - $arrival < $step / 2} break
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $cts_delay_buffer -load_pins [sta_pin $gate/CLK] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkfeed_
+        estimate_parasitics -placement
+        incr added
+        set step [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] - $arrival}]
+    }
+    puts [format "cts: %s fed from %s beside it (driver was %.1f um away), %+.1f ps, %d delay buffers, %+.1f ps left" \
+        $gate [$source getName] [ord::dbu_to_microns [expr {abs($dx - $gx) + abs($dy - $gy)}]] \
+        [expr {$start - $target}] $added [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] - $target}]]
+}
+
+# With every port gate fed over short wires, the placement estimate of its
+# registers holds at global route, so the gates are balanced here. Single
+# registers wait for global route, since their leaf nets can be long.
+estimate_parasitics -placement
+set offsets [port_register_offsets]
+set savings [chain_savings $offsets $cts_gate_threshold]
+balance_port_gates $offsets $savings $cts_gate_step $cts_gate_threshold 1e9
 
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement

@@ -30,12 +30,20 @@ FLOW_STAMP    := $(PYTHON) flow/stamp.py
 FLOW_LOGS     := $(FLOW_BUILD)/logs
 FLOW_ENV      := FLOW_BUILD=$(FLOW_BUILD) FLOW_TOP=$(FLOW_TOP) FLOW_DESIGN=$(FLOW_DESIGN) PYTHON=$(PYTHON)
 
+# From one scan database, the tree stage of run 11 wrote its new buffers
+# and nets in another object order than runs 12 and 13 (same cells, nets
+# and places), and the global route of the two orders differed. An order
+# taken from memory addresses changes with address-space randomization, so
+# stages run with it off. Three tree stages so run, at one and six
+# threads, gave byte-identical databases, equal to run 13's.
+FLOW_FIXED    := setarch $(shell uname -m) --addr-no-randomize
+
 # Runs one OpenROAD script (1) with its log (2) and extra environment (3),
 # and shows the log's end on failure.
 define flow_openroad
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	@echo "flow: $(2)"
-	@$(FLOW_ENV) $(3) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	@$(FLOW_ENV) $(3) $(FLOW_FIXED) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	    -log $(FLOW_LOGS)/$(2).log flow/$(1).tcl > $(FLOW_LOGS)/$(2).out 2>&1 \
 	    || { tail -n 30 $(FLOW_LOGS)/$(2).out; exit 1; }
 endef

@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set step   $::env(FLOW_GRT_STEP)
 set input  $::env(FLOW_GRT_INPUT)
 set output $::env(FLOW_GRT_OUTPUT)
+file delete $build_dir/$output.odb
 load_stage $build_dir/$input.odb
 
 # The router finds the clock nets through the timer, so the SDC comes first.
@@ -36,7 +37,56 @@ report_to grt_route.txt {
     global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion -verbose
 }
 estimate_parasitics -global_routing
-report_port_skew $::env(FLOW_GRT_SKEW_REPORT)
+set over [report_port_skew $::env(FLOW_GRT_SKEW_REPORT)]
+
+# ----------------------------------------------------------------------------
+# Judging the round before
+# ----------------------------------------------------------------------------
+# Each round edits on the placement estimate and is judged here, on the
+# global route of its result. A round that left more port registers or
+# clock pins over their limits than it found, or moved the worst port
+# register further out beyond the spread margin, is undone: this session
+# ends, and make runs it again from that round's own input. The rounds of
+# run 14 took the intake registers from +19.1 to +77.2 ps this way.
+set slew_pins 0
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $grt_clock_slew} { incr slew_pins }
+}
+set worst 0.0
+dict for {pin entry} [port_register_offsets] {
+    set worst [expr {max($worst, abs([lindex $entry 0]))}]
+}
+set figures [dict create base $input over $over slew $slew_pins worst [format %.1f $worst]]
+set round_file $build_dir/reports/grt_round_$output.txt
+set handle [open $round_file w]
+dict for {key value} $figures { puts $handle [format "%-8s %s" $key $value] }
+close $handle
+puts "grt: $input reads $over port registers over the limit, $slew_pins clock pins over $grt_clock_slew ps, worst port register [format %.1f $worst] ps"
+
+file delete $build_dir/reports/$output.undo
+set previous [expr {[info exists ::env(FLOW_GRT_PREVIOUS)] ? $::env(FLOW_GRT_PREVIOUS) : ""}]
+if {$previous ne ""} {
+    set handle [open $build_dir/reports/grt_round_$previous.txt]
+    set before [dict create]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        dict set before {*}$line
+    }
+    close $handle
+    foreach key {base over slew worst} {
+        if {![dict exists $before $key]} { error "grt: grt_round_$previous.txt has no $key" }
+    }
+    set worse [expr {$over > [dict get $before over] || $slew_pins > [dict get $before slew]
+                     || ($worst > [dict get $before worst] + 1.0 && $worst > $grt_spread_margin)}]
+    if {$worse} {
+        puts [format "grt: the round of %s is undone: %d port registers over, %d clock pins over, worst %.1f ps, against %d, %d and %.1f ps on %s" \
+            $previous $over $slew_pins $worst [dict get $before over] [dict get $before slew] [dict get $before worst] \
+            [dict get $before base]]
+        set handle [open $build_dir/reports/$output.undo w]
+        puts $handle [dict get $before base]
+        close $handle
+        exit
+    }
+}
 
 # Changes to the placement go through an incremental route, so that the
 # parasitics of the next step come from routes again.

@@ -30,12 +30,11 @@ FLOW_STAMP    := $(PYTHON) flow/stamp.py
 FLOW_LOGS     := $(FLOW_BUILD)/logs
 FLOW_ENV      := FLOW_BUILD=$(FLOW_BUILD) FLOW_TOP=$(FLOW_TOP) FLOW_DESIGN=$(FLOW_DESIGN) PYTHON=$(PYTHON)
 
-# From one scan database, the tree stage of run 11 wrote its new buffers
-# and nets in another object order than runs 12 and 13 (same cells, nets
-# and places), and the global route of the two orders differed. An order
-# taken from memory addresses changes with address-space randomization, so
-# stages run with it off. Three tree stages so run, at one and six
-# threads, gave byte-identical databases, equal to run 13's.
+# Stages run without address-space randomization, so that any order that
+# a tool takes from memory addresses repeats as far as it can. The scan
+# stage once removed nets in the order of their handles, and the scan
+# databases of runs 12 and 13 then differed in object numbers though their
+# DEF was the same (Barrow-CP Run Record, section 2.14).
 FLOW_FIXED    := setarch $(shell uname -m) --addr-no-randomize
 
 # Runs one OpenROAD script (1) with its log (2) and extra environment (3),

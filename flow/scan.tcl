@@ -597,9 +597,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Released constants
 # ----------------------------------------------------------------------------
 # The scan inputs were tied low, each by a tie cell of its own. Tie cells
-# and repeaters left without a load are removed.
+# and repeaters left without a load are removed, in order of net name. The
+# order of removal decides which object numbers later cells and nets reuse,
+# and sorted by their handles (memory addresses) it changed from run to
+# run, and with it the tree and the global route.
+set released_by_name [dict create]
+foreach net $released {
+    dict set released_by_name [$net getName] $net
+}
 set removed 0
-foreach net [lsort -unique $released] {
+foreach name [lsort [dict keys $released_by_name]] {
+    set net [dict get $released_by_name $name]
     while {$net ne "NULL" && [net_loads $net] == 0} {
         set driver [net_driver $net]
         if {$driver eq ""} break

@@ -457,8 +457,37 @@ and they share no logic. Each instance must sit on the chip's bump grid as secti
 run 13 one engine drew 53.9 mW at TT on the sustained workload, so four draw about 215 mW, and one idle engine drew
 1.201 mW of standard-cell power. Every instance returns the same IDCODE, 0x1B0C0001, whose manufacturer field is 0,
 so the chip's TAP network must tell the engines apart by their position in it. The four BIST runs are independent
-and may overlap, but the power of a BIST run was not analysed. Each instance has its own 16 chains of the lengths in
-section 5, and the chain order file and the netlist apply to every instance alike.
+and may overlap. Each instance has its own 16 chains of the lengths in section 5, and the chain order file and the
+netlist apply to every instance alike.
+
+Power and static drop in scan test and BIST were measured by ``make test_power`` on the ECO stage of run 13, the
+release run. The activity comes from simulations of the final netlist: 64 shift cycles at 10 ns once every chain is
+full, the capture cycle that follows them, and the first pass of a BIST run at 850 MHz, in which the four even rings
+and both argument banks run together. Power is taken at TT (0.7 V) with extracted parasitics, the corner at which
+sign-off judges the workload's power, and the drop is solved on the routed grid from the feed points of section 4.
+The table gives the figures of one engine in mW, with the macros at the power of their Liberty views.
+
+====================  ======  ========  =========  =======  ======  ======  ======  ===============  ===============
+Window                Cycles  Internal  Switching  Leakage  Cells   Macros  Total   VDD drop (mV)    VSS drop (mV)
+====================  ======  ========  =========  =======  ======  ======  ======  ===============  ===============
+Shift, 100 MHz        64      4.003     3.463      0.016    7.482   3.985   11.467  1.88 (0.27%)     1.87 (0.27%)
+Capture, 100 MHz      1       1.918     1.510      0.021    3.448   1.294   4.742   1.26 (0.18%)     1.04 (0.15%)
+BIST pass 1, 850 MHz  2,560   6.978     2.524      0.023    9.525   8.239   17.764  7.07 (1.01%)     6.20 (0.89%)
+====================  ======  ========  =========  =======  ======  ======  ======  ===============  ===============
+
+Internal, switching and leakage power are those of the standard cells. The macro figures are estimates, because the
+SRAM views are typical only. ``scan_mode`` holds every chip enable low, and no macro is active in shift or capture.
+The Liberty power of a macro counts every clock edge, enabled or not, however, and in shift ``scan_en`` opens every
+clock gate, which runs all ten macro clocks. In the first BIST pass the banks are enabled in every cycle and the even
+rings in a quarter of the cycles, at the addresses below 64. With the specification's 3 mW for each of these six
+macros, and the Liberty power for the four odd rings, the pass draws 28.08 mW (18.55 mW in the macros), and the worst
+drop is 8.71 mV (1.24%) on VDD and 10.60 mV (1.51%) on VSS.
+
+Every drop is well inside the specification's 3% per rail. That limit is stated at 1.25 times the workload's power
+(67.4 mW), and the largest test power here is about half of the workload's own 53.9 mW. The percentages are of the
+0.7 V at TT, and against the 0.63 V of the slow corner the largest drop is 1.68%. Four engines in BIST at once draw
+four times one engine's power from the chip's supply, while the drop inside each instance, which is fed from its own
+bumps, is the one given here.
 
 8. Status
 =========

@@ -3,7 +3,8 @@
 # shift_sim.sh  Scan shift simulation through every chain
 # ============================================================================
 # Arguments: a database (.odb) or netlist (.v), then the chain order file.
-# Defaults are the scan stage's outputs.
+# Defaults are the scan stage's outputs. Each --activity WINDOW=VCD (shift
+# or capture) reruns the passed simulation and dumps that window.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -12,6 +13,18 @@ fail() {
     echo "SHIFT FAIL: $*"
     exit 1
 }
+
+windows=()
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --activity) windows+=("${2:-}"); shift 2 || fail "--activity needs WINDOW=VCD" ;;
+        -*)         fail "unknown option $1" ;;
+        *)          break ;;
+    esac
+done
+for window in "${windows[@]}"; do
+    [[ "$window" =~ ^(shift|capture)=.+$ ]] || fail "--activity takes shift=VCD or capture=VCD, not '$window'"
+done
 
 design=${1:-build/flow/5_scan.odb}
 chains=${2:-build/flow/scan_chains.txt}
@@ -152,3 +165,21 @@ echo "shift_sim: ran in $(( $(date +%s) - start )) s"
 
 [ $status -eq 0 ] || fail "simulation exited with $status"
 grep -q "^SHIFT PASS" "$out/run.log" || exit 1
+
+# ----------------------------------------------------------------------------
+# Activity windows
+# ----------------------------------------------------------------------------
+for window in "${windows[@]}"; do
+    name=${window%%=*}
+    vcd=${window#*=}
+    rm -f "$vcd"
+    start=$(date +%s)
+    timeout 1800 vvp -n "$out/shift.vvp" +activity="$name" +activity_vcd="$vcd" > "$out/$name.log" 2>&1
+    status=$?
+    [ $status -eq 0 ] || fail "$name run exited with $status"
+    grep -q "^SHIFT PASS" "$out/$name.log" || fail "$name run did not pass"
+    grep "^ACTIVITY ${name}_" "$out/$name.log"
+    grep -q "^ACTIVITY ${name}_end_ns" "$out/$name.log" || fail "$name run closed no window"
+    [ -s "$vcd" ] || fail "$name run wrote no dump"
+    echo "shift_sim: $name window dumped in $(( $(date +%s) - start )) s"
+done

@@ -18,6 +18,7 @@ module shift_tb;
   // --------------------------------------------------------------------------
   // The three clock pins are driven from one tester clock with equal phase.
   logic clock = 1'b0;
+  logic scan_enable = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -60,7 +61,7 @@ module shift_tb;
     .tap_tdi     (1'b0),
     .tap_tdo     (),
     .tap_tdo_en  (),
-    .scan_en     (1'b1),
+    .scan_en     (scan_enable),
     .scan_mode   (1'b1),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
@@ -108,13 +109,58 @@ module shift_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Activity dump
+  // --------------------------------------------------------------------------
+  // +activity=shift dumps the cycles after every chain is full, so that each
+  // flop shifts random data. +activity=capture adds one capture cycle after
+  // the check and dumps that cycle alone. Windows open and close with the
+  // clock low.
+  string activity = "";
+  string activity_vcd = "activity.vcd";
+
+  task automatic window_start(string name);
+    if (activity == name) begin
+      $dumpfile(activity_vcd);
+      $dumpvars(0, dut);
+      $display("ACTIVITY %s_start_ns %0.3f", name, $realtime);
+    end
+  endtask
+
+  task automatic window_end(string name);
+    if (activity == name) begin
+      $display("ACTIVITY %s_end_ns %0.3f", name, $realtime);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   int flush_errors [CHAINS];
   int compared [CHAINS];
   int failed;
 
+  // The macros' read data are unknown until a read, which scan test never
+  // makes, and the capture would spread X from them. Silicon holds some
+  // value there, so the activity runs start them at 0.
+  task automatic clear_read_data();
+    dut.\u_ring_q0.u_sram .rd_out = '0;
+    dut.\u_ring_q1.u_sram .rd_out = '0;
+    dut.\u_ring_q2.u_sram .rd_out = '0;
+    dut.\u_ring_q3.u_sram .rd_out = '0;
+    dut.\u_ring_q4.u_sram .rd_out = '0;
+    dut.\u_ring_q5.u_sram .rd_out = '0;
+    dut.\u_ring_q6.u_sram .rd_out = '0;
+    dut.\u_ring_q7.u_sram .rd_out = '0;
+    dut.\u_argstore.u_arg_bank0.u_sram .rd_out = '0;
+    dut.\u_argstore.u_arg_bank1.u_sram .rd_out = '0;
+  endtask
+
   initial begin
+    void'($value$plusargs("activity=%s", activity));
+    void'($value$plusargs("activity_vcd=%s", activity_vcd));
+    if (activity != "") begin
+      clear_read_data();
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       lfsr[chain] = 23'h5a5a5 ^ (23'(chain + 1) * 23'h1d3b7);
       element_errors[chain] = 0;
@@ -123,6 +169,10 @@ module shift_tb;
     end
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      if (cycle == MAX_LENGTH) begin
+        window_start("shift");
+      end
+
       // Inputs change while the clock is low
       for (int chain = 0; chain < CHAINS; chain++) begin
         stimulus[chain][cycle] = lfsr[chain][22];
@@ -141,6 +191,7 @@ module shift_tb;
         check_elements();
       end
     end
+    window_end("shift");
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -157,6 +208,17 @@ module shift_tb;
       $display("SHIFT PASS: %0d chains, %0d cycles at %0.1f ns", CHAINS, CYCLES, 2 * HALF_NS);
     end else begin
       $display("SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
+    end
+
+    // One capture cycle
+    if (activity == "capture") begin
+      scan_enable = 1'b0;
+      window_start("capture");
+      @(negedge clock);
+      #1;
+      window_end("capture");
+      #1;
+      scan_enable = 1'b1;
     end
     $finish;
   end

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # ============================================================================
-# sims_cases.sh  Bad inputs of the netlist simulations and idle power
+# sims_cases.sh  Bad inputs of the netlist simulations and power
 # ============================================================================
-# sims_cases.sh NETLIST CHAINS SPEF FOLDER. Every case must end its check
-# with exit status 1 and the expected text in the log.
+# sims_cases.sh NETLIST CHAINS SPEF FOLDER, with the routed database in
+# SIMS_ODB. Every case must end its check with exit status 1 and the
+# expected text in the log.
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -94,6 +95,45 @@ if [ -f "$cases/bypassed_gates.v" ]; then
     expect_failure foreign_spef "IDLE_POWER FAIL: the SPEF does not fit the netlist" \
         bash scripts/idle_power.sh --spef "$spef" --out "$cases/foreign_spef" \
         --workload-vcd "$activity/workload.vcd" --idle-vcd "$activity/idle.vcd" "$cases/bypassed_gates.v"
+fi
+
+# ----------------------------------------------------------------------------
+# Test power
+# ----------------------------------------------------------------------------
+# An empty dump, and a dump of another design under the shift bench's scope
+odb=${SIMS_ODB:-}
+if [ -f "$odb" ]; then
+    : > "$cases/empty.vcd"
+    expect_failure empty_activity "is not a dump" \
+        bash scripts/test_power.sh --spef "$spef" --odb "$odb" --out "$cases/empty_activity" \
+        --shift-vcd "$cases/empty.vcd" "$netlist"
+
+    cat > "$cases/foreign.vcd" << 'EOF'
+$timescale 1ps $end
+$scope module shift_tb $end
+$scope module dut $end
+$var wire 1 ! clock $end
+$var wire 4 " count [3:0] $end
+$upscope $end
+$upscope $end
+$enddefinitions $end
+#0
+$dumpvars
+0!
+b0000 "
+$end
+#5000
+1!
+b0001 "
+#10000
+0!
+EOF
+    expect_failure foreign_activity "TEST_POWER FAIL: shift annotates" \
+        bash scripts/test_power.sh --spef "$spef" --odb "$odb" --out "$cases/foreign_activity" \
+        --shift-vcd "$cases/foreign.vcd" "$netlist"
+else
+    echo "sims cases: no database in SIMS_ODB for the test power cases"
+    failed="$failed empty_activity foreign_activity"
 fi
 
 if [ -n "$failed" ]; then

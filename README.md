@@ -132,7 +132,7 @@ pole, and most of it is the resizer inside timing-driven global placement, which
 | `make handoff` | The hand-off set of the judged stage in `build/flow/handoff/`, with its manifest; `make handoff_cases` for the chain-order writer's bad inputs |
 | `make signoff` | Everything to the hand-off, the whole sign-off and the own scripts (`SIGNOFF_STAGE=9_final` judges the final stage without the ECO) |
 | `make check_chains_routed check_cells check_outline` | Own layout checks on the routed database, with `make layout_cases` for their bad inputs |
-| `make shift_sim_final fourstate_final idle_power` | Own simulations on the final netlist, with `make sims_cases` for their bad inputs |
+| `make shift_sim_final fourstate_final idle_power test_power` | Own simulations on the final netlist, with `make sims_cases` for their bad inputs |
 | `make bump_feeds` | Bump feed points for the power check, written to `signoff/barrow_cp.feeds.toml` |
 | `make model` | Murphi model checks of the fill and fence protocols (outside CI) |
 | `make fourstate` | Four-state reset check of the RTL in Icarus |

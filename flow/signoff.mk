@@ -10,8 +10,8 @@ SIGNOFF_LOGS    ?= $(BUILD)/signoff/scripts
 SIGNOFF_CORES   ?= 8
 COVERAGE_CORES  ?= 3
 # The hand-off set is written last and counts as one more item.
-SIGNOFF_SCRIPTS := check_chains_routed check_cells check_outline shift_sim_final fourstate_final idle_power \
-                   handoff
+SIGNOFF_SCRIPTS := check_chains_routed check_cells check_outline check_clock_slew shift_sim_final fourstate_final \
+                   idle_power handoff
 
 # SIGNOFF_RECORD=1 adds --record, which rewrites runs/signoff.csv with this
 # run's figures.

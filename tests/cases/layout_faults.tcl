@@ -148,6 +148,56 @@ switch $case {
         $inst setPlacementStatus FIRM
         expect "expected S and FS"
     }
+    clock_weak_gate {
+        # The buffer that drives the widest clock-gate CLK net (half
+        # perimeter of its pins) becomes the weakest buffer of its family.
+        # The copy takes the routed SPEF by a link, since no wire changes.
+        set found ""
+        set widest -1
+        foreach inst [$block getInsts] {
+            if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm CLK] getNet]
+            if {$net eq "NULL"} continue
+            set driver ""
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+                lassign [$iterm getAvgXY] placed x y
+                lappend xs $x
+                lappend ys $y
+            }
+            if {$driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+            set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$width > $widest} {
+                set widest $width
+                set found [list $inst $driver]
+            }
+        }
+        if {$found eq ""} {
+            error "layout case: no clock gate driven by a buffer"
+        }
+        lassign $found gate driver
+        set vt [regsub {^.*_} [[$driver getMaster] getName] {}]
+        set weakest ""
+        set strength ""
+        foreach lib [$db getLibs] {
+            foreach master [$lib getMasters] {
+                if {![regexp "^BUFx(\[0-9\]+)f?_ASAP7_75t_${vt}\$" [$master getName] -> drive]} continue
+                if {$strength eq "" || $drive < $strength} {
+                    set strength $drive
+                    set weakest $master
+                }
+            }
+        }
+        puts "layout case: [plain [$driver getName]] ([[$driver getMaster] getName]) becomes [$weakest getName],\
+            driving [plain [$gate getName]]/CLK"
+        $driver swapMaster $weakest
+        file delete $out.spef
+        file link -symbolic $out.spef [file normalize [file rootname $::env(LAYOUT_DB)].spef]
+        expect "OVER  [plain [$gate getName]]/CLK"
+    }
     default {
         error "layout case: unknown case $case"
     }

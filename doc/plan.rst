@@ -613,15 +613,31 @@ The ECO on the routed database closes what is left by threshold-flavor swaps fir
 ``shift``, hold under ``bist``, then setup and hold under the flow's constraints, each keeping the earlier passes'
 swaps. An R cell and its L twin have the same outline and pin shapes, so a swap needs no new placement or wire, only a
 new GDS. Setup misses go one flavor faster and hold misses one flavor slower, and a swap that breaks the other check
-is undone. Only misses that the swaps leave are repaired by new cells and a reroute, which costs about as much as the
-detailed route. In run 9 the flow pass's seven swaps took setup from -2.0 to +7.0 ps, and the shift pass's three took
-one hold miss from -22.2 to -17.7 ps at FF. Each pass took about four minutes. Where the router of a pass stops with
-DRT-1231 (a pin without an access point) on a net that the pass did not hand it, as in run 10, that pin's cell loses
-the wires of all its nets and the route runs again, three routes at most.
+is undone. In run 9 the flow pass's seven swaps took setup from -2.0 to +7.0 ps, and the shift pass's three took one
+hold miss from -22.2 to -17.7 ps at FF. Each pass took about four minutes.
 
-In run 12 that reroute stopped with DRT-1231 in all three routes, on register pins of nets that no pass had changed,
-and the run's one hold miss (-6.0 ps at FF, the scan path from ``u_ring_q7.bist_active_reg`` into
-``u_ring_q6.bist_active_reg``) stayed open. The path's only cell is its launching register, already of the slowest
+Only misses that the swaps leave are repaired by new cells and a reroute. The nets on new or resized cells, the nets
+whose pins changed and the nets of every cell within 1 um of a new one lose their wires and keep their guides, and the
+detailed router connects them again. The router still visits every window of the die in its first iterations and
+works on the nets there, whatever it was handed. On run 12's database, with 209 nets handed over, its track
+assignment took 370,893 vertical wires (the route stage 370,878) and its first two iterations took 39 minutes each
+at four threads, against 15 at twelve threads in the route stage. Holding back the guides of every net that kept its
+wire cut the track assignment to 1,819 wires but neither iteration's time. Both iterations leave about 1,080 markers,
+nearly all M1 and M2 spacing, which the route stage did not report on the same wires.
+
+The reroutes of runs 10 and 12 stopped with DRT-1231 (a pin without an access point) on register pins of nets that no
+pass had handed over. In run 12 the named pins (``u_regs.base_q[87]_reg/SE`` and
+``g_lane[0].u_lane.desc_record_q[110]_reg/SI``, then ``u_fence.g_fence[62].count_q[6]_reg/D``) lie 57 to 180 um from
+the nearest of the seven new cells, and their nets kept their wires. No cell moved in legalization, the pin access
+computed again in the ECO session equalled that of the route stage for every existing instance, and every net had its
+guides after the incremental global route. The stop recurs on the same pin at the same point of the third iteration
+with the guides of the untouched nets held back, so it comes from the router's own rework of wires that it reads
+back from the database, not from the ECO's changes, and routing the neighbours' nets again does not prevent it. When
+it happens, the named cell's nets lose their wires and keep their guides, and the route runs again, three routes at
+most. The log names each such pin, the nets that it added and the minutes of each route.
+
+In run 12 the reroute stopped with DRT-1231 in all three routes, and the run's one hold miss (-6.0 ps at FF, the
+scan path from ``u_ring_q7.bist_active_reg`` into ``u_ring_q6.bist_active_reg``) stayed open. The path's only cell is its launching register, already of the slowest
 flavor. Its launch clock was the cause: the register's clock buffer stands beside it, about 100 ps of wire from the
 BIST clock's branch, and that wire's delay at FF fell 22.8 ps from the global-route estimate to the routed
 extraction, while the capture register's fell 3.6 ps less. Of the 20,801 endpoints that ``shift`` times under 80 ps
@@ -633,14 +649,14 @@ the register's launches keep their setup margin and its captures their hold marg
 step moved that buffer from L to R and took the path to +5.0 ps, and the worst hold at FF to +3.3 ps, with no new
 cell or wire.
 
-A marker that the detailed router leaves after its 64 iterations is cleared by a wire patch: a correction of one net's
-route, written as DEF route statements to take out and to put in, which the ECO's last pass applies where the net
-still holds every statement to take out, and then checks with the router's own DRC over the patch's box. Run 12's one
-marker, an M2 via landing 13 nm from ``u_ring_q7.u_sram``'s obstruction where the rule is 18 nm, has such a patch: the
-net drops from its M4 wire straight onto the M3 track that it climbs, instead of jogging on M2 next to the macro. A
-route that differs leaves the patch unused, and the ECO's summary says so. In run 13, the release run, the router left
-no marker and the patch went unused; the same launch clock buffer went from L to R and took the same scan path from
--4.0 to +7.0 ps at FF, three flavor swaps closed setup at +6.1 ps, and no cell was added or wire routed again.
+A marker that the detailed router leaves is mended by the router. The nets that the marker names lose their wires,
+keep their guides and are routed again, in at most two further routes. A pass that routes mends its own markers, and
+the last pass mends those that its input still holds when no pass of the stage routed, as listed by the route stage's
+marker report. Each pass's summary gives the nets routed again, the routes made and the router violations that
+remain. Run 12's one marker, an M2 via landing 13 nm from ``u_ring_q7.u_sram``'s obstruction where the rule is 18 nm,
+names ``g_lane[3].u_lane.u_queue1.read_data[142]``, which the last pass therefore routes again. In run 13, the release
+run, the router left no marker; the same launch clock buffer went from L to R and took the same scan path from -4.0
+to +7.0 ps at FF, three flavor swaps closed setup at +6.1 ps, and no cell was added or wire routed again.
 
 12.4 Clock tree
 ---------------
@@ -703,8 +719,11 @@ the rule above. Single port registers still wait for global route, since their l
 
 The rounds at global route are now judged. Each session writes, for the database it starts from, the number of port
 registers over the limit, the number of register clock pins over 60 ps at SS and the worst port register. A round
-that leaves more registers or pins over than it found, or moves the worst register further out beyond 45 ps, is
-undone: the next session stops, says so in its log, and make runs it again from the round's own input.
+that leaves more registers or pins over than it found is undone: the next session stops, says so in its log, and
+make runs it again from the round's own input. With both counts equal, a round that moves the worst register further
+out beyond 45 ps is undone too. In the first try of run 15 the rule also undid every round that moved the worst
+register beyond 45 ps, and so undid the slew round, which had taken the clock pins over 60 ps at SS from 208 to 39
+and the worst register from 48.7 to 57.8 ps.
 
 12.5 Power grid
 ---------------

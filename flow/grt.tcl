@@ -44,10 +44,14 @@ set over [report_port_skew $::env(FLOW_GRT_SKEW_REPORT)]
 # ----------------------------------------------------------------------------
 # Each round edits on the placement estimate and is judged here, on the
 # global route of its result. A round that left more port registers or
-# clock pins over their limits than it found, or moved the worst port
-# register further out beyond the spread margin, is undone: this session
-# ends, and make runs it again from that round's own input. The rounds of
-# run 14 took the intake registers from +19.1 to +77.2 ps this way.
+# clock pins over their limits than it found is undone: this session ends,
+# and make runs it again from that round's own input. With those counts
+# equal, so is a round that moved the worst port register further out
+# beyond the spread margin. The rounds of run 14 took the intake registers
+# from +19.1 to +77.2 ps. A first form of this rule undid any round that
+# moved the worst register beyond the margin, and in run 15 it undid the
+# slew round (208 to 39 clock pins over 60 ps, worst register 48.7 to
+# 57.8 ps), leaving every slow clock net unsplit.
 set slew_pins 0
 foreach pin [sta::all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $grt_clock_slew} { incr slew_pins }
@@ -76,7 +80,8 @@ if {$previous ne ""} {
         if {![dict exists $before $key]} { error "grt: grt_round_$previous.txt has no $key" }
     }
     set worse [expr {$over > [dict get $before over] || $slew_pins > [dict get $before slew]
-                     || ($worst > [dict get $before worst] + 1.0 && $worst > $grt_spread_margin)}]
+                     || ($over == [dict get $before over] && $slew_pins == [dict get $before slew]
+                         && $worst > [dict get $before worst] + 1.0 && $worst > $grt_spread_margin)}]
     if {$worse} {
         puts [format "grt: the round of %s is undone: %d port registers over, %d clock pins over, worst %.1f ps, against %d, %d and %.1f ps on %s" \
             $previous $over $slew_pins $worst [dict get $before over] [dict get $before slew] [dict get $before worst] \

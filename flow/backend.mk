@@ -67,7 +67,7 @@ $(FLOW_BUILD)/stamps/final: $(BACKEND_ROUTE) flow_force
 	    flow/backend_settings.tcl@Final
 
 $(FLOW_BUILD)/stamps/eco: $(BACKEND_FINAL) flow_force
-	@$(FLOW_STAMP) $@ $(BACKEND_FINAL) flow/eco.tcl flow/wire_patches.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAMP) $@ $(BACKEND_FINAL) flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) \
 	    flow/settings.tcl@Placement flow/backend_settings.tcl@'Detailed route' flow/backend_settings.tcl@Final \
 	    flow/backend_settings.tcl@ECO
 

@@ -120,11 +120,13 @@ set eco_repair_tns         100
 set eco_slew_margin        10
 set eco_cap_margin         10
 # Cells within this distance of a new or resized cell have their nets
-# routed again too (DRT-1231 in run 10).
+# routed again too.
 set eco_neighbour_um       1.0
 # Routes of a pass in all, where each further one follows a stop with
 # DRT-1231 on a net that the pass did not give the router.
 set eco_route_attempts     3
+# Routes that mend the markers left by the one before.
+set eco_mend_rounds        2
 
 # Flavors that the swaps may use, fastest first. SL stays out, since the
 # hand-off views and the repairs read only the kit's R and L views; the

@@ -359,7 +359,6 @@ report_to ${output}_before.txt {
 }
 
 set swaps [dict create]
-set rerouted 0
 set missed 0
 file delete $build_dir/reports/${output}_unchanged $build_dir/reports/${output}_swaps.txt
 if {[timing_met $pass]} {
@@ -429,15 +428,123 @@ if {[timing_met $pass]} {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed route of handed-over nets
+# ----------------------------------------------------------------------------
+# Nets lose their wires and keep their guides, and the router connects them
+# again. The router still visits every window of the die and works on the
+# nets there, handed over or not, so a route takes about as long as the
+# first iterations of the route stage.
+set routed 0
+set routed_nets [dict create]
+set route_attempts 0
+set violations -1
+
+proc unroute {nets} {
+    global routed_nets
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set routed_nets [$net getName] 1
+    }
+}
+
+proc cell_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc net_names {nets} {
+    return [join [lmap net $nets { $net getName }] " "]
+}
+
+# The router can stop with DRT-1231 on a pin of a net that it reworks in a
+# window without having been handed it. It words the error two ways: "No
+# access point for CELL/PIN." in pin access and "Pin CELL/PIN does not have
+# access point" in an iteration (run 12). The nets of that cell then lose
+# their wires too, and the route runs again, eco_route_attempts times at
+# most. Any other stop ends the pass.
+proc route_nets {label} {
+    global block build_dir output drt_end_iteration eco_route_attempts route_attempts
+    for {set attempt 1} {1} {incr attempt} {
+        incr route_attempts
+        set start [clock seconds]
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $build_dir/reports/${output}_drc.rpt \
+                -droute_end_iter $drt_end_iteration \
+                -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        set minutes [expr {([clock seconds] - $start) / 60.0}]
+        if {!$failed} {
+            puts [format "eco: %s route, attempt %d, finished in %.1f min with %d markers" \
+                $label $attempt $minutes [drt::detailed_route_num_drvs]]
+            return
+        }
+        set pins [regexp -all -inline {(?:No access point for|Pin) (\S+)/[^/\s]+(?:\.\s| does not have access point)} "$route_log\n"]
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $eco_route_attempts} {
+            error [format "eco: %s route stopped in attempt %d after %.1f min: %s" $label $attempt $minutes $message]
+        }
+        foreach {match name} $pins {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+            if {$inst eq "NULL"} { error "eco: DRT-1231 names $name, which is no instance" }
+            set nets [cell_nets $inst]
+            unroute $nets
+            puts [format "eco: %s route, attempt %d, stopped after %.1f min with DRT-1231 on %s, routed again: %s" \
+                $label $attempt $minutes $name [net_names $nets]]
+        }
+    }
+}
+
+# Markers and the signal nets that they name, from a router report.
+proc marker_nets {report} {
+    global block
+    if {![file exists $report]} { error "eco: marker report $report is missing" }
+    set markers 0
+    set nets [dict create]
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "violation type:*" $line]} { incr markers }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $name $net }
+        }
+    }
+    close $handle
+    return [list $markers [dict values $nets]]
+}
+
+# A marker that the router leaves is mended by the router: its nets lose
+# their wires and are routed again, up to eco_mend_rounds times.
+proc mend_markers {} {
+    global build_dir output eco_mend_rounds
+    for {set round 1} {$round <= $eco_mend_rounds && [drt::detailed_route_num_drvs] > 0} {incr round} {
+        lassign [marker_nets $build_dir/reports/${output}_drc.rpt] markers nets
+        if {![llength $nets]} {
+            puts "eco: $markers markers name no signal net and stay"
+            return
+        }
+        unroute $nets
+        puts "eco: mend round $round, $markers markers, routed again: [net_names $nets]"
+        route_nets "mend $round"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Insertion, resizing and a new route
 # ----------------------------------------------------------------------------
-# Only for what the swaps left. The router rips up every net of each window
-# in its first three passes whatever was changed, so this costs about as
-# much as the whole route. FLOW_ECO_REROUTE=0 stops before it, for trials.
+# Only for what the swaps left. FLOW_ECO_REROUTE=0 stops before it, for
+# trials.
 if {$missed && !$reroute} {
     puts "eco: $pass pass still misses after the swaps, and rerouting is off: [timing_line $pass]"
 } elseif {$missed} {
-    set rerouted 1
+    set routed 1
     # Repair keeps to the flow's own flavors, as before the swaps.
     foreach vt $loaded_flavors {
         if {$vt ni $repair_vts} { set_dont_use [get_lib_cells */*_$vt] }
@@ -456,37 +563,32 @@ if {$missed && !$reroute} {
     repair_hold $eco_hold_margin
 
     # Cells that repair left alone are locked through legalization, so only
-    # new and resized cells move.
+    # new and resized cells move. Cells that were locked before stay so.
     set changed {}
+    set unlock {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set kept [expr {[dict exists $instances_before $name]
                         && [dict get $instances_before $name] eq [[$inst getMaster] getName]}]
         if {$kept && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend unlock $inst
         } elseif {!$kept} {
             lappend changed $inst
         }
     }
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    foreach inst $unlock {
+        $inst setPlacementStatus PLACED
     }
 
-    # Nets on new or resized cells, and nets whose pins changed, lose their
-    # wires and are routed again.
+    # Nets on new or resized cells, nets whose pins changed, and the nets of
+    # the cells beside a new one, whose pins the new cell can crowd.
     set rewire [dict create]
     foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set rewire [$net getName] $net }
-        }
+        foreach net [cell_nets $inst] { dict set rewire [$net getName] $net }
     }
-    # The pins beside a new cell can lose their access points. Run 10's
-    # first ECO reroute stopped after 35 minutes with DRT-1231 on the scan
-    # input of a register that sat next to a new hold buffer, on a net that
-    # had not been touched, so the nets of the neighbours are routed again.
     set reach [ord::microns_to_dbu $eco_neighbour_um]
     set boxes {}
     foreach inst $changed {
@@ -501,10 +603,7 @@ if {$missed && !$reroute} {
         foreach area $boxes {
             lassign $area x0 y0 x1 y1
             if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} { dict set rewire [$net getName] $net }
-            }
+            foreach net [cell_nets $inst] { dict set rewire [$net getName] $net }
             incr neighbours
             break
         }
@@ -517,155 +616,44 @@ if {$missed && !$reroute} {
             dict set rewire $name [$block findNet $name]
         }
     }
-    dict for {name net} $rewire {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    unroute [dict values $rewire]
     puts "eco: [llength $changed] new or resized cells, [dict size $rewire] nets routed again"
 
     global_route -end_incremental -congestion_report_file $build_dir/reports/${output}_congestion.rpt
-    # The router can still stop with DRT-1231 (no access point) on a pin of
-    # a net that it was not given. Such a pin's cell then loses the wires of
-    # all its nets, and the route runs again, at most eco_route_attempts
-    # times in all; any other stop ends the pass.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $build_dir/reports/${output}_drc.rpt \
-                -droute_end_iter $drt_end_iteration \
-                -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} break
-        # The router words it two ways: "No access point for CELL/PIN." in
-        # pin access, and "Pin CELL/PIN does not have access point" in a
-        # routing iteration (run 12's first ECO route, in its third
-        # iteration).
-        set pins [regexp -all -inline {(?:No access point for|Pin) (\S+)/[^/\s]+(?:\.\s| does not have access point)} "$route_log\n"]
-        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $eco_route_attempts} {
-            error "eco: detailed route stopped in attempt $attempt: $message"
-        }
-        foreach {match name} $pins {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-            if {$inst eq "NULL"} { error "eco: DRT-1231 names $name, which is no instance" }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-                dict set rewire [$net getName] $net
-            }
-            puts "eco: DRT-1231 on $name in attempt $attempt, its nets routed again"
-        }
-    }
+    route_nets $pass
+    mend_markers
     set violations [drt::detailed_route_num_drvs]
     filler_placement $final_fillers
     global_connect
 }
 
 # ----------------------------------------------------------------------------
-# Wire patches
+# Markers left in the input
 # ----------------------------------------------------------------------------
-# The last pass applies the route corrections of wire_patches.tcl to what
-# the router left, unless a pass of this stage routed again, whose wires
-# the patches were not drawn on. The route statements of a net are read
-# from the input's DEF.
-proc def_net_route {def name} {
-    set handle [open $def]
-    set in_nets 0
-    set text ""
-    set found 0
-    while {[gets $handle line] >= 0} {
-        set line [string trim $line]
-        if {!$in_nets} {
-            if {[string match "NETS *" $line]} { set in_nets 1 }
-            continue
-        }
-        if {!$found} {
-            if {[string match "END NETS*" $line]} break
-            if {[string first "- $name " $line] != 0} continue
-            set found 1
-        }
-        append text " " $line
-        if {[string index $line end] eq ";"} break
-    }
-    close $handle
-    if {!$found} { error "eco: net $name is not in $def" }
-    set start [string first "+ ROUTED " $text]
-    if {$start < 0} { return {} }
-    set route [string trimright [string range $text [expr {$start + 9}] end] " ;"]
-    set statements {}
-    foreach part [split [string map {" NEW " "\x01"} $route] "\x01"] {
-        lappend statements [regsub -all {\s+} [string trim $part] " "]
-    }
-    return $statements
-}
-
-proc apply_wire_patch {patch def} {
-    global block build_dir output
-    set name [dict get $patch net]
-    set statements [def_net_route $def $name]
-    foreach statement [dict get $patch remove] {
-        if {$statement ni $statements} {
-            puts "eco: wire patch [dict get $patch name] does not apply: $name holds no '$statement'"
-            return 0
-        }
-    }
-    set kept [lmap statement $statements {
-        if {$statement in [dict get $patch remove]} continue
-        set statement
-    }]
-    set statements [concat $kept [dict get $patch add]]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco: wire patch [dict get $patch name] names no net $name" }
-    set file $build_dir/reports/${output}_patch_[dict get $patch name].def
-    set handle [open $file w]
-    puts $handle "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;"
-    puts $handle "DESIGN [$block getName] ;\nUNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;\nNETS 1 ;"
-    puts $handle "- $name + ROUTED [join $statements "\n  NEW "] ;"
-    puts $handle "END NETS\nEND DESIGN"
-    close $handle
-    odb::dbWire_destroy [$net getWire]
-    read_def -floorplan_initialize $file
-    if {[$net getWire] eq "NULL"} { error "eco: wire patch [dict get $patch name] left $name unrouted" }
-    puts "eco: wire patch [dict get $patch name] applied to $name"
-    return 1
-}
-
-set patches_applied 0
-set patch_markers 0
-if {$pass eq "flow"} {
-    source [file join [file dirname [info script]] wire_patches.tcl]
-    set earlier_rerouted 0
+# The last pass mends the markers that the input still holds when no pass
+# of this stage routed: those of the route stage, or of the latest earlier
+# pass that routed.
+if {$pass eq "flow" && !$routed} {
+    set report $build_dir/reports/route_drc.rpt
     foreach name $earlier {
         set summary_file $build_dir/reports/${name}_summary.txt
-        if {[file exists $summary_file]} {
-            set handle [open $summary_file]
-            if {[regexp {routed again\s+yes} [read $handle]]} { set earlier_rerouted 1 }
-            close $handle
-        }
+        if {![file exists $summary_file]} continue
+        set handle [open $summary_file]
+        if {[regexp {routed again\s+yes} [read $handle]]} { set report $build_dir/reports/${name}_drc.rpt }
+        close $handle
     }
-    if {$rerouted || $earlier_rerouted} {
-        puts "eco: [llength $wire_patches] wire patches left out, since this stage routed again"
-    } else {
-        set boxes {}
-        foreach patch $wire_patches {
-            if {[apply_wire_patch $patch $build_dir/$input.def]} {
-                incr patches_applied
-                lappend boxes [lmap value [dict get $patch box] { ord::microns_to_dbu $value }]
-            }
-        }
-        # The router's check over each applied patch's box, in a session
-        # that has not routed, so its view of the design is this database.
-        foreach box $boxes {
-            drt::check_drc -box $box -output_file $build_dir/reports/${output}_patch_drc.rpt \
-                -marker_name eco_patch
-            incr patch_markers [[$block findMarkerCategory eco_patch] getMarkerCount]
-            odb::dbMarkerCategory_destroy [$block findMarkerCategory eco_patch]
-        }
-        puts "eco: $patches_applied of [llength $wire_patches] wire patches applied, $patch_markers markers in their boxes"
+    lassign [marker_nets $report] violations nets
+    puts "eco: $violations markers in the input ([file tail $report])"
+    if {[llength $nets] && $reroute} {
+        set routed 1
+        remove_fillers
+        unroute $nets
+        puts "eco: input markers, routed again: [net_names $nets]"
+            route_nets $pass
+        mend_markers
+            set violations [drt::detailed_route_num_drvs]
+        filler_placement $final_fillers
+        global_connect
     }
 }
 
@@ -674,7 +662,7 @@ if {$pass eq "flow"} {
 # ----------------------------------------------------------------------------
 # A pass that changed nothing leaves a marker, which lets make copy the
 # input's GDS instead of streaming it again.
-if {![dict size $swaps] && !$rerouted && !$patches_applied} {
+if {![dict size $swaps] && !$routed} {
     puts "eco: $pass pass leaves $input unchanged"
     set marker [open $build_dir/reports/${output}_unchanged w]
     puts $marker $input
@@ -694,7 +682,7 @@ write_verilog -remove_cells [physical_only_masters] $build_dir/$output.v
 # ----------------------------------------------------------------------------
 # A swap keeps every wire, so without a new route the input's parasitics
 # still hold and are handed on as they are.
-if {$rerouted || $patches_applied} {
+if {$routed} {
     read_extracted $spef
 } else {
     file copy -force $build_dir/$input.spef $spef
@@ -703,12 +691,12 @@ write_summary $output
 write_timing_reports $output
 set summary [open $build_dir/reports/${output}_summary.txt a]
 puts $summary [format "%-30s %12d" "flavor swaps" [dict size $swaps]]
-puts $summary [format "%-30s %12s" "routed again" [expr {$rerouted ? "yes" : "no"}]]
-if {$rerouted} {
-    puts $summary [format "%-30s %12d" "router violations" $violations]
+puts $summary [format "%-30s %12s" "routed again" [expr {$routed ? "yes" : "no"}]]
+if {$routed} {
+    puts $summary [format "%-30s %12d" "nets routed again" [dict size $routed_nets]]
+    puts $summary [format "%-30s %12d" "route attempts" $route_attempts]
 }
-if {$pass eq "flow"} {
-    puts $summary [format "%-30s %12s" "wire patches applied" "$patches_applied of [llength $wire_patches]"]
-    puts $summary [format "%-30s %12d" "markers in patch boxes" $patch_markers]
+if {$violations >= 0} {
+    puts $summary [format "%-30s %12d" "router violations" $violations]
 }
 close $summary

@@ -67,6 +67,26 @@ records and documents to it.
   twelve threads (Run Record, section 2.12.3); the sign-off's mutants check still lists one survivor, which
   `make idle_gates_cases` catches.
 
+## Repeatability
+
+Two builds of one commit from empty build folders must give the same stage databases. `make checksums` writes the
+SHA-256 of every stage database to `build/flow/checksums.txt`, and run 15 compares two builds with it (Run Record,
+section 2.14). The clean rebuild of release 1.0 (run 14) parted from run 13 at the first global route after the
+tree. A cause was found in the project's own script. The scan stage removed the tie cells that the scan inputs had
+freed in the order of their Tcl handles, which are memory addresses, and the object numbers that those removals
+freed were taken by the cells and nets of later stages. Runs 12 and 13, and the two builds of run 15's first try,
+gave scan databases with other object numbers from one placed DEF, and the two builds' tree stages differed. Object
+order alone changes the global route: on this machine the first global route of run 11's tree database, which holds
+run 13's objects in another order, read the intake registers at +58.1 ps where run 13's read +80.3 ps. The scan stage
+now removes them in order of net name. Run 14's scan database was not kept, so that this was its cause is likely
+but not shown.
+
+The tools repeated exactly wherever they were run twice on one input database: the first global-route session at
+twelve threads and twice at one thread, and the tree stage at one and six threads. Every stage also runs without
+address-space randomization (`setarch --addr-no-randomize`), so that any order that a tool takes from memory
+addresses repeats too. Nothing here shows that OpenROAD varies with the thread count, but that was tried only for
+those two stages.
+
 ## RTL freeze
 
 The RTL is frozen at commit 2ec433d. The outline measured on that netlist is fixed: a die of 265.302 x 176.850 um
@@ -128,10 +148,11 @@ pole, and most of it is the resizer inside timing-driven global placement, which
 | `make synth floorplan pdn place` | Flow stages into `build/flow/` |
 | `make scan check_chains shift_sim` | Scan stitching, chain check, shift simulation on the stitched netlist |
 | `make cts grt route final eco` | Clock tree, routing, final database and GDS, timing ECO |
+| `make checksums` | SHA-256 of every stage database in `build/flow/checksums.txt`, for comparing two builds |
 | `make views` | Hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
 | `make handoff` | The hand-off set of the judged stage in `build/flow/handoff/`, with its manifest; `make handoff_cases` for the chain-order writer's bad inputs |
 | `make signoff` | Everything to the hand-off, the whole sign-off and the own scripts (`SIGNOFF_STAGE=9_final` judges the final stage without the ECO) |
-| `make check_chains_routed check_cells check_outline` | Own layout checks on the routed database, with `make layout_cases` for their bad inputs |
+| `make check_chains_routed check_cells check_outline check_clock_slew` | Own layout checks on the routed database (`check_clock_slew`: every clock sink pin at TT, gates and macros included), with `make layout_cases` for their bad inputs |
 | `make shift_sim_final fourstate_final idle_power test_power` | Own simulations on the final netlist, with `make sims_cases` for their bad inputs |
 | `make bump_feeds` | Bump feed points for the power check, written to `signoff/barrow_cp.feeds.toml` |
 | `make model` | Murphi model checks of the fill and fence protocols (outside CI) |
@@ -154,7 +175,7 @@ not come from the judged stage. `make signoff` runs it last and counts it as one
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges everything that the project
 builds), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, Python 3, SymbiYosys with ABC and Yices for the lane hold proof, and for `make model` the Debian package `rumur`.
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, `setarch` from util-linux, Python 3, SymbiYosys with ABC and Yices for the lane hold proof, and for `make model` the Debian package `rumur`.
 
 ## Documents
 

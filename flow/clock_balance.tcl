@@ -155,6 +155,9 @@ proc balance_port_gates {offsets savings step_ps threshold_ps register_bound_ps}
             set chain [clock_chain_above [$inst findITerm CLK]]
             set source [[lindex $chain [expr {$count - 1}]] getName]/A
             move_pin $gate/CLK $source
+            # A delay buffer inserted after such a move stopped run 15's
+            # gate round with EST-0104 until the estimate was redone.
+            estimate_parasitics -placement
             puts [format "clock balance: %s %+.1f ps, %d buffers of its chain skipped, %+.1f ps left" \
                 $gate $average $count $best]
             incr moved

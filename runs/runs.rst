@@ -30,6 +30,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 12    far leaf nets               ECO          +5.1        0             -6.0        0         1      10,622
 13    launch clocks, release      ECO          +4.1        0             +3.3        0         0      10,627
 14    clean rebuild of 1.0        global rt.   -60.6       -1,192        -56.7       GRT-0116  -      10,690
+15    repeatable flow, 2 builds   global rt.   +0.6        0             +8.3        0         -      10,643
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -55,7 +56,9 @@ run of the ECO stage. Run 13 is the same RTL and flow from an empty build folder
 failing hold path's launch clock buffer and applies wire patches; its row is the sign-off run of the ECO stage,
 which gives SIGNOFF PASS, and it is the run of release 1.0. Run 14 is a clean checkout of the release commit built
 from an empty build folder on a second machine of the same kind; it stopped at the last global route with
-overflow (GRT-0116), and its row gives the repair session at global route.
+overflow (GRT-0116), and its row gives the repair session at global route. Run 15 is the same RTL built twice from
+empty build folders with the scan stage's removal order fixed, port gates fed locally in the tree stage and judged
+rounds at global route; its row gives the last global route, which both builds reached with the same content.
 
 2. Records
 ==========
@@ -73,3 +76,4 @@ overflow (GRT-0116), and its row gives the repair session at global route.
 .. include:: run12_far_leaf_nets.rst
 .. include:: run13_release.rst
 .. include:: run14_rebuild_v1_0.rst
+.. include:: run15_repeatable_flow.rst

@@ -12,20 +12,31 @@ The picture shows the routed design of run 13 of the Barrow-CP Run Record (final
 the run of release 1.0: eight staging rings in facing pairs on the north and south edges, the two argument banks on
 the north edge to the east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: release 1.0 does not rebuild from its commit.** Run 14 (Run Record, section 2.13), a clean checkout of the
-release commit 24d10ac with an empty build folder, built by `make signoff FLOW_THREADS=12` on a second machine of
-the same kind, stopped after 2 h 38 min at the last global route with overflow (GRT-0116); nothing after global
-route was built. Its tree stage matched run 13's reports, but its first global route read the fetch intake
-registers 22 ps apart from run 13's (+58.4 against +80.3 ps off the core_clk mean at SS), the clock rounds at global
-route left that spread at +77.2 ps (limit 58.8 ps), and the repair session ended at setup -60.6 ps at SS and hold
--56.7 ps at FF with 7,675 hold buffers (7.25% of cell area). The sign-off below therefore stands for run 13's build
-alone.
+**Status: release 1.0 does not rebuild from its commit, and release 1.0.1 is not yet made.** Run 14 (Run Record,
+section 2.13), a clean checkout of the release commit 24d10ac with an empty build folder, built by `make signoff
+FLOW_THREADS=12` on a second machine of the same kind, stopped after 2 h 38 min at the last global route with
+overflow (GRT-0116); nothing after global route was built. Its tree stage matched run 13's reports, but its first
+global route read the fetch intake registers 22 ps apart from run 13's (+58.4 against +80.3 ps off the core_clk mean
+at SS), the clock rounds at global route left that spread at +77.2 ps (limit 58.8 ps), and the repair session ended
+at setup -60.6 ps at SS and hold -56.7 ps at FF with 7,675 hold buffers (7.25% of cell area). The sign-off below
+therefore stands for run 13's build alone.
 
-**Signed off (release 1.0), for run 13's build.** Run 13 (Run Record, section 2.12) is the frozen RTL built from an empty build
+Run 15 (Run Record, section 2.14) is the flow made repeatable, built twice from empty build folders. The scan stage now removes the tie cells
+that scan frees in order of net name (their order had followed memory addresses), the tree stage feeds every port
+gate from a buffer beside it, and each clock round at global route is judged on the next global route and undone
+when it leaves more port registers or clock pins over their limits. The two builds gave byte-identical databases
+through the gate round at global route, and for the repair session and the last global route the same DEF, object
+order, guides and logs, though those files' bytes differ. The first global route after the tree had no port
+register over the limit (worst 48.7 ps, where run 13 read 80.3 ps), but 208 register clock pins over 60 ps at SS,
+and the last global route left three ungated `argw_in` registers at 59.6 ps with setup +0.6 ps at SS and hold
++8.3 ps at FF. Build A had not left detailed routing when this was written, so run 15 has no sign-off run and
+release 1.0.1 is not made.
+
+**Signed off (release 1.0), for run 13's build.****Signed off (release 1.0), for run 13's build.** Run 13 (Run Record, section 2.12) is the frozen RTL built from an empty build
 folder by one `make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1`, ECO included. The sign-off command gives SIGNOFF PASS:
 29 checks passed, and `frozen`, `antenna` (the kit has no antenna rules), `rebuilt`, `levels` and `record` have
-nothing to judge. `signoff/pending` is empty, and all seven own scripts pass on the ECO's netlist and routed
-database. Setup is met in every mode at SS, TT and FF (+4.1 ps at SS), hold in every mode at SS, TT and FF (+3.3 ps
+nothing to judge. `signoff/pending` is empty, and all seven own scripts of that time pass on the ECO's netlist and
+routed database; `check_clock_slew`, added since, fails on it (see Release). Setup is met in every mode at SS, TT and FF (+4.1 ps at SS), hold in every mode at SS, TT and FF (+3.3 ps
 at FF), every port register lies within 54.5 ps of its clock's mean (limit 58.8 ps), register clock pins see at most
 55.4 ps at TT (limit 60 ps), and the router left no violation.
 
@@ -60,12 +71,19 @@ records and documents to it.
 - Handed off: `make handoff` wrote the GDS, the scan-inserted netlist, the chain order, the SDC of all five modes,
   the LEF, Liberty at SS, TT and FF and the SPEF into `build/flow/handoff/` with its manifest (sizes and checksums
   in the Run Record, section 2.12.5). None of these is committed.
-- Left open, none of them a sign-off item: the ECO's reroute of new cells still works through the whole die, and in
-  run 12 it stopped on DRT-1231, so an ECO that needs new cells does not take minutes (this run needed none); the
-  clock pin of the fetch write gate `u_fetch.u_gate_write.u_icg` is not counted by the sign-off's slew item and saw
-  94.9 ps at TT in run 12; the global-route repair session is not exactly repeatable between runs 12 and 13 at
-  twelve threads (Run Record, section 2.12.3); the sign-off's mutants check still lists one survivor, which
-  `make idle_gates_cases` catches.
+- Left open, none of them a sign-off item:
+  - The ECO's reroute of new cells still stops on DRT-1231. On run 12's final database, with the launch-clock step
+    turned off so that the shift pass inserts its seven hold buffers, the router redid the whole die (about 39 min
+    an iteration at four threads) and stopped in its third iteration on `u_regs.base_q[87]_reg/SE`, 57 um or more
+    from every new cell, on a net that kept its wire. Legalization moved no cell, pin access gave the same access
+    points as the route stage, and every net had guides, so the cause is not found. An ECO that needs new cells
+    therefore does not finish; run 13's ECO needed none.
+  - `make check_clock_slew` (every clock sink at TT) fails on run 13's ECO stage with four pins over 60 ps:
+    `u_fetch.u_gate_write.u_icg/CLK` 106.5 ps (its leaf buffer is about 40 um away), `u_ring_q5.u_sram/clk`
+    97.2 ps, and the two argument banks' clock pins at 66.2 and 62.9 ps, each macro driven directly by an ICGx4
+    whose output reads 76 to 85 ps. Registers reach 55.4 ps and the lockup latches 11.8 ps. The sign-off's slew
+    item counts only the register and latch pins.
+  - The sign-off's mutants check still lists one survivor, which `make idle_gates_cases` catches.
 
 ## Repeatability
 

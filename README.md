@@ -154,9 +154,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --onl
 `--only lock,design,coverage`, the flow through placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and
 scan-target check, the four-state reset check, the lane clock-gate hold proof with its bad inputs, the idle-power dump cut on small dumps of its own (`make idle_power_cut_cases`), and the idle clock-gate test with its mutated copies (`make idle_gates_cases`). The checks run side by side: the bench, mutants and coverage
-beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 25 min 26 s on a clean clone at commit b267a10, at low priority beside the global route and detailed route of
-run 13, every check passed (20 min 6 s at commit d1c5629 on an idle machine; 30 min 48 s at commit 48434e4 beside
-the ECO of run 12). The aim of 20 minutes is not met: placement is the long
+beside the flow to placement (eight flow threads), and then every check of the placed database at once. It took 20 min 10 s on a clean clone at commit 008abc5, at low priority beside run 15's global route, every check passed (25 min 26 s at commit b267a10, beside the global route and detailed route of
+run 13; 20 min 6 s at commit d1c5629 on an idle machine; 30 min 48 s at commit 48434e4 beside
+the ECO of run 12). The aim of 20 minutes is still missed by 10 s: placement is the long
 pole, and most of it is the resizer inside timing-driven global placement, which runs on one core.
 
 | Command | What it does |

@@ -85,9 +85,19 @@ $(BACKEND_CTS): $(FLOW_BUILD)/stamps/cts
 # One global-route session: step (1) from database (2) to (3), with the
 # port-register report (4). A session that finds the round before it worse
 # than that round's input (5) leaves a note, and runs again from the input.
+# Where this step is the undone round's own step from that same input (6),
+# the session would only repeat the undone round (run 15 spent a session
+# on it): the input is taken as this round's result, with its figures.
 define grt_round
+	@rm -f $(FLOW_BUILD)/reports/grt_round_$(3).note
 	$(call flow_openroad,grt,$(3),$(BACKEND_ENV) FLOW_GRT_STEP=$(1) FLOW_GRT_INPUT=$(2) FLOW_GRT_OUTPUT=$(3) FLOW_GRT_SKEW_REPORT=$(4) FLOW_GRT_PREVIOUS=$(5))
-	@if [ -f $(FLOW_BUILD)/reports/$(3).undo ]; then \
+	@if [ -f $(FLOW_BUILD)/reports/$(3).undo ] && [ -n "$(6)" ] \
+	    && [ "$$(cat $(FLOW_BUILD)/reports/$(3).undo)" = "$(6)" ]; then \
+	    echo "flow: $(3) is $(6), since the $(1) round from it is the one just undone"; \
+	    cp $(FLOW_BUILD)/$(6).odb $(FLOW_BUILD)/$(3).odb; \
+	    cp $(FLOW_BUILD)/reports/grt_round_$(5).txt $(FLOW_BUILD)/reports/grt_round_$(3).txt; \
+	    echo "$(3) is $(6): the $(1) round from it is the one undone" > $(FLOW_BUILD)/reports/grt_round_$(3).note; \
+	elif [ -f $(FLOW_BUILD)/reports/$(3).undo ]; then \
 	    base=$$(cat $(FLOW_BUILD)/reports/$(3).undo); \
 	    echo "flow: $(3) again from $$base"; \
 	    $(FLOW_ENV) $(BACKEND_ENV) FLOW_GRT_STEP=$(1) FLOW_GRT_INPUT=$$base FLOW_GRT_OUTPUT=$(3) FLOW_GRT_SKEW_REPORT=$(basename $(4))_again.txt \
@@ -104,7 +114,7 @@ endef
 # flow's SDC again.
 $(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
 	$(call grt_round,clock,6_cts,7_grt_clock1,grt_port_skew_tree.txt,)
-	$(call grt_round,clock,7_grt_clock1,7_grt_clock,grt_port_skew_round1.txt,7_grt_clock1)
+	$(call grt_round,clock,7_grt_clock1,7_grt_clock,grt_port_skew_round1.txt,7_grt_clock1,6_cts)
 	$(call grt_round,slew,7_grt_clock,7_grt_slew,grt_port_skew_round2.txt,7_grt_clock)
 	$(call grt_round,balance,7_grt_slew,7_grt_balance,grt_port_skew_slew.txt,7_grt_slew)
 	$(call grt_round,repair,7_grt_balance,7_grt_func,grt_port_skew_balanced.txt,7_grt_balance)

@@ -36,6 +36,10 @@ set cts_cluster_diameter   40
 # buffer of its chain within it, with at most this many delay buffers.
 set cts_gate_reach         20
 set cts_gate_delay_limit   12
+# A macro clock pin (25 fF) driven from farther than this, or by anything
+# but a buffer, gets this buffer at the pin (cts.tcl, Macro clock pins).
+set cts_macro_clock_reach  10
+set cts_macro_clock_buffer BUFx8_ASAP7_75t_L
 # Port gates whose registers sit further than this from the mean on the
 # estimate are moved along their chains; a delay buffer gives the step.
 set cts_gate_threshold     15
@@ -73,6 +77,9 @@ set grt_clock_group_radius 30
 # centred 30 to 50 um away stayed at or under 53 ps at TT, and those
 # beyond 50 um read 43 to 88 ps.
 set grt_clock_far_distance 50
+# A clock gate's clock pin: run 13's fetch write gate, 48 um from its leaf
+# buffer, read 106.5 ps at TT once routed.
+set grt_clock_gate_far_distance 45
 set grt_clock_split_buffer BUFx8_ASAP7_75t_L
 set grt_balance_step       20.6
 set grt_balance_threshold  15

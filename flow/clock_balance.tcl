@@ -215,9 +215,27 @@ proc balance_port_gates {offsets savings step_ps threshold_ps register_bound_ps}
 # clock gate keeps the buffer below the gate.
 set ::split_siblings {}
 
+# Every clock sink pin: the registers', latches' and macros' clock pins,
+# which the timer lists as registers, and the clock pins of the clock
+# gates, which it does not. In run 13 the write gate of the fetch unit,
+# 48 um from its leaf buffer, read 106.5 ps at TT once routed (limit
+# 60 ps), and no round had measured its net.
+proc clock_sink_pins {} {
+    set pins [sta::all_registers -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        lappend pins [sta_pin [$inst getName]/CLK]
+    }
+    return $pins
+}
+
+proc is_gate_pin {pin} {
+    return [string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]
+}
+
 proc slow_clock_nets {slew_ps} {
     set nets [dict create]
-    foreach pin [sta::all_registers -clock_pins] {
+    foreach pin [clock_sink_pins] {
         if {[get_property $pin slew_max] <= $slew_ps} continue
         set net [get_nets -of_objects $pin]
         dict set nets [get_full_name $net] $net
@@ -233,10 +251,13 @@ proc slow_clock_nets {slew_ps} {
 # 57 and 83 ps at SS on the last global route, routed to about 100 um and
 # reached 88 and 75 ps at TT (limit 60 ps), while the slew round before
 # the repairs had measured both under its threshold.
-proc far_clock_nets {distance_um} {
-    set reach [ord::microns_to_dbu $distance_um]
+# A clock gate's clock pin has a reach of its own (settings, gate_um).
+proc far_clock_nets {distance_um {gate_um ""}} {
+    set register_reach [ord::microns_to_dbu $distance_um]
+    set gate_reach [ord::microns_to_dbu [expr {$gate_um eq "" ? $distance_um : $gate_um}]]
     set nets [dict create]
-    foreach pin [sta::all_registers -clock_pins] {
+    foreach pin [clock_sink_pins] {
+        set reach [expr {[is_gate_pin $pin] ? $gate_reach : $register_reach}]
         set net [get_nets -of_objects $pin]
         if {$net eq ""} continue
         set name [get_full_name $net]
@@ -253,9 +274,10 @@ proc far_clock_nets {distance_um} {
 # A lone group of sinks (all within the radius of its first member) is
 # split off only when its centroid lies farther than lone_um from the
 # driver.
-proc split_clock_nets {nets radius_um buffer {lone_um ""}} {
+proc split_clock_nets {nets radius_um buffer {lone_um ""} {gate_lone_um ""}} {
     set radius [ord::microns_to_dbu $radius_um]
     set lone_reach [expr {$lone_um eq "" ? 2 * $radius : [ord::microns_to_dbu $lone_um]}]
+    set gate_lone_reach [expr {$gate_lone_um eq "" ? $lone_reach : [ord::microns_to_dbu $gate_lone_um]}]
     set split 0
     dict for {name net} $nets {
         # Groups of sinks within the radius of their first member
@@ -290,13 +312,15 @@ proc split_clock_nets {nets radius_um buffer {lone_um ""}} {
             set members [lindex $groups 0 2]
             set gx 0
             set gy 0
+            set reach $lone_reach
             foreach member $members {
                 set gx [expr {$gx + [lindex $member 1]}]
                 set gy [expr {$gy + [lindex $member 2]}]
+                if {[is_gate_pin [lindex $member 0]]} { set reach [expr {min($reach, $gate_lone_reach)}] }
             }
             set gx [expr {$gx / [llength $members]}]
             set gy [expr {$gy / [llength $members]}]
-            if {abs($gx - $dx) + abs($gy - $dy) <= $lone_reach} continue
+            if {abs($gx - $dx) + abs($gy - $dy) <= $reach} continue
             # A buffer that drives the lone group moves to the group, and
             # its input net takes the long wire: the sinks keep their
             # number of stages. With a buffer added below it in the first

@@ -89,6 +89,48 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# Each macro's clock pin loads its net with 25 fF. The tree leaves it on
+# its clock gate's output, and an ICGx4 gate cell gives it 85 to 125 ps at
+# SS on the placement estimate, 3 to 39 um away (run 15); on run 13's ECO
+# stage ring q5 read 97.2 ps and the argument banks 66.2 and 62.9 ps at TT,
+# against the specification's 60 ps. Every macro clock pin that is not
+# driven by a buffer beside it gets one at the pin; ring q4's, added by a
+# slew round of run 13, read under the limit.
+set macro_reach [ord::microns_to_dbu $cts_macro_clock_reach]
+set macro_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend macro_pins $pin }
+}
+set macro_insts 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr macro_insts }
+}
+if {!$macro_insts || [llength $macro_pins] != $macro_insts} {
+    error "cts: [llength $macro_pins] macro clock pins for $macro_insts macros"
+}
+foreach pin $macro_pins {
+    set term [sta::sta_to_db_pin $pin]
+    set pin_name [get_full_name $pin]
+    set output ""
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} { set output $other }
+    }
+    if {$output eq ""} { error "cts: $pin_name has no driver" }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    lassign [$term getAvgXY] ok px py
+    lassign [$output getAvgXY] ok dx dy
+    set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    if {[string match BUF* $master] && $distance <= $macro_reach} continue
+    insert_buffer -buffer_cell $cts_macro_clock_buffer -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] -buffer_name clkmacro_
+    puts [format "cts: %s, driven by %s (%s) %.1f um away, gets a %s beside it" $pin_name \
+        [$driver getName] $master [ord::dbu_to_microns $distance] $cts_macro_clock_buffer]
+}
+
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 estimate_parasitics -placement

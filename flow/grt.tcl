@@ -51,9 +51,10 @@ set over [report_port_skew $::env(FLOW_GRT_SKEW_REPORT)]
 # from +19.1 to +77.2 ps. A first form of this rule undid any round that
 # moved the worst register beyond the margin, and in run 15 it undid the
 # slew round (208 to 39 clock pins over 60 ps, worst register 48.7 to
-# 57.8 ps), leaving every slow clock net unsplit.
+# 57.8 ps), leaving every slow clock net unsplit. The clock pins counted
+# are every sink's, the clock gates' included (clock_balance.tcl).
 set slew_pins 0
-foreach pin [sta::all_registers -clock_pins] {
+foreach pin [clock_sink_pins] {
     if {[get_property $pin slew_max] > $grt_clock_slew} { incr slew_pins }
 }
 set worst 0.0
@@ -140,11 +141,11 @@ if {$step eq "clock"} {
 # slew reads here (clock_balance.tcl, far_clock_nets).
 if {$step eq "slew"} {
     set slow_nets [slow_clock_nets $grt_clock_slew]
-    set far_nets [far_clock_nets $grt_clock_far_distance]
-    puts "clock slew: [dict size $slow_nets] nets over $grt_clock_slew ps, [dict size $far_nets] with a sink over $grt_clock_far_distance um from the driver"
+    set far_nets [far_clock_nets $grt_clock_far_distance $grt_clock_gate_far_distance]
+    puts "clock slew: [dict size $slow_nets] nets over $grt_clock_slew ps, [dict size $far_nets] with a register sink over $grt_clock_far_distance um or a gate over $grt_clock_gate_far_distance um from the driver"
     set slow_nets [dict merge $slow_nets $far_nets]
     estimate_parasitics -placement
-    split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer $grt_clock_far_distance
+    split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer $grt_clock_far_distance $grt_clock_gate_far_distance
     lift_split_buffers
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement

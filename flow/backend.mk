@@ -38,7 +38,7 @@ BACKEND_LEFS   := $(BACKEND_KIT)/lef/asap7_tech_1x_201209.lef \
 BACKEND_GDS    := $(foreach vt,R L SL,$(BACKEND_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BACKEND_EMPTY  := fakeram.*
 
-.PHONY: cts grt route final eco views checksums
+.PHONY: cts grt route final eco views checksums content_checksums
 
 cts:   $(BACKEND_CTS)
 grt:   $(BACKEND_GRT)
@@ -210,3 +210,23 @@ checksums:
 	    if [ -f $$file ]; then sha256sum $$file; else echo "not built         $$file"; fi; \
 	done > checksums.txt
 	@cat $(FLOW_BUILD)/checksums.txt
+
+# The same list by content: each database written as DEF and as its guides
+# (flow/stage_content.tcl), each of those summed. Files that are not
+# databases are summed as they are.
+content_checksums:
+	@rm -f $(FLOW_BUILD)/content_checksums.txt
+	@for file in $(BACKEND_SUMMED); do \
+	    path=$(FLOW_BUILD)/$$file; \
+	    if [ ! -f $$path ]; then echo "not built         $$file"; continue; fi; \
+	    case $$file in \
+	    *.odb) out=$(FLOW_BUILD)/content_$${file%.odb}; \
+	        STAGE_DB=$$path STAGE_OUT=$$out $(OPENROAD) -no_init -no_splash -exit flow/stage_content.tcl \
+	            > $$out.log 2>&1 || { tail -n 5 $$out.log >&2; exit 1; }; \
+	        echo "$$(sha256sum < $$out.def | cut -c1-64)  $$file.def"; \
+	        echo "$$(sha256sum < $$out.guides | cut -c1-64)  $$file.guides"; \
+	        rm -f $$out.def $$out.guides $$out.log;; \
+	    *) echo "$$(sha256sum < $$path | cut -c1-64)  $$file";; \
+	    esac; \
+	done > $(FLOW_BUILD)/content_checksums.tmp && mv $(FLOW_BUILD)/content_checksums.tmp $(FLOW_BUILD)/content_checksums.txt
+	@cat $(FLOW_BUILD)/content_checksums.txt

@@ -80,6 +80,10 @@ set grt_clock_far_distance 50
 # A clock gate's clock pin: run 13's fetch write gate, 48 um from its leaf
 # buffer, read 106.5 ps at TT once routed.
 set grt_clock_gate_far_distance 45
+# A net over the slew limit at global route whose sinks form one group
+# farther than this from the driver gets the far group's treatment (run 16:
+# 14 registers 33 um from their BUFx12 read 99.9 ps at TT once routed).
+set grt_clock_slow_lone_distance 15
 set grt_clock_split_buffer BUFx8_ASAP7_75t_L
 set grt_balance_step       20.6
 set grt_balance_threshold  15

@@ -274,8 +274,13 @@ proc far_clock_nets {distance_um {gate_um ""}} {
 # A lone group of sinks (all within the radius of its first member) is
 # split off only when its centroid lies farther than lone_um from the
 # driver.
-proc split_clock_nets {nets radius_um buffer {lone_um ""} {gate_lone_um ""}} {
+# A slow net (slow_nets, measured on global-route parasitics) whose one
+# group lies farther than slow_lone_um is treated as a far one. In run 16
+# a BUFx12 drove 14 argument-bank registers 33 um away through 14.6 fF of
+# wire; the route read 115 ps at SS, and the routed net 99.9 ps at TT.
+proc split_clock_nets {nets radius_um buffer {lone_um ""} {gate_lone_um ""} {slow_nets {}} {slow_lone_um ""}} {
     set radius [ord::microns_to_dbu $radius_um]
+    set slow_lone_reach [expr {$slow_lone_um eq "" ? 0 : [ord::microns_to_dbu $slow_lone_um]}]
     set lone_reach [expr {$lone_um eq "" ? 2 * $radius : [ord::microns_to_dbu $lone_um]}]
     set gate_lone_reach [expr {$gate_lone_um eq "" ? $lone_reach : [ord::microns_to_dbu $gate_lone_um]}]
     set split 0
@@ -317,6 +322,9 @@ proc split_clock_nets {nets radius_um buffer {lone_um ""} {gate_lone_um ""}} {
                 set gx [expr {$gx + [lindex $member 1]}]
                 set gy [expr {$gy + [lindex $member 2]}]
                 if {[is_gate_pin [lindex $member 0]]} { set reach [expr {min($reach, $gate_lone_reach)}] }
+            }
+            if {$slow_lone_reach > 0 && [dict exists $slow_nets $name]} {
+                set reach [expr {min($reach, $slow_lone_reach)}]
             }
             set gx [expr {$gx / [llength $members]}]
             set gy [expr {$gy / [llength $members]}]

@@ -134,7 +134,9 @@ if {$step eq "clock"} {
     exit
 }
 
-# A third round only splits the clock nets that are still slow, since
+# The slew round runs twice: after the clock rounds, and after the gate
+# round for what the rounds before it left slow. A third round only splits
+# the clock nets that are still slow, since
 # the moves of a balance round can hang a register on a long net that no
 # later round measured (run 10 ended with 47 clock pins over 60 ps at TT).
 # Nets that reach far from their driver are split too, whatever their
@@ -143,9 +145,10 @@ if {$step eq "slew"} {
     set slow_nets [slow_clock_nets $grt_clock_slew]
     set far_nets [far_clock_nets $grt_clock_far_distance $grt_clock_gate_far_distance]
     puts "clock slew: [dict size $slow_nets] nets over $grt_clock_slew ps, [dict size $far_nets] with a register sink over $grt_clock_far_distance um or a gate over $grt_clock_gate_far_distance um from the driver"
-    set slow_nets [dict merge $slow_nets $far_nets]
+    set split_nets [dict merge $slow_nets $far_nets]
     estimate_parasitics -placement
-    split_clock_nets $slow_nets $grt_clock_group_radius $grt_clock_split_buffer $grt_clock_far_distance $grt_clock_gate_far_distance
+    split_clock_nets $split_nets $grt_clock_group_radius $grt_clock_split_buffer $grt_clock_far_distance \
+        $grt_clock_gate_far_distance $slow_nets $grt_clock_slow_lone_distance
     lift_split_buffers
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] kit.tcl]
 
 # Setup is repaired here at the slow corner alone. Hold is reported by the
 # mode sessions and repaired after the clock tree.
+set threads $place_threads
 load_stage $build_dir/3_pdn.odb constraints/barrow_cp_flow.sdc slow
 
 # ----------------------------------------------------------------------------

@@ -101,3 +101,9 @@ set place_cap_margin    20
 set place_max_fanout    24
 set place_setup_target  -59
 set place_image_width   640
+# The placement stage runs on one thread. At eight, one of six sessions on
+# one floorplan (run 16, build B) wrote a database whose bytes differed from
+# the other five in three record numbers, with the same DEF; two sessions at
+# one thread gave one database, in 15 minutes against 19 at eight (Run
+# Record, section 2.15.3).
+set place_threads       1

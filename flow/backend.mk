@@ -5,6 +5,8 @@
 #   cts grt route final    stages, each one checkpoint in FLOW_BUILD
 #   eco                    timing ECO on the final database
 #   views                  LEF, Liberty per corner, netlist, SPEF and SDC
+#   checksums              SHA-256 of every stage database
+#   content_checksums      the same of each database's DEF and guides
 # A stage is redone when the content of its inputs changes (flow/stamp.py).
 
 KLAYOUT        ?= klayout

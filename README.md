@@ -32,7 +32,18 @@ and the last global route left three ungated `argw_in` registers at 59.6 ps with
 +8.3 ps at FF. Build A had not left detailed routing when this was written, so run 15 has no sign-off run and
 release 1.0.1 is not made.
 
-**Signed off (release 1.0), for run 13's build.****Signed off (release 1.0), for run 13's build.** Run 13 (Run Record, section 2.12) is the frozen RTL built from an empty build
+Run 16 (Run Record, section 2.15) built the same RTL twice more, with a buffer at every macro clock pin and the clock
+gates' pins measured and split by the slew rounds at global route. On its final stage every clock gate's and
+macro's clock pin meets 60 ps at TT (worst 43.9 and 26.1 ps, where run 13 read 106.5 and 97.2 ps), but fourteen
+argument-bank registers on one leaf net read 99.9 ps, so `make check_clock_slew` fails and the sign-off's clock slew
+item would too. The final stage reached the ECO at setup -27.9 ps at SS and hold -8.6 ps at FF, and the ECO's
+reroute of three new cells stopped once more with DRT-1231 on a cell it had not been handed. The two builds have the
+same content at every stage through the last global route (`make content_checksums`), but their database bytes part
+at placement. Run 16 has no sign-off run, and release 1.0.1 is not made. Commit 948c9a6 adds a second slew round,
+which took run 16's clock pins over 60 ps at SS from 27 to 17 at global route, and pins placement to one thread;
+neither has had a full run.
+
+**Signed off (release 1.0), for run 13's build.** Run 13 (Run Record, section 2.12) is the frozen RTL built from an empty build
 folder by one `make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1`, ECO included. The sign-off command gives SIGNOFF PASS:
 29 checks passed, and `frozen`, `antenna` (the kit has no antenna rules), `rebuilt`, `levels` and `record` have
 nothing to judge. `signoff/pending` is empty, and all seven own scripts of that time pass on the ECO's netlist and
@@ -78,7 +89,10 @@ records and documents to it.
     from every new cell, on a net that kept its wire. Legalization moved no cell, pin access gave the same access
     points as the route stage, and every net had guides, so the cause is not found. An ECO that needs new cells
     therefore does not finish; run 13's ECO needed none.
-  - `make check_clock_slew` (every clock sink at TT) fails on run 13's ECO stage with four pins over 60 ps:
+  - `make check_clock_slew` (every clock sink at TT) fails on run 16's final stage with fourteen
+    argument-bank registers at up to 99.9 ps, one leaf net 33 um from its BUFx12 (Run Record, section 2.15.1); its
+    clock gates read at most 43.9 ps and its macros 26.1 ps, since the tree stage buffers every macro clock pin and
+    the slew rounds split the gates' nets. It fails on run 13's ECO stage with four pins over 60 ps:
     `u_fetch.u_gate_write.u_icg/CLK` 106.5 ps (its leaf buffer is about 40 um away), `u_ring_q5.u_sram/clk`
     97.2 ps, and the two argument banks' clock pins at 66.2 and 62.9 ps, each macro driven directly by an ICGx4
     whose output reads 76 to 85 ps. Registers reach 55.4 ps and the lockup latches 11.8 ps. The sign-off's slew
@@ -102,8 +116,18 @@ but not shown.
 The tools repeated exactly wherever they were run twice on one input database: the first global-route session at
 twelve threads and twice at one thread, and the tree stage at one and six threads. Every stage also runs without
 address-space randomization (`setarch --addr-no-randomize`), so that any order that a tool takes from memory
-addresses repeats too. Nothing here shows that OpenROAD varies with the thread count, but that was tried only for
-those two stages.
+addresses repeats too.
+
+Run 16 (Run Record, section 2.15.3) shows a weakness of the tool at eight threads. Build B's placement database
+differs from build A's in 43 bytes, three record numbers of one small OpenROAD table in another order, with the
+same DEF; five other placement sessions at eight threads on the same power-grid database (builds A and B of run 15,
+build A of run 16, two trials) gave build A's bytes. Two sessions at one thread gave one database, whose DEF equals
+the eight-thread one, in 15 minutes against 19, so placement now runs at one thread (commit 948c9a6, not yet in a
+full run). In run 15 the repair session at global route varied the same way, and whether it repeats at one thread
+is not measured. `make content_checksums` writes each stage database as DEF in database order and as its
+global-route guides, and sums those: run 16's two builds give the same sums at every stage through the last global
+route, though their bytes differ from placement on. So two builds of one commit have been shown to reach the last
+global route with the same design, but not yet with the same database files, which the release asks for.
 
 ## RTL freeze
 
@@ -167,6 +191,7 @@ pole, and most of it is the resizer inside timing-driven global placement, which
 | `make scan check_chains shift_sim` | Scan stitching, chain check, shift simulation on the stitched netlist |
 | `make cts grt route final eco` | Clock tree, routing, final database and GDS, timing ECO |
 | `make checksums` | SHA-256 of every stage database in `build/flow/checksums.txt`, for comparing two builds |
+| `make content_checksums` | SHA-256 of every stage database's DEF and global-route guides in `build/flow/content_checksums.txt` |
 | `make views` | Hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
 | `make handoff` | The hand-off set of the judged stage in `build/flow/handoff/`, with its manifest; `make handoff_cases` for the chain-order writer's bad inputs |
 | `make signoff` | Everything to the hand-off, the whole sign-off and the own scripts (`SIGNOFF_STAGE=9_final` judges the final stage without the ECO) |

@@ -105,5 +105,8 @@ The shift pass of the ECO found hold at -8.6 ps at FF that no swap fixed, insert
 (the new cells', their 69 neighbours' and the changed ones) off their wires. The router redid the whole die again
 (first iteration about 13 minutes at twelve threads, 1,154 violations at 90% of the second) and stopped after
 38.5 minutes with DRT-1231 on ``u_dispatch.g_buffer[3].beat1_q[108]_reg``, a cell it had not been handed; the stage
-logged the retry with that cell's five nets (a leaf clock net among them) and routed again. That second attempt was
-running when this record was written.
+logged the retry with that cell's five nets (a leaf clock net among them) and routed again. The second attempt
+redid the whole die too and stopped after 42.3 minutes with DRT-1231 on ``g_lane[0].u_lane.desc_record_q[110]_reg``,
+another cell away from the new ones. The third and last attempt was stopped by hand, since build A could no longer
+pass the sign-off (section 2.15.1), to give the machine to run 17. Retrying with the named cells' nets does not
+converge here: each attempt costs a whole-die route and names another cell. The cause is still not found.

@@ -32,6 +32,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 14    clean rebuild of 1.0        global rt.   -60.6       -1,192        -56.7       GRT-0116  -      10,690
 15    repeatable flow, 2 builds   global rt.   +0.6        0             +8.3        0         -      10,643
 16    clock sinks, 2 builds       final        -27.9       -134.4        -8.6        0         0      10,722
+17    pinned placement, 2 builds  global rt.   -           -             -           -         -      -
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -61,7 +62,9 @@ overflow (GRT-0116), and its row gives the repair session at global route. Run 1
 empty build folders with the scan stage's removal order fixed, port gates fed locally in the tree stage and judged
 rounds at global route; its row gives the last global route, which both builds reached with the same content.
 Run 16 is the same RTL built twice from empty build folders with a buffer at every macro clock pin and the clock
-gates' pins in the slew rounds; its row gives the final stage, before the ECO.
+gates' pins in the slew rounds; its row gives the final stage, before the ECO. Run 17 is the same RTL built twice
+to global route with placement at one thread and a second slew round; its row is empty where the repair session
+had not ended when the table was written.
 
 2. Records
 ==========
@@ -81,3 +84,4 @@ gates' pins in the slew rounds; its row gives the final stage, before the ECO.
 .. include:: run14_rebuild_v1_0.rst
 .. include:: run15_repeatable_flow.rst
 .. include:: run16_clock_sinks.rst
+.. include:: run17_pinned_placement.rst

@@ -40,8 +40,10 @@ item would too. The final stage reached the ECO at setup -27.9 ps at SS and hold
 reroute of three new cells stopped once more with DRT-1231 on a cell it had not been handed. The two builds have the
 same content at every stage through the last global route (`make content_checksums`), but their database bytes part
 at placement. Run 16 has no sign-off run, and release 1.0.1 is not made. Commit 948c9a6 adds a second slew round,
-which took run 16's clock pins over 60 ps at SS from 27 to 17 at global route, and pins placement to one thread;
-neither has had a full run.
+which took run 16's clock pins over 60 ps at SS from 27 to 17 at global route, and pins placement to one thread.
+Run 17 (Run Record, section 2.16) built that flow twice to global route: the two builds gave byte-identical databases through the second slew round. Their repair sessions were still running when this was written. The second slew round there
+left 45 clock pins over where it found 26, and the round judge undid it, so the argument-bank miss is not known to
+be cured.
 
 **Signed off (release 1.0), for run 13's build.** Run 13 (Run Record, section 2.12) is the frozen RTL built from an empty build
 folder by one `make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1`, ECO included. The sign-off command gives SIGNOFF PASS:

@@ -22,7 +22,7 @@ compare two builds and to try the new rounds.
    scan_chains.txt  39f79a32   both          7_grt_slew2.odb    6ab1220d   both
    5_scan.odb       5119732b   both
 
-The repair session and the mode sessions after it were running in both builds when this record was written.
+From the repair session on the bytes differ (7_grt_func 8ebec9ec / 05f2f91d, last global route 52cdab7f / b343683a), as in run 15, while ``make content_checksums`` gives the same sums in both builds at every stage through the last global route. The repair session at twelve threads is the step that varies; it is not pinned. Last global route: setup WNS -3.9 ps at SS, hold WNS +5.8 ps at FF.
 
 Both placement sessions ran at one thread and gave the bytes that build A of runs 15 and 16 gave at eight threads
 (``a104193b``), and the tree stage gave run 16's tree database (``8fe68129``). The two trial sessions at one thread

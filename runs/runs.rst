@@ -32,7 +32,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 14    clean rebuild of 1.0        global rt.   -60.6       -1,192        -56.7       GRT-0116  -      10,690
 15    repeatable flow, 2 builds   global rt.   +0.6        0             +8.3        0         -      10,643
 16    clock sinks, 2 builds       final        -27.9       -134.4        -8.6        0         0      10,722
-17    pinned placement, 2 builds  global rt.   -           -             -           -         -      -
+17    pinned placement, 2 builds  global rt.   -3.9        -10.1         +5.8        -         -      -
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of

@@ -41,7 +41,7 @@ reroute of three new cells stopped once more with DRT-1231 on a cell it had not 
 same content at every stage through the last global route (`make content_checksums`), but their database bytes part
 at placement. Run 16 has no sign-off run, and release 1.0.1 is not made. Commit 948c9a6 adds a second slew round,
 which took run 16's clock pins over 60 ps at SS from 27 to 17 at global route, and pins placement to one thread.
-Run 17 (Run Record, section 2.16) built that flow twice to global route: the two builds gave byte-identical databases through the second slew round. Their repair sessions were still running when this was written. The second slew round there
+Run 17 (Run Record, section 2.16) built that flow twice to global route: the two builds gave byte-identical databases through the second slew round. From the repair session on their bytes differ, with the same content (make content_checksums) through the last global route. The second slew round there
 left 45 clock pins over where it found 26, and the round judge undid it, so the argument-bank miss is not known to
 be cured.
 

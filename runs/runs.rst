@@ -63,8 +63,7 @@ empty build folders with the scan stage's removal order fixed, port gates fed lo
 rounds at global route; its row gives the last global route, which both builds reached with the same content.
 Run 16 is the same RTL built twice from empty build folders with a buffer at every macro clock pin and the clock
 gates' pins in the slew rounds; its row gives the final stage, before the ECO. Run 17 is the same RTL built twice
-to global route with placement at one thread and a second slew round; its row is empty where the repair session
-had not ended when the table was written.
+to global route with placement at one thread and a second slew round; its row gives the last global route.
 
 2. Records
 ==========

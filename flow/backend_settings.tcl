@@ -106,6 +106,11 @@ set grt_test_hold_margin   20
 set grt_port_hold_margin   30
 set grt_slew_margin        30
 set grt_cap_margin         20
+# The repair sessions at global route run on one thread. At twelve, the
+# two builds of run 17 wrote repair databases whose bytes differed with the
+# same DEF and guides (Run Record, section 2.16.1); every session before
+# them, with the same full route at twelve threads, repeated byte for byte.
+set grt_repair_threads     1
 
 # ----------------------------------------------------------------------------
 # Detailed route

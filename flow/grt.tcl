@@ -182,6 +182,9 @@ report_to grt_pre_repair.txt {
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 # The margins cover what detailed routing takes (settings, Global route).
+# The session runs on the repair thread count from here (settings, Global
+# route), the full route above at the flow's.
+set_thread_count $grt_repair_threads
 reroute_changes {
     repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 }

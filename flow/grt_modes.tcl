@@ -15,6 +15,8 @@ set mode   $::env(FLOW_GRT_MODE)
 set input  $::env(FLOW_GRT_INPUT)
 set output $::env(FLOW_GRT_OUTPUT)
 load_stage $build_dir/$input.odb
+# Repair sessions run on the repair thread count (settings, Global route).
+set_thread_count $grt_repair_threads
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $grt_adjustments {

@@ -243,4 +243,4 @@ if {$misses ne ""} {
 }
 set total [tcl::mathop::+ {*}[dict values $count]]
 puts [format "CHECK_CLOCK_SLEW PASS (%d clock pins at most %.0f ps at TT, worst %.1f ps)" \
-    $total $slew_limit [tcl::mathop::max {*}[lmap value [dict values $worst] { expr {$value eq "" ? 0 : $value} }]]]
+    $total $slew_limit [tcl::mathfunc::max {*}[lmap value [dict values $worst] { expr {$value eq "" ? 0 : $value} }]]]

@@ -492,9 +492,13 @@ bumps, is the one given here.
 8. Status
 =========
 
-The block is signed off: release 1.0 is run 13 of the Barrow-CP Run Record (section 2.12), whose sign-off of the ECO
-stage gives SIGNOFF PASS with an empty ``signoff/pending``. The README gives each target of the specification with
-its measured figure. In run 13 setup and hold are met at every port in every mode at SS, TT and FF, every port
-register lies within 54.5 ps of its clock's mean in every mode and corner (limit 58.8 ps), and register clock pins
-see at most 55.4 ps of slew at TT, so the port budgets of section 2.3 hold as written. ``scan_out`` is held at
+The block is signed off: release 1.0.1 is run 18, build A, of the Barrow-CP Run Record (section 2.17), a clean
+rebuild of the frozen RTL from an empty build folder, whose sign-off of the ECO stage gives SIGNOFF PASS with an empty
+``signoff/pending``; release 1.0 was run 13 (section 2.12), which its own commit did not rebuild. The README gives
+each target of the specification with its measured figure. In run 18 setup and hold are met at every port in every
+mode at SS, TT and FF (worst setup slack +5.3 ps, worst hold slack +2.7 ps), every port register lies within
+58.8 ps of its clock's mean in every mode and corner, and every clock sink pin sees at most 59.0 ps of slew at TT
+(registers; clock gates 28.7 ps, macros 26.5 ps), so the port budgets of section 2.3 hold as written. The figures of
+sections 4 to 7 that name run 13 were measured on release 1.0's layout and were not measured again on run 18's;
+run 18's workload power at TT is 54.0 mW (sign-off ``power``), against 53.9 mW in run 13. ``scan_out`` is held at
 0 by ``scan_mode`` outside shift and capture (section 5).

@@ -33,6 +33,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 15    repeatable flow, 2 builds   global rt.   +0.6        0             +8.3        0         -      10,643
 16    clock sinks, 2 builds       final        -27.9       -134.4        -8.6        0         0      10,722
 17    pinned placement, 2 builds  global rt.   -3.9        -10.1         +5.8        -         -      -
+18    content repeat, release     ECO          +5.3        0             +2.7        0         0      10,725
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -63,7 +64,10 @@ empty build folders with the scan stage's removal order fixed, port gates fed lo
 rounds at global route; its row gives the last global route, which both builds reached with the same content.
 Run 16 is the same RTL built twice from empty build folders with a buffer at every macro clock pin and the clock
 gates' pins in the slew rounds; its row gives the final stage, before the ECO. Run 17 is the same RTL built twice
-to global route with placement at one thread and a second slew round; its row gives the last global route.
+to global route with placement at one thread and a second slew round; its row gives the last global route. Run 18 is
+the same RTL built twice from empty build folders with the repair sessions at global route on one thread, build A
+through sign-off; its row is the sign-off run of build A's ECO stage, which gives SIGNOFF PASS, and it is the run of
+release 1.0.1.
 
 2. Records
 ==========
@@ -84,3 +88,4 @@ to global route with placement at one thread and a second slew round; its row gi
 .. include:: run15_repeatable_flow.rst
 .. include:: run16_clock_sinks.rst
 .. include:: run17_pinned_placement.rst
+.. include:: run18_content_repeat.rst

@@ -8,42 +8,32 @@ scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 13 of the Barrow-CP Run Record (final stage, whose wires the ECO keeps),
-the run of release 1.0: eight staging rings in facing pairs on the north and south edges, the two argument banks on
+The picture shows the routed design of run 18, build A, of the Barrow-CP Run Record (final stage, whose wires the
+ECO keeps), the run of release 1.0.1: eight staging rings in facing pairs on the north and south edges, the two argument banks on
 the north edge to the east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: release 1.0 does not rebuild from its commit, and release 1.0.1 is not yet made.** Run 14 (Run Record,
-section 2.13), a clean checkout of the release commit 24d10ac with an empty build folder, built by `make signoff
-FLOW_THREADS=12` on a second machine of the same kind, stopped after 2 h 38 min at the last global route with
-overflow (GRT-0116); nothing after global route was built. Its tree stage matched run 13's reports, but its first
-global route read the fetch intake registers 22 ps apart from run 13's (+58.4 against +80.3 ps off the core_clk mean
-at SS), the clock rounds at global route left that spread at +77.2 ps (limit 58.8 ps), and the repair session ended
-at setup -60.6 ps at SS and hold -56.7 ps at FF with 7,675 hold buffers (7.25% of cell area). The sign-off below
-therefore stands for run 13's build alone.
+**Status: release 1.0.1 is made from run 18, a clean rebuild of the frozen RTL.** Run 18 (Run Record, section
+2.17) built the frozen RTL of commit 2ec433d from an empty build folder in a clean clone of commit e97aff4 by one
+`make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1` (build A), with a second clean build to the last global route
+beside it (build B). Build A reached the final stage at setup -7.1 ps at SS and hold +2.7 ps at FF with no router
+violation; the ECO closed setup with ten flavor swaps (+6.3 ps) and needed no new cell and no reroute; the sign-off
+command gives SIGNOFF PASS on its ECO stage (29 checks passed, 5 with nothing to judge) with `signoff/pending` empty. Every clock sink pin meets 60 ps at TT
+(registers 59.0 ps, clock gates 28.7 ps, macros 26.5 ps, lockup latches 11.8 ps). The two builds have the same
+content at every stage through the last global route (`make content_checksums`), but not the same database bytes:
+the tool's placement wrote other bytes in one of seven sessions at one thread, and its repair session at global route
+writes other bytes in every session, at one thread as at twelve (Repeatability). What is still open is listed under
+Release.
 
-Run 15 (Run Record, section 2.14) is the flow made repeatable, built twice from empty build folders. The scan stage now removes the tie cells
-that scan frees in order of net name (their order had followed memory addresses), the tree stage feeds every port
-gate from a buffer beside it, and each clock round at global route is judged on the next global route and undone
-when it leaves more port registers or clock pins over their limits. The two builds gave byte-identical databases
-through the gate round at global route, and for the repair session and the last global route the same DEF, object
-order, guides and logs, though those files' bytes differ. The first global route after the tree had no port
-register over the limit (worst 48.7 ps, where run 13 read 80.3 ps), but 208 register clock pins over 60 ps at SS,
-and the last global route left three ungated `argw_in` registers at 59.6 ps with setup +0.6 ps at SS and hold
-+8.3 ps at FF. Build A had not left detailed routing when this was written, so run 15 has no sign-off run and
-release 1.0.1 is not made.
-
-Run 16 (Run Record, section 2.15) built the same RTL twice more, with a buffer at every macro clock pin and the clock
-gates' pins measured and split by the slew rounds at global route. On its final stage every clock gate's and
-macro's clock pin meets 60 ps at TT (worst 43.9 and 26.1 ps, where run 13 read 106.5 and 97.2 ps), but fourteen
-argument-bank registers on one leaf net read 99.9 ps, so `make check_clock_slew` fails and the sign-off's clock slew
-item would too. The final stage reached the ECO at setup -27.9 ps at SS and hold -8.6 ps at FF, and the ECO's
-reroute of three new cells stopped once more with DRT-1231 on a cell it had not been handed. The two builds have the
-same content at every stage through the last global route (`make content_checksums`), but their database bytes part
-at placement. Run 16 has no sign-off run, and release 1.0.1 is not made. Commit 948c9a6 adds a second slew round,
-which took run 16's clock pins over 60 ps at SS from 27 to 17 at global route, and pins placement to one thread.
-Run 17 (Run Record, section 2.16) built that flow twice to global route: the two builds gave byte-identical databases through the second slew round. From the repair session on their bytes differ, with the same content (make content_checksums) through the last global route. The second slew round there
-left 45 clock pins over where it found 26, and the round judge undid it, so the argument-bank miss is not known to
-be cured.
+Run 14 (Run Record, section 2.13), a clean checkout of the release 1.0 commit 24d10ac with an empty build folder,
+built by `make signoff FLOW_THREADS=12` on a second machine of the same kind, stopped after 2 h 38 min at the last
+global route with overflow (GRT-0116): its first global route read the fetch intake registers 22 ps apart from run
+13's (+58.4 against +80.3 ps off the core_clk mean at SS), the clock rounds at global route left that spread at
++77.2 ps (limit 58.8 ps), and the repair session ended at setup -60.6 ps at SS and hold -56.7 ps at FF with 7,675
+hold buffers. Release 1.0's sign-off therefore stands for run 13's build alone. Runs 15 to 17 (Run Record, sections
+2.14 to 2.16) made the flow repeatable up to the tool's own variation: the scan stage removes freed tie cells in
+order of net name, the tree stage feeds every port gate from a buffer beside it and buffers every macro clock pin,
+each clock round at global route is judged on the next global route and undone when it leaves more port registers
+or clock pins over their limits, and placement runs on one thread.
 
 **Signed off (release 1.0), for run 13's build.** Run 13 (Run Record, section 2.12) is the frozen RTL built from an empty build
 folder by one `make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1`, ECO included. The sign-off command gives SIGNOFF PASS:
@@ -68,6 +58,38 @@ The next table compares runs 11 to 13 by class, each from its sign-off run of th
 | Verdict | SIGNOFF OPEN (clocks) | SIGNOFF OPEN (slack, routing) | SIGNOFF PASS |
 
 ## Release
+
+**Release 1.0.1** is tagged `v1.0.1`. Its run is run 18, build A (Run Record, section 2.17): the frozen RTL of
+commit 2ec433d built from an empty build folder in a clean clone of commit e97aff4 by one `make signoff
+FLOW_THREADS=12 SIGNOFF_RECORD=1` in 4 h 30 min, beside a second build of the same commit to global route. The
+release commit adds to e97aff4 the run's records and documents and the fix of `check_clock_slew`'s pass line
+(commit 3d6cd33), which changes no stage's input.
+
+- Signed off: every check of the sign-off command (SIGNOFF PASS, 29 passed, 5 with nothing to judge), with an empty
+  pending list, on the ECO stage, which is the stage handed off. `signoff run --release`, which applies the release
+  bars, was run on the same build after the run (its result is in the Run Record, section 2.17.5).
+- Own scripts: all eight of `make signoff`'s own items pass on the ECO stage, `check_clock_slew` after its fix
+  (every clock sink pin at most 59.0 ps at TT; Run Record, section 2.17.4). `make test_power` on the same ECO stage passes too: static drop in shift,
+  capture and a BIST run at most 1.70% (VSS, BIST with its six active macros at 3 mW each; limit 3%).
+- Handed off: `make handoff` wrote the GDS, the scan-inserted netlist, the chain order, the SDC of all five modes,
+  the LEF, Liberty at SS, TT and FF and the SPEF into `build/flow/handoff/` with its manifest, from stage 10_eco,
+  source commit e97aff4, work tree clean (GDS 147,611,508 bytes, netlist 9,667,069, SPEF 155,894,303). None of
+  these is committed.
+- Rebuilt: a second build of the same commit from an empty build folder (build B) gives the same DEF and
+  global-route guides at every stage through the last global route. The database bytes differ, from placement on,
+  which the release asks to match; this is the tool's (Repeatability).
+- Left open, none of them a sign-off item:
+  - The ECO's reroute of new cells still stops on DRT-1231 (run 16: twice, 38.5 and 42.3 minutes into whole-die
+    routes, each time on a cell that it had not been handed). Run 18's ECO needed no new cell, so this was not
+    exercised; an ECO that needs new cells does not finish.
+  - The worst register clock pin meets 60 ps at TT by 1.0 ps (`u_dispatch.g_buffer[0].beat1_q[122]_reg/CLK`,
+    59.0 ps); it read 79.6 ps at SS on the last global route, where 26 register clock pins were over 60 ps. The
+    second slew round is undone in runs 17 and 18 and does not converge.
+  - Before the repair session at global route, setup reads -108.7 ps at SS: the tree's leaf buffers of the core_clk
+    register tree stand up to 104 um from their registers in the channel between the argument banks, and the slew
+    round that moves them shifts their registers' arrivals (Run Record, section 2.17.2). The repair session
+    recovers it, with 8,098 hold buffers (7.62% of cell area, limit 8%).
+  - The sign-off's mutants check still lists one survivor, which `make idle_gates_cases` catches.
 
 **Release 1.0** is tagged `v1.0`. It does not yet rebuild: a clean checkout of its commit with an empty build
 folder (run 14, Run Record, section 2.13) stopped at the last global route with overflow (GRT-0116), after setup
@@ -120,16 +142,25 @@ twelve threads and twice at one thread, and the tree stage at one and six thread
 address-space randomization (`setarch --addr-no-randomize`), so that any order that a tool takes from memory
 addresses repeats too.
 
-Run 16 (Run Record, section 2.15.3) shows a weakness of the tool at eight threads. Build B's placement database
-differs from build A's in 43 bytes, three record numbers of one small OpenROAD table in another order, with the
-same DEF; five other placement sessions at eight threads on the same power-grid database (builds A and B of run 15,
-build A of run 16, two trials) gave build A's bytes. Two sessions at one thread gave one database, whose DEF equals
-the eight-thread one, in 15 minutes against 19, so placement now runs at one thread (commit 948c9a6, not yet in a
-full run). In run 15 the repair session at global route varied the same way, and whether it repeats at one thread
-is not measured. `make content_checksums` writes each stage database as DEF in database order and as its
-global-route guides, and sums those: run 16's two builds give the same sums at every stage through the last global
-route, though their bytes differ from placement on. So two builds of one commit have been shown to reach the last
-global route with the same design, but not yet with the same database files, which the release asks for.
+Two weaknesses of the tool keep two builds from matching byte for byte, each with the same DEF:
+
+- Placement. Run 16's build B wrote a placement database that differs from build A's in 43 bytes (three record
+  numbers of one small OpenROAD table in another order) at eight threads, so placement runs on one thread since
+  commit 948c9a6. At one thread it still varies: of the seven one-thread placement sessions run from clean clones
+  on one power-grid database (runs 17 and 18, three trials of run 18), run 18's build A wrote other bytes
+  (51 bytes apart from the other six, which agree), and the two trials of run 16, run from a copy of the scripts
+  in another folder, wrote a third set, all with one DEF. A session with 700 more bytes of environment gave the common bytes, so the
+  environment's size is not the cause; what is was not found (Run Record, section 2.17.1).
+- The repair session at global route. It writes other bytes in every session: on one gate-round database, three
+  sessions at one thread and one at twelve wrote four different databases (two of them 24 bytes apart in size) with
+  the same DEF and global-route guides. One thread, which the repair sessions have used since commit e97aff4, does
+  not make them repeat; the sessions run only the tool's repair, placement and route commands.
+
+`make content_checksums` writes each stage database as DEF in database order and as its global-route guides, and
+sums those. The two builds of run 16 and of run 18 give the same sums at every stage through the last global route,
+and run 17's two builds were byte-identical through the second slew round. So two builds of one commit reach the
+last global route with the same design and the same figures, but not with the same database files, which the
+release asks for; that item stays open on the tool.
 
 ## RTL freeze
 
@@ -140,39 +171,40 @@ test) in its commit. CI measures coverage on every run.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured in the release run, run 13 (frozen
-RTL, flow of commit 71a5466 from an empty build folder, ECO included), from its sign-off run of the ECO stage unless
-noted. Figures that include an SRAM arc rest on a typical-only model and are estimates.
+The table gives each target of the specification against the figure measured in the release run of 1.0.1, run 18
+build A (frozen RTL, flow of commit e97aff4 from an empty build folder, ECO included), from its sign-off run of the
+ECO stage, except where the Run column names run 13 (release 1.0, the same RTL and bench), whose figure was not read
+again. Figures that include an SRAM arc rest on a typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +4.1 ps at SS (`bist` +8.0 ps), +164.2 ps at TT, +247.6 ps at FF | run 13, `slack` |
+| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +5.3 ps, the sign-off's worst setup slack (`slack` 99 of 99 items met) | run 18, `slack` |
 | Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +3,694 ps at SS | run 13, `slack` |
-| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | `func` +3.3 ps at FF, +12.9 ps at TT, +20.7 ps at SS; `bist`, `tap` +7.2 ps at FF | run 13, `slack` |
-| Hold, `shift`, `capture` | >= 0 at SS and FF | +3.3 ps at FF, +12.9 ps at TT, +20.7 ps at SS | run 13, `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner | run 13, `electrical` |
-| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 55.4 ps at TT on `u_argstore.bank1_data_q[101]_reg/CLK`, 0 of 11,828 register clock pins over; every port register within 58.8 ps of its mean in every mode and corner (worst 54.5 ps, `u_reset_core.rst_q_reg` at SS) | run 13, `clocks` |
-| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_out` is held at 0 by `scan_mode` outside shift and capture | run 13, `sdc`, `constrained` |
+| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | +2.7 ps, the sign-off's worst hold slack (at FF); +31.1 ps at SS on the final stage | run 18, `slack` |
+| Hold, `shift`, `capture` | >= 0 at SS and FF | met; the sign-off's worst hold slack over all modes is +2.7 ps | run 18, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (31 of 31 items) | run 18, `electrical` |
+| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 59.0 ps at TT on `u_dispatch.g_buffer[0].beat1_q[122]_reg/CLK`, 0 of 11,826 register clock pins over; clock gates 28.7 ps, macros 26.5 ps, lockup latches 11.8 ps (`check_clock_slew`); every port register within 58.8 ps of its mean (`clocks` 55 of 55 items) | run 18, `clocks`, `check_clock_slew` |
+| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_out` is held at 0 by `scan_mode` outside shift and capture | run 18, `sdc`, `constrained` |
 | Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload` |
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
-| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan | run 13, `check_outline` |
-| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 13, `check_outline` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (938.8 mm of wire, 870,767 vias), no router violation | run 13, `routing` |
-| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 13, `check_chains_routed` |
-| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 13, `shift_sim_final` |
-| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 13, `gatesim` |
+| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan | run 18, `check_outline` |
+| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 18, `check_outline` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (946.4 mm of wire), no router violation | run 18, `routing` |
+| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 18, `check_chains_routed` |
+| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 18, `shift_sim_final` |
+| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 18, `gatesim` |
 | Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist; a single faulty macro shows its own fail bit only | bench `test=bist`, `test=bist_fault`, `gatesim` |
-| Idle power | <= 15% of the workload's standard-cell power | 6.8% (1.201 mW against 17.654 mW, TT, extracted parasitics) | run 13, `idle_power` |
-| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 13, `idle_power` |
-| SLVT share | <= 35% of cells | 0% (3,022 LVT of 72,877 cells) | run 13, `check_cells` |
-| Hold buffers | < 8% of cell area | 6.93% (7,290 cells) | run 13, `check_cells` |
-| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.63% (11.4 mV) at 53.9 mW (macros at 3 mW each) | run 13, `power`, `ir` |
-| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 13, `drc` |
-| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 13, `lvs` |
-| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL (scan pins at 0); 22 of 22 crossing items | run 13, `equiv`, `rtl`, `crossings` |
+| Idle power | <= 15% of the workload's standard-cell power | 6.8% (1.204 mW against 17.756 mW, TT, extracted parasitics) | run 18, `idle_power` |
+| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 18, `idle_power` |
+| SLVT share | <= 35% of cells | 0% (3,322 LVT of 73,777 cells) | run 18, `check_cells` |
+| Hold buffers | < 8% of cell area | 7.62% (8,098 cells) | run 18, `check_cells` |
+| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.63% (11.4 mV) on VDD at 54.0 mW (macros at 3 mW each) | run 18, `power`, `ir` |
+| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 18, `drc` |
+| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 18, `lvs` |
+| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL (scan pins at 0); 22 of 22 crossing items | run 18, `equiv`, `rtl`, `crossings` |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | run 13, `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | pass (96.7%, 100%); one survivor, a lane's busy term with `line_valid_q` stuck at 1, which the sign-off bench cannot see; `make idle_gates_cases` fails on it | run 13, `mutants` |
-| Size | about 50,000 instances | 61,543 synthesized cells; 72,877 after routing | run 13 |
+| Size | about 50,000 instances | 61,543 synthesized cells; 73,777 after routing | run 18 |
 
 ## Using the repository
 

@@ -177,4 +177,9 @@ the gate-level BIST run on the ECO netlist) passes:
 e97aff4, work tree clean: GDS 147,611,508 bytes, netlist 9,667,069, chain order 1,089,224, LEF 138,249, Liberty
 657,852 / 657,242 / 656,495 at SS / TT / FF, SPEF 155,894,303 (one extraction for every corner), and the SDC of the
 five modes, 372,878 to 378,017. ``signoff run signoff/barrow_cp.toml --release`` on the same build, with the run's figures committed to
-``runs/signoff.csv`` (commit 3d6cd33), had not finished when this record was first written.
+``runs/signoff.csv`` (commit 3d6cd33), gave SIGNOFF PASS: 30 checks
+passed (``record`` compared 20 figures with that file), and ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` had
+nothing to judge; 38.5 min.
+
+``make ci`` on a clean clone of commit 194af9c's content (the records of this run in its work tree), with an empty
+home folder: every check passed in 28 min 35 s, beside the release run above.

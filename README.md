@@ -67,7 +67,8 @@ release commit adds to e97aff4 the run's records and documents and the fix of `c
 
 - Signed off: every check of the sign-off command (SIGNOFF PASS, 29 passed, 5 with nothing to judge), with an empty
   pending list, on the ECO stage, which is the stage handed off. `signoff run --release`, which applies the release
-  bars, was run on the same build after the run (its result is in the Run Record, section 2.17.5).
+  bars, gives SIGNOFF PASS on the same build too (30 passed; `record` compares the run's 20 figures with
+  `runs/signoff.csv`; Run Record, section 2.17.5).
 - Own scripts: all eight of `make signoff`'s own items pass on the ECO stage, `check_clock_slew` after its fix
   (every clock sink pin at most 59.0 ps at TT; Run Record, section 2.17.4). `make test_power` on the same ECO stage passes too: static drop in shift,
   capture and a BIST run at most 1.70% (VSS, BIST with its six active macros at 3 mW each; limit 3%).

@@ -456,26 +456,26 @@ module barrow_cp #(
   logic [31:0] req_wdata;
   logic        ack_level;
   logic        ack_sync;
-  logic        ack_abort;
+  logic        ack_performed;
   logic [31:0] ack_rdata;
 
   cp_regport u_regport (
-    .clk       (reg_clk),
-    .rst       (rst_reg),
-    .scan_en   (scan_en),
-    .reg_req   (reg_req),
-    .reg_we    (reg_we),
-    .reg_addr  (reg_addr[15:2]),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .req_level (req_level),
-    .req_we    (req_we),
-    .req_addr  (req_addr),
-    .req_wdata (req_wdata),
-    .ack_sync  (ack_sync),
-    .ack_abort (ack_abort),
-    .ack_rdata (ack_rdata)
+    .clk           (reg_clk),
+    .rst           (rst_reg),
+    .scan_en       (scan_en),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr[15:2]),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .req_level     (req_level),
+    .req_we        (req_we),
+    .req_addr      (req_addr),
+    .req_wdata     (req_wdata),
+    .ack_sync      (ack_sync),
+    .ack_performed (ack_performed),
+    .ack_rdata     (ack_rdata)
   );
 
   cp_sync u_req_sync (
@@ -499,7 +499,7 @@ module barrow_cp #(
     .req_addr             (req_addr),
     .req_wdata            (req_wdata),
     .ack_level            (ack_level),
-    .ack_abort            (ack_abort),
+    .ack_performed        (ack_performed),
     .ack_rdata            (ack_rdata),
     .queue_enable         (queue_enable),
     .queue_base           (queue_base),

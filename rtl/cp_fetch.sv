@@ -56,6 +56,9 @@ module cp_fetch (
   logic        fill_tag_error_q;
   logic        fetch_valid_q;
   logic        skid_valid_q;
+  logic [8:0]  skid_tag_q;
+  logic        skid_drop;
+  logic [7:0]  drop_hit;
   logic        intake_valid_q;
 
   assign fill_busy = rst
@@ -153,6 +156,13 @@ module cp_fetch (
 
   assign intake_hit = {8{intake_valid_q}} & (8'd1 << intake_tag_q[8:6]);
 
+  // Skid withdrawal
+  // A request parked behind the presented one is dropped once its queue is
+  // disabled or a BIST run holds fetch, and its slot is freed, since no fill
+  // will come for it.
+  assign skid_drop = skid_valid_q & (~queue_enable[skid_tag_q[8:6]] | bist_hold);
+  assign drop_hit  = {8{skid_drop}} & (8'd1 << skid_tag_q[8:6]);
+
   for (genvar q = 0; q < 8; q++) begin : g_queue
     logic         clk_queue;
     logic         clk_slot;
@@ -164,6 +174,7 @@ module cp_fetch (
     logic [63:0]  marked_q;
     logic [63:0]  alloc_one;
     logic [63:0]  fill_one;
+    logic [63:0]  drop_one;
     logic         ring_full;
 
     cp_clock_gate u_gate_queue (
@@ -175,7 +186,7 @@ module cp_fetch (
 
     cp_clock_gate u_gate_slot (
       .clk       (clk_fill),
-      .enable    (rst | eligible[q] | flush[q] | intake_hit[q]),
+      .enable    (rst | eligible[q] | flush[q] | intake_hit[q] | drop_hit[q]),
       .scan_en   (scan_en),
       .gated_clk (clk_slot)
     );
@@ -229,17 +240,18 @@ module cp_fetch (
     // stale and on an idle slot when it holds its fill.
     assign alloc_one = {64{grant[q]}} & (64'd1 << alloc_q[5:0]);
     assign fill_one  = {64{intake_hit[q]}} & (64'd1 << intake_tag_q[5:0]);
+    assign drop_one  = {64{drop_hit[q]}} & (64'd1 << skid_tag_q[5:0]);
 
     always_ff @(posedge clk_slot) begin
       if (rst) begin
         pending_q <= '0;
         marked_q  <= '0;
       end else if (flush[q]) begin
-        pending_q <= (pending_q & ~fill_one) | alloc_one;
-        marked_q  <= (pending_q & ~fill_one) | alloc_one;
+        pending_q <= (pending_q & ~fill_one & ~drop_one) | alloc_one;
+        marked_q  <= (pending_q & ~fill_one & ~drop_one) | alloc_one;
       end else begin
-        pending_q <= (pending_q & ~fill_one) | alloc_one;
-        marked_q  <= (marked_q ^ (pending_q & fill_one)) & ~alloc_one;
+        pending_q <= (pending_q & ~fill_one & ~drop_one) | alloc_one;
+        marked_q  <= ((marked_q ^ (pending_q & fill_one)) & ~alloc_one) & ~drop_one;
       end
     end
 
@@ -272,7 +284,6 @@ module cp_fetch (
   logic [47:5] fetch_addr_q;
   logic [8:0]  fetch_tag_q;
   logic [47:5] skid_addr_q;
-  logic [8:0]  skid_tag_q;
   logic        pop;
 
   always_comb begin
@@ -294,10 +305,10 @@ module cp_fetch (
       skid_valid_q  <= 1'b0;
     end else begin
       if (pop) begin
-        fetch_valid_q <= skid_valid_q | issue;
+        fetch_valid_q <= (skid_valid_q & ~skid_drop) | issue;
       end
       if (skid_valid_q) begin
-        skid_valid_q <= ~pop;
+        skid_valid_q <= ~pop & ~skid_drop;
       end else begin
         skid_valid_q <= issue & ~pop;
       end

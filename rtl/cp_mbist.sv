@@ -44,6 +44,7 @@ module cp_mbist #(
   logic [9:0]       bist_select_q;
   logic             done_q;
   logic [9:0]       fail_q;
+  logic [9:0]       fail_run_q;
   logic             pass_q;
   logic [2:0]       element_q;
   logic [7:0]       addr_q;
@@ -211,7 +212,7 @@ module cp_mbist #(
       ring_line_q <= 1'b0;
       ring_miss_q <= '0;
       bank_miss_q <= '0;
-      fail_q      <= '0;
+      fail_run_q  <= '0;
     end else begin
       bank_read_q <= testing & ~op_write & ~pass_q;
       ring_read_q <= testing & ~op_write & ring_in_range;
@@ -219,14 +220,24 @@ module cp_mbist #(
       ring_miss_q <= {LANES{ring_line_q}} & ring_miss;
       bank_miss_q <= {2{bank_read_q}} & bank_miss;
       if (start) begin
-        fail_q <= '0;
+        fail_run_q <= '0;
       end else begin
         for (int l = 0; l < LANES; l++) begin
-          fail_q[2*l]   <= fail_q[2*l]   | (ring_miss_q[l] & ~miss_pass_q);
-          fail_q[2*l+1] <= fail_q[2*l+1] | (ring_miss_q[l] & miss_pass_q);
+          fail_run_q[2*l]   <= fail_run_q[2*l]   | (ring_miss_q[l] & ~miss_pass_q);
+          fail_run_q[2*l+1] <= fail_run_q[2*l+1] | (ring_miss_q[l] & miss_pass_q);
         end
-        fail_q[9:8] <= fail_q[9:8] | bank_miss_q;
+        fail_run_q[9:8] <= fail_run_q[9:8] | bank_miss_q;
       end
+    end
+  end
+
+  // Reported fail bits
+  // They change only at the edge on which done rises, a whole run after it
+  // last fell, so the synchronized done in tck has fallen before they move.
+  // A start or a core reset clears done alone and leaves them as they are.
+  always_ff @(posedge clk_bist) begin
+    if (state_q == BIST_FLUSH && !pipe_busy) begin
+      fail_q <= fail_run_q;
     end
   end
 

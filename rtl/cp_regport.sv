@@ -19,15 +19,14 @@ module cp_regport (
   output logic [15:2] req_addr,
   output logic [31:0] req_wdata,
   input  logic        ack_sync,
-  input  logic        ack_abort,
+  input  logic        ack_performed,
   input  logic [31:0] ack_rdata
 );
 
   typedef enum logic [1:0] {
-    PORT_IDLE   = 2'd0,
-    PORT_WAIT   = 2'd1,
-    PORT_RETRY  = 2'd2,
-    PORT_ACKED  = 2'd3
+    PORT_IDLE     = 2'd0,
+    PORT_WAIT     = 2'd1,
+    PORT_ANSWERED = 2'd2
   } port_state_t;
 
   port_state_t state_q;
@@ -61,6 +60,10 @@ module cp_regport (
   assign take = (state_q == PORT_IDLE) & reg_req & seen_low_q & ~ack_sync;
   assign done = (state_q == PORT_WAIT) & ack_sync;
 
+  // The performed flag can fall while the synchronized acknowledge is high,
+  // when a core reset withdraws an acknowledge. It is therefore sampled into
+  // reg_ack_q alone, and an answer without it is retried once the
+  // acknowledge level has fallen.
   always_ff @(posedge clk_port) begin
     if (rst) begin
       state_q     <= PORT_IDLE;
@@ -81,24 +84,19 @@ module cp_regport (
         PORT_WAIT: begin
           if (ack_sync) begin
             req_level_q <= 1'b0;
-            if (ack_abort) begin
-              state_q   <= PORT_RETRY;
-            end else begin
-              reg_ack_q <= 1'b1;
-              state_q   <= PORT_ACKED;
-            end
-          end
-        end
-        PORT_RETRY: begin
-          if (!ack_sync) begin
-            req_level_q <= 1'b1;
-            state_q     <= PORT_WAIT;
+            reg_ack_q   <= ack_performed;
+            state_q     <= PORT_ANSWERED;
           end
         end
         default: begin
-          if (!reg_req) begin
-            reg_ack_q <= 1'b0;
-            state_q   <= PORT_IDLE;
+          if (reg_ack_q) begin
+            if (!reg_req) begin
+              reg_ack_q <= 1'b0;
+              state_q   <= PORT_IDLE;
+            end
+          end else if (!ack_sync) begin
+            req_level_q <= 1'b1;
+            state_q     <= PORT_WAIT;
           end
         end
       endcase

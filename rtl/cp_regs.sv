@@ -12,7 +12,7 @@ module cp_regs (
   input  logic [15:2]       req_addr,
   input  logic [31:0]       req_wdata,
   output logic              ack_level,
-  output logic              ack_abort,
+  output logic              ack_performed,
   output logic [31:0]       ack_rdata,
 
   output logic [7:0]        queue_enable,
@@ -45,7 +45,7 @@ module cp_regs (
   regs_state_t      state_q;
   logic             seen_low_q;
   logic             ack_q;
-  logic             abort_q;
+  logic             performed_q;
   logic             we_q;
   logic [15:2]      addr_q;
   logic [31:0]      wdata_q;
@@ -99,7 +99,9 @@ module cp_regs (
   // --------------------------------------------------------------------------
   // After a core reset no access is performed until the request level has
   // been seen low, at the last edge of the reset or later. A request found
-  // high before that is answered with the abort flag, and the port issues it
+  // high before that is answered with performed_q low, and the port issues
+  // it again. A core reset clears performed_q, so an acknowledge that the
+  // port still sees from before the reset also makes it issue the request
   // again.
   assign start  = (state_q == REGS_IDLE) & req_sync & seen_low_q;
   assign access = (state_q == REGS_ACCESS);
@@ -108,10 +110,10 @@ module cp_regs (
 
   always_ff @(posedge clk_regs) begin
     if (rst) begin
-      state_q    <= REGS_IDLE;
-      seen_low_q <= ~req_sync;
-      ack_q      <= 1'b0;
-      abort_q    <= 1'b0;
+      state_q     <= REGS_IDLE;
+      seen_low_q  <= ~req_sync;
+      ack_q       <= 1'b0;
+      performed_q <= 1'b0;
     end else begin
       if (!req_sync) begin
         seen_low_q <= 1'b1;
@@ -122,9 +124,9 @@ module cp_regs (
             if (seen_low_q) begin
               state_q <= REGS_ACCESS;
             end else begin
-              ack_q   <= 1'b1;
-              abort_q <= 1'b1;
-              state_q <= REGS_ACK;
+              ack_q       <= 1'b1;
+              performed_q <= 1'b0;
+              state_q     <= REGS_ACK;
             end
           end
         end
@@ -132,9 +134,9 @@ module cp_regs (
           state_q <= REGS_READ;
         end
         REGS_READ: begin
-          ack_q   <= 1'b1;
-          abort_q <= 1'b0;
-          state_q <= REGS_ACK;
+          ack_q       <= 1'b1;
+          performed_q <= 1'b1;
+          state_q     <= REGS_ACK;
         end
         default: begin
           if (!req_sync) begin
@@ -303,7 +305,7 @@ module cp_regs (
   end
 
   assign ack_level            = ack_q;
-  assign ack_abort            = abort_q;
+  assign ack_performed        = performed_q;
   assign ack_rdata            = rdata_q;
   assign queue_enable         = enable_q;
   assign queue_base           = base_q;

@@ -91,7 +91,10 @@ module cp_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and the run bit are updated on the falling edge of tck
+  // in Update-IR and Update-DR, as IEEE 1149.1 has it, so a tck stopped at 0
+  // after that edge still applies them.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -152,9 +155,9 @@ module cp_tap (
     end
   end
 
-  // Run bit: cleared by trst_n and in Test-Logic-Reset, set at Update-DR.
+  // Run bit
   // It feeds the core_clk synchronizer with no logic in between.
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       run_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin

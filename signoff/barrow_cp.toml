@@ -192,12 +192,17 @@ reason = "acknowledge level of the four-phase handshake into reg_clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport.req_we_q_reg", "u_regport.req_addr_q*", "u_regport.req_wdata_q*"]
-reason = "request fields are held while the request level is high, and cp_regs takes them once the synchronized level is seen"
+reason = "request fields change only when cp_regport takes a request, which waits for the acknowledge level to fall, so they hold from the rise of the request level until cp_regs has seen it fall, through a reset of either side, and cp_regs takes them once the synchronized level is seen"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.abort_q_reg", "u_regs.rdata_q*"]
-reason = "abort flag and read data are held while the acknowledge level is high, and cp_regport takes them once the synchronized level is seen"
+from   = ["u_regs.rdata_q*"]
+reason = "read data change only in an access that cp_regs performs, which needs the request level seen low since the last acknowledge and since any core reset, so they hold while cp_regport can see the acknowledge level high, and cp_regport takes them once the synchronized level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.performed_q_reg"]
+reason = "the performed flag rises only with the acknowledge level and otherwise changes only by falling at a core reset, possibly while cp_regport still sees the acknowledge; cp_regport samples it into reg_ack_q alone once the synchronized level is seen, so a sample taken as it falls resolves within a reg_clk cycle to an acknowledge or a retry"
 
 # ----------------------------------------------------------------------------
 # BIST control and status, tck and core_clk
@@ -217,7 +222,7 @@ reason = "BIST done into tck"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.fail_q*"]
-reason = "fail bits hold still once done is set, and MBIST_STATUS captures them only with the synchronized done high"
+reason = "fail bits change only at the core_clk edge on which done rises, a whole run of 3,208 core_clk cycles after done last fell at a run start or a core reset, neither of which touches them; MBIST_STATUS captures them only with the synchronized done high, which has fallen by then once tck has given two edges since done fell"
 
 # ----------------------------------------------------------------------------
 # Test inputs

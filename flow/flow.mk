@@ -58,7 +58,7 @@ place:     $(FLOW_PLACED)
 # Input stamps
 # ----------------------------------------------------------------------------
 $(FLOW_BUILD)/stamps/synth: flow_force
-	@$(FLOW_STAMP) $@ $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/abc_delay.script $(FLOW_KIT) flow/settings.tcl@Synthesis
+	@$(FLOW_STAMP) $@ $(FLOW_DESIGN)@-bench $(FLOW_RTL) flow/synth.tcl flow/abc_delay.script $(FLOW_KIT) flow/settings.tcl@Synthesis
 
 $(FLOW_BUILD)/stamps/floorplan: $(FLOW_SYNTH) flow_force
 	@$(FLOW_STAMP) $@ $(FLOW_SYNTH) flow/floorplan.tcl $(FLOW_KIT) flow/settings.tcl@Floorplan

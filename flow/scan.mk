@@ -22,7 +22,7 @@ SCAN_CASE_DIR ?= build/scan/cases
 scan: $(FLOW_SCAN)
 
 $(FLOW_BUILD)/stamps/scan: $(FLOW_PLACED) flow_force
-	@$(FLOW_STAMP) $@ $(FLOW_PLACED) flow/scan.tcl $(FLOW_KIT) flow/settings.tcl@Placement $(FLOW_DESIGN)
+	@$(FLOW_STAMP) $@ $(FLOW_PLACED) flow/scan.tcl $(FLOW_KIT) flow/settings.tcl@Placement $(FLOW_DESIGN)@-bench
 
 $(FLOW_SCAN): FLOW_THREADS = $(SCAN_THREADS)
 $(FLOW_SCAN): $(FLOW_BUILD)/stamps/scan

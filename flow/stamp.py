@@ -7,10 +7,13 @@
 make compares dates, so a stage that depends on the stamp is redone when the
 content of its inputs changes, not when a file is merely touched. An input
 written FILE@SECTION counts only the Kit section and the named section of
-the settings file, so a placement setting does not redo synthesis.
+the settings file, so a placement setting does not redo synthesis. An input
+written FILE.json@-KEY counts the JSON file without that top-level key, so a
+change to the bench list in design.json does not redo synthesis.
 """
 
 import hashlib
+import json
 import pathlib
 import re
 import sys
@@ -39,6 +42,11 @@ def digest(inputs):
         if not path.is_file():
             sys.exit(f"stamp: missing input {file_name}")
         total.update(name.encode() + b"\0")
+        if wanted.startswith("-"):
+            data = json.loads(path.read_text())
+            data.pop(wanted[1:], None)
+            total.update(json.dumps(data, sort_keys=True).encode())
+            continue
         if wanted:
             total.update(section_text(path, wanted))
             continue

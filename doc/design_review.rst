@@ -127,8 +127,8 @@ the lane count.
        high when the core left reset, so the write was performed again and restarted the queue.
      - Serious
      - After a core reset the register file performs nothing until it has seen the request level low, and
-       answers a high level with an abort flag. The port reissues an aborted access only if it has not yet
-       given ``reg_ack`` (section 9.3 of the specification).
+       answers a high level without the performed flag. The port reissues such an access only if it has not
+       yet given ``reg_ack`` (section 9.3 of the specification).
      - ``test=reset_core`` (reset during an acknowledged write and during an unacknowledged one)
    * - R12
      - A woken queue's record had no free place while the partner's record held the lane's single record

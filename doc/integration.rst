@@ -299,8 +299,8 @@ selects BYPASS. The table gives the instructions.
 Instruction       Code    DR length   Data register
 ================  ======  ==========  ============================================================================
 IDCODE            0001    32          0x1B0C0001, selected after Test-Logic-Reset
-MBIST_CTRL        1000    1           Bit 0 is the run bit. Capture-DR loads its current value, and Update-DR
-                                      sets it from the shifted bit.
+MBIST_CTRL        1000    1           Bit 0 is the run bit. Capture-DR loads its current value, and the
+                                      falling edge of ``tck`` in Update-DR sets it from the shifted bit.
 MBIST_STATUS      1001    11          Bit 0 is done, and bits 10 to 1 are the fail bits of macros 9 to 0
                                       (section 6.4). The fail bits read 0 while done is 0.
 BYPASS            1111    1           Captures 0
@@ -322,8 +322,8 @@ the gate-level runs on the final netlist.
 2. Read IDCODE with a 32-bit data scan, without an instruction scan. It must read 0x1B0C0001.
 3. Load MBIST_CTRL (shift 0, 0, 0, 1) and shift a 0 into its 1-bit register, so that the controller sees the run
    bit low and is armed.
-4. Load MBIST_CTRL again and shift a 1. ``tap_tdo`` returns the previous run bit, 0. The run bit is set at
-   Update-DR, and the run starts.
+4. Load MBIST_CTRL again and shift a 1. ``tap_tdo`` returns the previous run bit, 0. The run bit is set on the
+   falling edge of ``tck`` in Update-DR, and the run starts, even if ``tck`` then stops at 0.
 5. Wait in Run-Test/Idle for at least 100 ``tck`` cycles (4 us at 25 MHz), as section 6.3 derives.
 6. Load MBIST_STATUS (shift 1, 0, 0, 1) and shift 11 bits out with ``tap_tdi`` at 0. The first bit out is done. If
    done is 0, repeat this step.
@@ -344,7 +344,8 @@ need not do.
 ------------
 
 A run waits for every outstanding fill before it takes the macros. After a core reset none is outstanding, and the
-run then takes the ``core_clk`` cycles of the table below from the Update-DR that sets the run bit.
+run then takes the ``core_clk`` cycles of the table below from the falling edge of ``tck`` in the Update-DR that sets
+the run bit.
 
 ===============================================  ===========  =================================================
 Phase                                            Cycles       Source
@@ -358,10 +359,9 @@ Total                                            3,208        3.77 us at 850 MHz
 ===============================================  ===========  =================================================
 
 Done then passes a two-flop synchronizer into ``tck``, which takes two rising edges of ``tck``, and the next
-Capture-DR of MBIST_STATUS takes it. At the stated rates done reaches the TAP 96 ``tck`` cycles (3.84 us) after
-Update-DR in a simulation of the testbench's BIST fault case on RTL, so a wait of 100 cycles leaves margin for the
-phase between the clocks. A poll of the testbench takes 26 ``tck`` cycles, and in that case the fifth poll is the
-first to see done. At a slower ``core_clk`` the wait grows in proportion to its period. With fills outstanding the
+Capture-DR of MBIST_STATUS takes it. At the stated rates the run lasts 94.3 ``tck`` cycles, so done reaches the TAP
+about 97 ``tck`` cycles after the Update-DR, and a wait of 100 cycles leaves margin for the phase between the clocks.
+At a slower ``core_clk`` the wait grows in proportion to its period. With fills outstanding the
 drain lasts until L2 has returned them all.
 
 6.4 Status Bit Map

@@ -91,7 +91,8 @@ slot in cycle 2.
 
 A fill for a slot that a CHAIN, a disable or a re-enable has made stale is taken and dropped. A fill whose tag names
 no outstanding request is taken and dropped, and it sets the sticky fill-tag error flag (ENGINE_STATUS bit 10).
-ENGINE_STATUS bit 9 is high while any slot of any queue waits for a fill, stale slots included.
+ENGINE_STATUS bit 9 is high while any slot of any queue waits for a fill, stale slots included, and slots whose
+request L2 has not yet taken.
 
 4. Argument write
 =================
@@ -201,7 +202,7 @@ Signal                 Dir    Width  Meaning
 ``tap_tms``            in     1      Test mode select, sampled on the rising edge of ``tck``
 ``tap_tdi``            in     1      Test data in, sampled on the rising edge of ``tck``
 ``tap_tdo``            out    1      Test data out, changing on the falling edge of ``tck``
-``tap_tdo_en``         out    1      High in Shift-IR and Shift-DR
+``tap_tdo_en``         out    1      High in Shift-IR and Shift-DR, changing on the falling edge of ``tck``
 =====================  =====  =====  ==========================================================================
 
 ``tap_tdo`` is defined only while ``tap_tdo_en`` is high, and data shift least significant bit first. In mission use

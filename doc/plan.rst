@@ -70,7 +70,8 @@ Clock           Functional       Shift and capture    Domain
 ``tck``         40 ns            10 ns                TAP (``cp_tap``)
 ==============  ===============  ===================  ===========================================
 
-Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock. Crossings between the clocks are bounded by one
+Each clock may run slower than its functional period, at any ratio to the others. Setup uncertainty is 35 ps and
+hold uncertainty 8 ps on every clock. Crossings between the clocks are bounded by one
 ``core_clk`` period (1.176 ns) of datapath delay.
 
 2.2 Resets
@@ -211,9 +212,10 @@ Code    Name        True when
 
 LOOP repeats the next ``length`` lines ``count`` times. The body is read again from the staging ring, so the ring keeps
 its lines until the loop ends. A count of zero consumes the body once without effect, as a skip would. A length of 0
-or above 32 stops the queue with error code 3, and a LOOP inside a loop body stops it with error code 2. Packets of
-the body that a COND skips are counted in the body, so a COND near the end of the body may skip past the body's end
-into the packets after the loop.
+or above 32 stops the queue with error code 3, and a LOOP inside a loop body stops it with error code 2, whatever its
+length. Packets of the body that a COND skips are counted in the body, so a COND near the end of the body may skip
+past the body's end into the packets after the loop. In an iteration other than the last, the skip goes on into the
+first packets of the next iteration.
 
 4.5 CHAIN
 ---------
@@ -332,7 +334,7 @@ old stream's descriptor is sent first with its old sequence number, and the new 
 
 Each queue has a staging ring of 64 lines, one ``fakeram7_64x256`` macro. The fetch unit sends requests for
 consecutive lines of each running queue, each with the tag ``{queue[2:0], slot[5:0]}``, choosing among queues round
-robin. It keeps at most 64 lines per queue between the oldest line that the lane still needs and the newest request.
+robin. After the last line of the address space it fetches line 0. It keeps at most 64 lines per queue between the oldest line that the lane still needs and the newest request.
 Fills may return in any order, and each is written to its slot. A slot is never given a new request while its fill is
 outstanding, whether the queue chains, is disabled or is re-enabled. A fill for a slot that a CHAIN or a re-enable has
 made stale is accepted and dropped. A fill whose tag names no outstanding request is dropped and sets the sticky
@@ -391,7 +393,7 @@ robin among the requesting lanes.
 8.2 Dispatch
 ------------
 
-Each lane hands complete descriptors to its own buffer in the dispatch unit. The arbiter picks among full buffers
+Each lane hands complete descriptors to its own buffer in the dispatch unit, which holds one descriptor. The arbiter picks among full buffers
 round robin and sends the two beats of one descriptor in consecutive transfers, with ``disp_last`` on the second beat.
 ``disp_valid``, ``disp_last`` and ``disp_data`` stay unchanged while ``disp_ready`` is low. ``disp_valid`` may
 drop between the two beats of a descriptor, but no beat of another descriptor comes between them.
@@ -411,27 +413,33 @@ registers, and bits 1 to 0 are ignored.
 9.2 Register map
 ----------------
 
-The table lists the registers. Unmapped addresses read as zero and ignore writes. Every access is acknowledged. A
-sticky flag that is set in the cycle in which software clears it stays set. The register port stays in service
-during a BIST run, and queue enables written then take no effect until the next core reset.
+The table lists the registers. Unmapped addresses read as zero and ignore writes. Bits that no field names read as 0
+and ignore writes. Every access is acknowledged. A sticky flag that is set in the cycle in which software clears it
+stays set. The register port stays in service during a BIST run, and queue enables written then take no effect until
+the next core reset. Q_CTRL reads such an enable back, and Q_STATUS shows the queue RUNNING although it fetches and
+parses nothing.
 
 =================  ==================  ======  =================================================================
 Address            Name                Access  Fields
 =================  ==================  ======  =================================================================
 0x0000             ID                  RO      0x42435001
 0x0004             ENGINE_STATUS       RO      ``[7:0]`` queue active (RUNNING or WAITING), ``[8]`` BIST active,
-                                               ``[9]`` fills outstanding, ``[10]`` fill-tag error (sticky,
-                                               cleared by writing 1 to this bit)
+                                               from the cycle in which a run drops ``fill_ready`` and
+                                               ``argw_ready`` until the next core reset, ``[9]`` fills
+                                               outstanding, ``[10]`` fill-tag error (sticky, cleared by writing
+                                               1 to this bit)
 0x0008             FENCE_OVF_LO        RW1C    Overflow flags of fences 31 to 0
 0x000C             FENCE_OVF_HI        RW1C    Overflow flags of fences 63 to 32
 0x0010             DISPATCH_COUNT      RO      Descriptors whose beat 1 was sent, modulo 2^32
 0x0100 + 0x10*q    Q_BASE_LO           RW      ``[31:5]`` line address bits 31 to 5 of queue q
 0x0104 + 0x10*q    Q_BASE_HI           RW      ``[15:0]`` line address bits 47 to 32
 0x0108 + 0x10*q    Q_CTRL              RW      ``[0]`` enable
-0x010C + 0x10*q    Q_STATUS            RO      ``[2:0]`` state, ``[7:4]`` error code, ``[13:8]`` head slot,
-                                               ``[21:16]`` fence waited on
+0x010C + 0x10*q    Q_STATUS            RO      ``[2:0]`` state, ``[7:4]`` error code, ``[13:8]`` head slot, the
+                                               ring slot of the queue's next packet, ``[21:16]`` fence waited on
 0x0200 + 4*f       FENCE_COUNT         RO      Count of fence f, sign-extended to 32 bits
 =================  ==================  ======  =================================================================
+
+The error code and the fence in Q_STATUS keep their values until the queue is next enabled.
 
 9.3 Handshake across clocks
 ---------------------------
@@ -442,11 +450,15 @@ synchronizer carries back. A read takes two ``core_clk`` cycles, because the 64 
 selected in the first and the register is chosen in the second. ``cp_regport`` then samples the read data and raises ``reg_ack``. Both levels fall in the
 same order, so the read data are stable whenever they are sampled.
 
-After a core reset, ``cp_regs`` performs no access until it has seen the request level low. If it sees the level
-high first, it raises the acknowledge with an abort flag and performs nothing. ``cp_regport`` answers an abort by
-withdrawing the request and issuing it again, unless it has already given ``reg_ack`` for it. An access that was
-acknowledged before a core reset is therefore never repeated, and one that was not acknowledged is performed once the
-core leaves reset.
+The acknowledge carries a performed flag, which is set with it for an access that ``cp_regs`` has performed. After a
+core reset, ``cp_regs`` performs no access until it has seen the request level low. If it sees the level high first,
+it raises the acknowledge with the flag low and performs nothing. A core reset also clears the flag, so an
+acknowledge that ``cp_regport`` still sees from before the reset arrives without it. ``cp_regport`` samples the flag
+with the acknowledge, raises ``reg_ack`` only with the flag set, and otherwise withdraws the request and issues it
+again once the acknowledge has fallen. An access that was acknowledged before a core reset is therefore never
+repeated, and one that was not acknowledged is performed once the core leaves reset. A reset counts as before
+``reg_ack`` when the ``core_clk`` edge on which it clears the core domain, the third after ``rst_core_n`` falls, comes
+before the ``reg_clk`` edge on which ``reg_ack`` rises.
 
 10. Memory BIST and TAP
 =======================
@@ -466,9 +478,11 @@ MBIST_STATUS   1001    11        ``[0]`` done, ``[10:1]`` fail of macros 0 to 9
 BYPASS         1111    1         Zero
 =============  ======  ========  ==============================================================================
 
-Data shift out least significant bit first. ``tap_tdo`` changes on the falling edge of ``tck``, and ``tap_tdo_en`` is
-high in Shift-IR and Shift-DR. ``tap_tdo`` is 0 outside those states. Capture-IR loads 0001. MBIST_CTRL captures the current run bit and sets it at
-Update-DR. The run bit is cleared asynchronously by ``trst_n`` and synchronously in Test-Logic-Reset. It reaches
+Data shift out least significant bit first. ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tck``,
+and ``tap_tdo_en`` is high in Shift-IR and Shift-DR. ``tap_tdo`` is 0 outside those states. Capture-IR loads 0001.
+The instruction is loaded on the falling edge of ``tck`` in Update-IR. MBIST_CTRL captures the current run bit and
+sets it on the falling edge of ``tck`` in Update-DR, so a ``tck`` stopped at 0 after that edge still starts the run.
+The run bit is cleared asynchronously by ``trst_n`` and synchronously in Test-Logic-Reset. It reaches
 ``core_clk`` through a synchronizer driven straight from the run flop, with no logic between them.
 
 Macro numbers 0 to 7 are the rings of queues 0 to 7, and 8 and 9 are argument banks 0 and 1.
@@ -480,10 +494,10 @@ A run starts when the synchronized run bit rises while the controller is armed. 
 waits until no fill is outstanding, then drops ``fill_ready`` and ``argw_ready``, stops the lanes and takes the
 macros. It runs March C- at 850 MHz, ⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇑(r0), with all-zero and all-one
 words. The even rings are tested in a first pass and the odd rings in a second, because the two rings of one lane
-share a comparator after the lane select. Both argument banks run in parallel with the first pass. A fail bit is set at the first miscompare of its macro and stays set. Done rises when both passes end, and the fail
-bits are stable from then on. The controller steps one shared 8-bit address, so the first pass covers 256 rows (the
-rings take only the first 64) and the second 64, about 3,200 cycles in all. The fail bits clear when a run
-starts.
+share a comparator after the lane select. Both argument banks run in parallel with the first pass. A run gathers a miss bit for each macro, set at the first miscompare of the macro and held to the end of the run.
+The fail bits take the miss bits on the edge on which done rises, and they change at no other time. The controller steps one shared 8-bit address, so the first pass covers 256 rows (the
+rings take only the first 64) and the second 64, about 3,200 cycles in all. A run start or a core reset
+clears done and leaves the fail bits as they are, and MBIST_STATUS shows them only while done is 1.
 
 A run destroys ring and argument contents, and the engine stays stopped until a core reset. After a core reset, and
 after done, the controller is armed only once it has seen the run bit low, so a new run needs the bit cleared and set
@@ -493,6 +507,7 @@ again. A run bit left at 1 therefore never restarts BIST when the core reset tha
 -------------------
 
 Clearing the run bit during a run stops the test with done low. The engine stays stopped until a core reset.
+Clearing it after done leaves MBIST_STATUS unchanged until the next run or core reset.
 
 11. Clocking and Power
 ======================

@@ -70,12 +70,12 @@
       "+test=control",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_core",
+      "+test=reset_core,reg_core_reset",
       "+test=reset_reg",
-      "+test=reset_tap",
+      "+test=reset_tap,bist_update_edge",
       "+test=bist",
-      "+test=bist_fault +ram_fault=2",
-      "+test=regs",
+      "+test=bist_fault,bist_status_reset +ram_fault=2",
+      "+test=regs,fetch_withdraw",
       "+test=idle"
     ]
   },

@@ -548,6 +548,13 @@ class Script:
             engine.records = {}
             if words[1] == "core":
                 engine.reset_core()
+        elif words[0] == "reset_access":
+            engine.reset_core()
+        elif words[0] == "bist_status_reset":
+            engine.records = {}
+            engine.reset_core()
+        elif words[0] == "run_at_update":
+            engine.records = {}
         self.emit(f"do {text}")
 
     # Episodes
@@ -583,7 +590,9 @@ class Script:
         each queue's descriptors is seen: cut_core and cut_l2_reset by a core
         reset, cut_bist
         by a BIST run, cut_drain by a BIST run stopped before its test,
-        cut_disable by clearing one queue's enable.
+        cut_disable by clearing one queue's enable. cut_park stops one queue
+        by a disable, a disable and a re-enable at a new base, whose stream
+        is given on restart lines, or a BIST run.
         """
         engine = self.engine
         runs = engine.run_episode(self.episode)
@@ -591,8 +600,18 @@ class Script:
         for run in runs:
             for beat0, beat1 in run.descriptors:
                 self.emit(f"expect {run.queue} {hex_width(beat0, 256)} {hex_width(beat1, 144)}")
-        self.emit("expected")
         words = scenario.split()
+        if words[0] == "cut_park" and words[3] == "rebase":
+            q = int(words[1])
+            engine.write_register(q_ctrl(q), 0)
+            engine.write_register(q_base_lo(q), int(words[4], 16))
+            engine.write_register(q_base_hi(q), int(words[5], 16))
+            restart = Episode()
+            restart.enables.append(q)
+            for run in engine.run_episode(restart):
+                for beat0, beat1 in run.descriptors:
+                    self.emit(f"restart {run.queue} {hex_width(beat0, 256)} {hex_width(beat1, 144)}")
+        self.emit("expected")
         if words[0].startswith("cut"):
             engine.forget_records(record for record, _, _ in self.episode.writes + self.episode.probes)
             engine.dispatch_count = None
@@ -602,6 +621,10 @@ class Script:
                 engine.records = {}
             elif words[0] == "cut_disable":
                 engine.write_register(q_ctrl(int(words[1])), 0)
+            elif words[0] == "cut_park" and words[3] == "disable":
+                engine.write_register(q_ctrl(int(words[1])), 0)
+            elif words[0] == "cut_park" and words[3] == "bist":
+                engine.records = {}
             self.episode = None
             return runs
         if words[0] == "rebase":
@@ -633,7 +656,7 @@ class Script:
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
-DERIVED = ("expect", "status", "dcount", "expected")
+DERIVED = ("expect", "restart", "status", "dcount", "expected")
 
 
 def replay(path):

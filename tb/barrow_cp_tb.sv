@@ -331,6 +331,17 @@ module barrow_cp_tb;
   longint       gate_edge = 0;
   bit           gate_done = 1'b0;
 
+  typedef enum int {
+    PARK_OFF,
+    PARK_SEEK,
+    PARK_HOLD
+  } park_t;
+
+  park_t        park = PARK_OFF;
+  int           park_queue = 0;
+  logic [8:0]   parked_tag = '0;
+  logic [42:0]  parked_address = '0;
+
   function automatic logic [255:0] line_data(input logic [42:0] address);
     logic [255:0] data;
     if (l2_image.exists(address)) begin
@@ -432,12 +443,100 @@ module barrow_cp_tb;
         end
       end
       fetch_ready <= random_percent(knob_fetch_ready);
+
+      // Park: L2 takes every other request until one of park_queue is
+      // presented, then holds fetch_ready low
+      if (park == PARK_SEEK && fetch_valid && !fetch_ready && int'(fetch_tag[8:6]) == park_queue) begin
+        park = PARK_HOLD;
+        parked_tag = fetch_tag;
+        parked_address = fetch_addr;
+      end
+      if (park == PARK_SEEK) begin
+        fetch_ready <= !fetch_ready;
+      end else if (park == PARK_HOLD) begin
+        fetch_ready <= 1'b0;
+      end
     end
   end
 
   function automatic bit l2_quiet();
     return l2_list.size() == 0 && !fill_busy;
   endfunction
+
+  // ==========================================================================
+  // Fetch requests after a queue stops
+  // ==========================================================================
+  // Once a queue is disabled, or a BIST run starts, only the request that was
+  // presented at that moment may still be presented. After a re-enable the
+  // queue's first request must be for its Q_BASE line.
+  typedef enum int {
+    WATCH_OFF,
+    WATCH_DISABLED,
+    WATCH_REBASED,
+    WATCH_BIST
+  } watch_t;
+
+  watch_t       watch = WATCH_OFF;
+  int           watch_queue = 0;
+  logic [42:0]  watch_base = '0;
+  longint       watch_edge = 0;
+  bit           watch_rebase_seen = 1'b0;
+  bit           parked_taken = 1'b0;
+  bit           after_park_seen = 1'b0;
+
+  task automatic park_fetch(input int queue);
+    longint start;
+    park_queue = queue;
+    parked_taken = 1'b0;
+    after_park_seen = 1'b0;
+    park = PARK_SEEK;
+    start = core_cycles;
+    while (park != PARK_HOLD) begin
+      @(posedge core_clk);
+      if (core_cycles - start > 5000) begin
+        fail($sformatf("no request of queue %0d presented for L2 to hold", queue));
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    longint cycles;
+    cycles = edge_now() - watch_edge;
+    if (watch != WATCH_OFF && checks_on && !core_stage2 && fetch_valid) begin
+      if (!parked_taken && fetch_tag == parked_tag && fetch_addr == parked_address) begin
+        parked_taken = fetch_ready;
+      end else begin
+        if (!after_park_seen) begin
+          after_park_seen = 1'b1;
+          $display("  first request after the parked one: queue %0d, tag %03h, line %011h, cycle %0d",
+                   fetch_tag[8:6], fetch_tag, fetch_addr, cycles);
+        end
+        case (watch)
+          WATCH_BIST: begin
+            fail($sformatf("request tag %03h line %011h presented %0d cycles after the BIST start",
+                           fetch_tag, fetch_addr, cycles));
+          end
+          WATCH_DISABLED: begin
+            if (int'(fetch_tag[8:6]) == watch_queue) begin
+              fail($sformatf("queue %0d request tag %03h line %011h presented %0d cycles after its disable",
+                             watch_queue, fetch_tag, fetch_addr, cycles));
+            end
+          end
+          WATCH_REBASED: begin
+            if (int'(fetch_tag[8:6]) == watch_queue && !watch_rebase_seen) begin
+              if (fetch_addr != watch_base) begin
+                fail($sformatf("queue %0d request tag %03h line %011h presented %0d cycles after its re-enable, before one for Q_BASE line %011h",
+                               watch_queue, fetch_tag, fetch_addr, cycles, watch_base));
+              end
+              watch_rebase_seen = 1'b1;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
 
   // ==========================================================================
   // Argument writer
@@ -552,6 +651,7 @@ module barrow_cp_tb;
   // Dispatcher
   // ==========================================================================
   descriptor_t  expected [8][$];
+  descriptor_t  restarted [8][$];
   descriptor_t  leftover [8][$];
   int           leftover_sent [8];
   bit           leftover_due [8];
@@ -1013,6 +1113,7 @@ module barrow_cp_tb;
     bit          previous;
     argw_t       last;
     longint      start;
+    string       word;
 
     void'($sscanf(line, "%s %s", keyword, name));
     if (!hold_until_enable) begin
@@ -1308,6 +1409,88 @@ module barrow_cp_tb;
         drop_expected();
       end
 
+      // L2 holds a request of the partner queue, so that one of this queue
+      // waits behind it. The queue is then disabled, or disabled and enabled
+      // again at a new base, or a BIST run starts, and L2 takes requests
+      // again 200 cycles later.
+      "cut_park": begin
+        void'($sscanf(line, "%s %s %d %d %s %h %h", keyword, name, first, second, word, low, high));
+        push_writes(episode_writes);
+        enable_queues();
+        if (word == "bist") begin
+          if (!tck_running) begin
+            tap_start();
+          end
+          tap_set_run(1'b0, previous);
+        end
+        wait_descriptors(1'b1, first, second);
+        park_fetch(first ^ 1);
+        $display("  L2 holds queue %0d request tag %03h line %011h after %0d descriptors of queue %0d, then %s",
+                 first ^ 1, parked_tag, parked_address, received[first], first, word);
+        core_wait(40);
+
+        if (word == "bist") begin
+          bist_started = 1'b1;
+          tap_set_run(1'b1, previous);
+          watch = WATCH_BIST;
+        end else begin
+          reg_write(queue_register(first, 8), 32'h0);
+          watch_queue = first;
+          watch = WATCH_DISABLED;
+        end
+        watch_edge = edge_now();
+        if (word == "rebase") begin
+          reg_write(queue_register(first, 0), low);
+          reg_write(queue_register(first, 4), high);
+          reg_write(queue_register(first, 8), 32'h1);
+          leftover[first] = expected[first];
+          expected[first] = restarted[first];
+          restarted[first].delete();
+          watch_base = {high[15:0], low[31:5]};
+          watch_rebase_seen = 1'b0;
+          watch_edge = edge_now();
+          watch = WATCH_REBASED;
+        end
+        core_wait(200);
+        park = PARK_OFF;
+
+        if (word == "bist") begin
+          // The ports close once the parked request's fill is in
+          start = core_cycles;
+          while (fill_ready || argw_ready) begin
+            @(posedge core_clk);
+            if (core_cycles - start > 20000) begin
+              fail("fill_ready and argw_ready still high 20000 cycles after L2 took requests again");
+            end
+          end
+          if (!l2_quiet()) begin
+            fail("BIST took the ports with a fill outstanding");
+          end
+          bist_finish(bist_status);
+          drop_expected();
+        end else begin
+          if (word == "disable") begin
+            core_wait(300);
+            expected[first].delete();
+          end
+          wait_descriptors(1'b0, 0, 0);
+          if (word == "rebase" && !watch_rebase_seen) begin
+            fail($sformatf("queue %0d sent no request for its new base", first));
+          end
+          start = core_cycles;
+          while (!l2_quiet()) begin
+            @(posedge core_clk);
+            if (core_cycles - start > 20000) begin
+              fail("fills still outstanding");
+            end
+          end
+          core_wait(8);
+          reg_expect(REG_ENGINE_STATUS, 32'h0000_0200, 32'h0);
+        end
+        watch = WATCH_OFF;
+        leftover[first].delete();
+      end
+
       "reset_reg": begin
         void'($sscanf(line, "%s %s %h %h %h", keyword, name, first, low, high));
         push_writes(episode_writes);
@@ -1430,6 +1613,168 @@ module barrow_cp_tb;
     reg_release();
     while (reg_ack) begin
       @(posedge reg_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Register accesses against a core reset
+  // ==========================================================================
+  realtime reg_ack_rise = 0.0;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise = $realtime;
+  end
+
+  // One access raised 1 ns after a reg_clk edge, with rst_core_n falling
+  // offset ns after reg_req rises and held low for cycles core_clk cycles.
+  // With twice set, the core is already in reset when reg_req rises and
+  // leaves it four reg_clk cycles later, and offset counts from that rise.
+  task automatic reset_trial(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input bit twice, input real offset, input int cycles,
+                             output logic [31:0] read_data, output realtime raised, output realtime fall,
+                             output realtime ack, output realtime leave);
+    int waited;
+    if (twice) begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      rst_core_n = 1'b0;
+      while (!core_stage2) begin
+        @(posedge core_clk);
+      end
+    end
+    @(posedge reg_clk);
+    reg_drive(1'b1, write, address, data);
+    raised = $realtime;
+
+    fork
+      begin
+        if (twice) begin
+          repeat (4) @(posedge reg_clk);
+          withdraw_writes();
+          #(1.0);
+          rst_core_n = 1'b1;
+        end
+        #(offset);
+        rst_core_n = 1'b0;
+        fall = $realtime;
+        core_wait(cycles);
+        withdraw_writes();
+        #(core_period / 4.0);
+        rst_core_n = 1'b1;
+        while (!(core_stage2 && !core_stage1)) begin
+          @(posedge core_clk);
+        end
+        leave = $realtime + core_period;
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+          if (waited > 4000) begin
+            fail($sformatf("no reg_ack for the access to %04h", address));
+          end
+        end while (reg_ack !== 1'b1);
+        ack = reg_ack_rise;
+        read_data = reg_rdata;
+        reg_release();
+        while (reg_ack !== 1'b0) begin
+          @(posedge reg_clk);
+        end
+      end
+    join
+  endtask
+
+  // Accesses swept against a core reset. An access whose reg_ack rose before
+  // rst_core_n fell was performed before the reset, so a write is then
+  // cleared by it and a read returns the value held. One that the reset met
+  // first is performed once after the reset and acknowledged after it, so a
+  // write then holds and a read returns the cleared value. A reset that falls
+  // within three core_clk cycles of reg_ack may count either way.
+  task automatic reset_sweep(input bit write, input bit twice, input logic [15:0] address,
+                             input logic [31:0] value, input logic [31:0] cleared, input real first,
+                             input real step, input int trials, input int cycles);
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [31:0] result;
+    logic [31:0] want;
+    logic [31:0] other;
+    realtime     raised;
+    realtime     fall;
+    realtime     ack;
+    realtime     leave;
+    real         offset;
+    bit          reset_first;
+    bit          close;
+    bit          early_ack;
+    bit          wrong;
+    string       sweep;
+    string       verdict;
+    int          failures;
+    int          resets_first;
+    int          close_count;
+
+    sweep = write ? $sformatf("write of %04h", address) : $sformatf("read of %04h", address);
+    if (twice) begin
+      sweep = $sformatf("%s raised in reset, second reset of %0d cycles", sweep, cycles);
+    end
+    failures = 0;
+    resets_first = 0;
+    close_count = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      offset = first + step * trial;
+      data = write ? value ^ (32'(trial) << 5) : 32'h0;
+      if (!write) begin
+        // The read data register is left holding another register's value,
+        // so that a read answered from stale data shows
+        reg_write(address, value);
+        reg_read(REG_DISPATCH_COUNT, read_data);
+      end
+
+      // Ten reg_clk periods are about 8.5 core_clk periods, so an odd reg_clk
+      // edge moves the phase between the clocks by half a core_clk cycle
+      repeat (trial % 2) @(posedge reg_clk);
+      reset_trial(write, address, data, twice, offset, cycles, read_data, raised, fall, ack, leave);
+      if (write) begin
+        reg_read(address, result);
+      end else begin
+        result = read_data;
+      end
+
+      reset_first = fall < ack;
+      if (write) begin
+        want = reset_first ? data : cleared;
+        other = reset_first ? cleared : data;
+      end else begin
+        want = reset_first ? cleared : value;
+        other = reset_first ? value : cleared;
+      end
+      close = ack - fall < 3.0 * core_period && fall - ack < 3.0 * core_period;
+      early_ack = reset_first && !close && ack <= leave;
+      wrong = close ? (result !== want && result !== other) : (result !== want || early_ack);
+      resets_first += reset_first;
+      close_count += close;
+      failures += wrong;
+
+      verdict = write ? $sformatf("read back %08h, expected %08h", result, want)
+                      : $sformatf("returned %08h, expected %08h", result, want);
+      if (close) begin
+        verdict = $sformatf("%s or %08h, since the reset fell within three cycles of reg_ack", verdict, other);
+      end else if (early_ack) begin
+        verdict = {verdict, ", and reg_ack only after the core left reset"};
+      end
+      if (wrong) begin
+        verdict = {verdict, "  WRONG"};
+      end
+      if (wrong || close) begin
+        $display("  %s, trial %0d: reg_req rose at %0.2f ns, then rst_core_n fell at +%0.2f, the core left reset at +%0.2f and reg_ack rose at +%0.2f ns; %s",
+                 sweep, trial, raised, fall - raised, leave - raised, ack - raised, verdict);
+      end
+    end
+    $display("%s against a core reset: %0d trials, %0d with the reset before reg_ack, %0d within three cycles of it, %0d wrong",
+             sweep, trials, resets_first, close_count, failures);
+    if (failures > 0) begin
+      fail($sformatf("%0d of %0d trials of the %s went wrong", failures, trials, sweep));
     end
   endtask
 
@@ -1726,6 +2071,138 @@ module barrow_cp_tb;
     reg_expect(REG_ENGINE_STATUS, 32'h0000_0100, 32'h0);
   endtask
 
+  // MBIST_STATUS is polled until done, and the fail bits are checked
+  task automatic bist_finish(output logic [10:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      tap_status(status);
+      polls++;
+      if (polls > 100) begin
+        fail("BIST done never set");
+      end
+    end while (!status[0]);
+    check_fail_bits(status);
+    if (fill_ready || argw_ready) begin
+      fail("traffic resumed after BIST without a core reset");
+    end
+  endtask
+
+  // Each trial ends a run with done, then scans MBIST_STATUS while rst_core_n
+  // falls offset ns after the rising edge of tck into Select-DR-Scan, two
+  // rising edges before the capture. The scan may return the status of the
+  // run or 0, never done with other fail bits.
+  task automatic bist_status_reset(input real first, input real step, input int trials);
+    logic [63:0] data;
+    logic [10:0] status;
+    real         offset;
+    int          failures;
+
+    failures = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      offset = first + step * trial;
+      run_bist();
+      tap_instruction(IR_MBIST_STATUS, 0);
+      fork
+        begin
+          #(TCK_PERIOD + offset);
+          rst_core_n = 1'b0;
+          core_wait(RESET_CYCLES);
+          withdraw_writes();
+          #(core_period / 4.0);
+          rst_core_n = 1'b1;
+          while (!(core_stage2 && !core_stage1)) begin
+            @(posedge core_clk);
+          end
+        end
+        tap_data(11, 64'h0, data);
+      join
+      status = data[10:0];
+      if (status !== {faulty_macros, 1'b1} && status !== '0) begin
+        failures++;
+      end
+      $display("  trial %0d: rst_core_n fell %0.1f ns after the rising edge of tck into Select-DR-Scan, MBIST_STATUS %03h%s",
+               trial, offset, status,
+               (status === {faulty_macros, 1'b1} || status === '0) ? ""
+               : $sformatf("  WRONG, expected %03h or 000", {faulty_macros, 1'b1}));
+
+      tap_status(status);
+      if (status !== '0) begin
+        fail($sformatf("MBIST_STATUS reads %03h after the core reset of trial %0d", status, trial));
+      end
+    end
+    if (failures > 0) begin
+      fail($sformatf("%0d of %0d MBIST_STATUS scans across a core reset showed done with the wrong fail bits",
+                     failures, trials));
+    end
+  endtask
+
+  // A 1 is shifted into MBIST_CTRL and the TAP passes Exit1-DR into
+  // Update-DR. The run starts from the falling edge of tck in Update-DR, so
+  // the ports must close within limit core_clk cycles of that edge, whether
+  // tck stops at 0 there or runs on.
+  task automatic run_at_update(input bit stop, input int limit);
+    logic [10:0] status;
+    bit          tdo;
+    bit          enable;
+    bit          previous;
+    int          cycles;
+    string       clock;
+
+    clock = "running";
+    if (stop) begin
+      clock = "stopped at 0";
+    end
+    if (!tck_running) begin
+      tap_start();
+    end else begin
+      tap_reset_by_tms();
+    end
+    tap_set_run(1'b0, previous);
+    bist_started = 1'b1;
+
+    // Select-DR-Scan, Capture-DR, Shift-DR, the 1 with Exit1-DR, Update-DR
+    tap_instruction(IR_MBIST_CTRL, 0);
+    tap_step(1'b1, 1'b0, tdo, enable);
+    tap_step(1'b0, 1'b0, tdo, enable);
+    tap_step(1'b0, 1'b0, tdo, enable);
+    tap_step(1'b1, 1'b1, tdo, enable);
+    tap_step(1'b1, 1'b0, tdo, enable);
+    @(negedge tck);
+    if (stop) begin
+      tck_running = 1'b0;
+    end
+    tap_tms <= 1'b0;
+
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+      #(core_period / 4.0);
+    end while ((fill_ready || argw_ready) && cycles < 2000);
+    if (fill_ready || argw_ready) begin
+      fail($sformatf("fill_ready and argw_ready still high %0d core_clk cycles after the falling edge of tck in Update-DR, with tck %s",
+                     cycles, clock));
+    end else if (cycles > limit) begin
+      fail($sformatf("fill_ready and argw_ready fell %0d core_clk cycles after the falling edge of tck in Update-DR, with tck %s, limit %0d",
+                     cycles, clock, limit));
+    end else begin
+      $display("run bit set at Update-DR with tck %s: fill_ready and argw_ready low %0d core_clk cycles after the falling edge",
+               clock, cycles);
+    end
+
+    // The run goes on with tck stopped
+    if (stop) begin
+      core_wait(4000);
+      tck_running = 1'b1;
+    end
+    bist_finish(status);
+    tap_set_run(1'b0, previous);
+    if (previous !== 1'b1) begin
+      fail("MBIST_CTRL does not capture the run bit set at Update-DR");
+    end
+  endtask
+
   // BYPASS delays TDI by one bit after capturing 0; an unused code selects it
   task automatic bypass_check();
     logic [63:0] data;
@@ -1844,6 +2321,10 @@ module barrow_cp_tb;
     logic [127:0] record;
     argw_t       item;
     longint      start;
+    string       clock;
+    logic [31:0] cleared;
+    real         early;
+    real         step;
 
     void'($sscanf(line, "%s %s", keyword, name));
     case (name)
@@ -1943,6 +2424,23 @@ module barrow_cp_tb;
           end
         end
         writes_drain();
+      end
+
+      "reset_access": begin
+        void'($sscanf(line, "%s %s %s %s %h %h %h %f %f %d %d", keyword, name, word, clock, first, data, cleared,
+                      early, step, second, third));
+        reset_sweep(word == "write", clock == "twice", 16'(first), data, cleared, early, step, second, third);
+        core_reset(RESET_CYCLES);
+      end
+
+      "bist_status_reset": begin
+        void'($sscanf(line, "%s %s %f %f %d", keyword, name, early, step, second));
+        bist_status_reset(early, step, second);
+      end
+
+      "run_at_update": begin
+        void'($sscanf(line, "%s %s %s %d", keyword, name, word, second));
+        run_at_update(word == "stopped", second);
       end
 
       "bist": begin
@@ -2098,6 +2596,10 @@ module barrow_cp_tb;
           void'($sscanf(line, "%s %d %h %h", keyword, queue, beat0, beat1));
           expected[queue].push_back({beat0, beat1});
         end
+        "restart": begin
+          void'($sscanf(line, "%s %d %h %h", keyword, queue, beat0, beat1));
+          restarted[queue].push_back({beat0, beat1});
+        end
         "expected": begin
           run_episode(go_line);
         end
@@ -2137,14 +2639,21 @@ module barrow_cp_tb;
   // Main sequence
   // ==========================================================================
   initial begin
+    string names [$];
     string path;
+    int    from;
 
+    // +test=A,B runs the cases one after the other
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-    path = (test_name == "random") ? $sformatf("tests/cases/random_%0d.case", seed)
-                                   : $sformatf("tests/cases/%s.case", test_name);
-    $display("test %s, seed %0d, case %s", test_name, seed, path);
+    from = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        names.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
     read_ram_faults();
 
     // Power-up: every domain in reset for longer than four cycles of its clock.
@@ -2162,12 +2671,17 @@ module barrow_cp_tb;
     reg_checks_on = 1'b1;
     core_wait(4);
 
-    run_case(path);
+    foreach (names[index]) begin
+      path = (names[index] == "random") ? $sformatf("tests/cases/random_%0d.case", seed)
+                                        : $sformatf("tests/cases/%s.case", names[index]);
+      $display("test %s, seed %0d, case %s", names[index], seed, path);
+      run_case(path);
 
-    writes_drain();
-    core_wait(200);
-    if (expected_left() != 0) begin
-      fail("descriptors expected but never sent");
+      writes_drain();
+      core_wait(200);
+      if (expected_left() != 0) begin
+        fail("descriptors expected but never sent");
+      end
     end
     if (!failed) begin
       $display("BENCH PASS");

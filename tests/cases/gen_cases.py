@@ -763,6 +763,59 @@ def case_reset_tap(rng):
     return script
 
 
+def case_reg_core_reset():
+    script = m.Script("register accesses that meet a core reset")
+    script.comment("a write of Q_BASE_LO of queue 0, with the reset falling 4 to 80 ns after reg_req rises")
+    script.action(f"reset_access write once {m.q_base_lo(0):04x} 0aaa0000 00000000 4.0 1.5 52 5")
+    script.comment("reads of Q_BASE_LO of queue 1, which the reset clears, and of ID")
+    script.action(f"reset_access read once {m.q_base_lo(1):04x} 12345660 00000000 4.0 1.5 52 5")
+    script.action(f"reset_access read once {m.REG_ID:04x} {m.ID_VALUE:08x} {m.ID_VALUE:08x} 4.0 1.5 52 5")
+    script.comment("requests raised while the core is in reset, and a second reset after it ends")
+    script.action(f"reset_access write twice {m.q_base_lo(0):04x} 0aaa0000 00000000 0.5 1.0 31 20")
+    script.action(f"reset_access read twice {m.REG_ID:04x} {m.ID_VALUE:08x} {m.ID_VALUE:08x} 0.5 1.0 31 20")
+    script.action(f"reset_access write twice {m.q_base_lo(0):04x} 0aaa0000 00000000 0.5 1.0 31 6")
+    post_reset_checks(script)
+    return script
+
+
+# ----------------------------------------------------------------------------
+# Fetch after a queue stops
+# ----------------------------------------------------------------------------
+def case_fetch_withdraw(rng):
+    script = m.Script("fetch requests waiting behind a held request when their queue stops")
+    layout = Layout(rng, high=0x0321)
+    script.action("reset_core")
+    preload_static(script, rng, range(0, 64))
+    streams = []
+    for q in (0, 1):
+        base = layout.region(300)
+        script.program(base, finish([dispatch(rng, rng.randrange(64)) for _ in range(300)]))
+        streams.append(base)
+
+    trials = [(20, "disable"), (60, "rebase"), (150, "disable"), (4, "rebase"), (40, "bist")]
+    for after, mode in trials:
+        script.comment(f"queue 0 stopped by {mode} after {after} descriptors, with L2 holding a request of queue 1")
+        script.begin(KNOBS_STEADY)
+        for q in (0, 1):
+            script.base(q, streams[q])
+            script.enable(q)
+        scenario = f"cut_park 0 {after} {mode}"
+        if mode == "rebase":
+            moved = layout.region(24)
+            script.program(moved, finish([dispatch(rng, rng.randrange(64)) for _ in range(24)]))
+            scenario += f" {(moved & 0x7FFFFFF) << 5:08x} {(moved >> 27) & 0xFFFF:08x}"
+        script.go(scenario)
+        if mode == "bist":
+            script.action("reset_core")
+            post_reset_checks(script)
+        else:
+            script.read_status(0)
+            script.read_status(1)
+            script.read(m.REG_ENGINE_STATUS)
+            script.disable([0, 1])
+    return script
+
+
 # ----------------------------------------------------------------------------
 # Memory BIST
 # ----------------------------------------------------------------------------
@@ -825,6 +878,26 @@ def case_bist_fault():
     script.action("bist_again")
     script.action("reset_core")
     script.action("bist_idle")
+    post_reset_checks(script)
+    return script
+
+
+def case_bist_status_reset():
+    script = m.Script("MBIST_STATUS read across a core reset")
+    script.comment("rst_core_n falls -20 to 84 ns from the rising edge of tck into Select-DR-Scan")
+    script.action("bist_status_reset -20.0 8.0 14")
+    post_reset_checks(script)
+    return script
+
+
+def case_bist_update_edge():
+    script = m.Script("MBIST_CTRL run bit set at the falling edge of tck in Update-DR")
+    script.comment("tck stopped at 0 after the falling edge in Update-DR")
+    script.action("run_at_update stopped 8")
+    script.action("reset_core")
+    script.comment("tck running on")
+    script.action("run_at_update running 8")
+    script.action("reset_core")
     post_reset_checks(script)
     return script
 
@@ -1018,6 +1091,10 @@ CASES = {
     "bist_fault": case_bist_fault,
     "regs": lambda: case_regs(random.Random(8)),
     "idle": lambda: case_idle(random.Random(9)),
+    "reg_core_reset": case_reg_core_reset,
+    "bist_status_reset": case_bist_status_reset,
+    "fetch_withdraw": lambda: case_fetch_withdraw(random.Random(10)),
+    "bist_update_edge": case_bist_update_edge,
 }
 
 

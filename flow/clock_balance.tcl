@@ -152,7 +152,16 @@ proc balance_port_gates {offsets savings step_ps threshold_ps register_bound_ps}
                 }
             }
             if {$count == 0} continue
+            # An earlier move can hang a gate on this gate's chain, which
+            # then ends below that gate's new net. The move goes as far up
+            # as the chain still reaches (run 19 stopped here).
             set chain [clock_chain_above [$inst findITerm CLK]]
+            if {$count > [llength $chain]} {
+                puts [format "clock balance: %s chain now %d buffers, %d asked" $gate [llength $chain] $count]
+                set count [llength $chain]
+                if {$count == 0} continue
+                set best [expr {$average - [lindex [dict get $savings $gate] [expr {$count - 1}]]}]
+            }
             set source [[lindex $chain [expr {$count - 1}]] getName]/A
             move_pin $gate/CLK $source
             # A delay buffer inserted after such a move stopped run 15's

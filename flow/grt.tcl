@@ -43,11 +43,16 @@ set over [report_port_skew $::env(FLOW_GRT_SKEW_REPORT)]
 # Judging the round before
 # ----------------------------------------------------------------------------
 # Each round edits on the placement estimate and is judged here, on the
-# global route of its result. A round that left more port registers or
-# clock pins over their limits than it found is undone: this session ends,
-# and make runs it again from that round's own input. With those counts
-# equal, so is a round that moved the worst port register further out
-# beyond the spread margin. The rounds of run 14 took the intake registers
+# global route of its result. A round that left more port registers over
+# their limit than it found is undone: this session ends, and make runs it
+# again from that round's own input. With that count equal, so is a round
+# that left more clock pins over their slew limit, and with both equal, one
+# that moved the worst port register further out beyond the spread margin.
+# Port registers come first because their global-route offsets hold once
+# routed, while most clock pins over 60 ps at SS here meet the limit at TT
+# (run 18: 26 pins over here, none routed). In run 19 the rule that weighed
+# both counts alike undid a clock round that took the intake registers from
+# 542 over to 2, because it left 53 clock pins over instead of 32. The rounds of run 14 took the intake registers
 # from +19.1 to +77.2 ps. A first form of this rule undid any round that
 # moved the worst register beyond the margin, and in run 15 it undid the
 # slew round (208 to 39 clock pins over 60 ps, worst register 48.7 to
@@ -80,7 +85,8 @@ if {$previous ne ""} {
     foreach key {base over slew worst} {
         if {![dict exists $before $key]} { error "grt: grt_round_$previous.txt has no $key" }
     }
-    set worse [expr {$over > [dict get $before over] || $slew_pins > [dict get $before slew]
+    set worse [expr {$over > [dict get $before over]
+                     || ($over == [dict get $before over] && $slew_pins > [dict get $before slew])
                      || ($over == [dict get $before over] && $slew_pins == [dict get $before slew]
                          && $worst > [dict get $before worst] + 1.0 && $worst > $grt_spread_margin)}]
     if {$worse} {

@@ -1778,6 +1778,102 @@ module barrow_cp_tb;
     end
   endtask
 
+  // Accesses raised while the core is in reset, which then ends with no
+  // second reset. rst_core_n rises hold ns after reg_req, moved to a quarter
+  // period after the next core_clk edge. A request that reaches cp_regs
+  // inside the reset is answered first without the performed flag, and the
+  // port must then issue it again rather than raise reg_ack.
+  task automatic held_sweep(input bit write, input logic [15:0] address, input logic [31:0] value,
+                            input real first, input real step, input int trials);
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [31:0] result;
+    logic [31:0] want;
+    realtime     raised;
+    realtime     fall;
+    realtime     leave;
+    realtime     ack;
+    real         hold;
+    bit          early_ack;
+    bit          wrong;
+    int          waited;
+    int          failures;
+    string       sweep;
+    string       verdict;
+
+    sweep = write ? $sformatf("write of %04h", address) : $sformatf("read of %04h", address);
+    sweep = {sweep, " raised in a core reset"};
+    failures = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      hold = first + step * trial;
+      data = write ? value ^ (32'(trial) << 5) : 32'h0;
+      want = write ? data : value;
+
+      // Read data register left holding DISPATCH_COUNT
+      if (!write) begin
+        reg_read(REG_DISPATCH_COUNT, read_data);
+      end
+
+      // Reset of at least four core_clk cycles before reg_req rises
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      rst_core_n = 1'b0;
+      fall = $realtime;
+      core_wait(4);
+      @(posedge reg_clk);
+      reg_drive(1'b1, write, address, data);
+      raised = $realtime;
+
+      // Release without a second reset
+      #(hold);
+      withdraw_writes();
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      rst_core_n = 1'b1;
+      while (!(core_stage2 && !core_stage1)) begin
+        @(posedge core_clk);
+      end
+      leave = $realtime + core_period;
+
+      waited = 0;
+      while (reg_ack !== 1'b1) begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("no reg_ack for the %s, trial %0d", sweep, trial));
+        end
+      end
+      ack = reg_ack_rise;
+      read_data = reg_rdata;
+      reg_release();
+      while (reg_ack !== 1'b0) begin
+        @(posedge reg_clk);
+      end
+      if (write) begin
+        reg_read(address, result);
+      end else begin
+        result = read_data;
+      end
+
+      early_ack = ack < leave;
+      wrong = result !== want || early_ack;
+      failures += wrong;
+      if (wrong) begin
+        verdict = write ? $sformatf("read back %08h, expected %08h", result, want)
+                        : $sformatf("returned %08h, expected %08h", result, want);
+        if (early_ack) begin
+          verdict = {verdict, ", and reg_ack rose before the core left reset"};
+        end
+        $display("  %s, trial %0d: rst_core_n fell at %0.2f ns, reg_req rose at +%0.2f, the core left reset at +%0.2f and reg_ack rose at +%0.2f ns; %s  WRONG",
+                 sweep, trial, fall, raised - fall, leave - fall, ack - fall, verdict);
+      end
+    end
+    $display("%s: %0d trials, %0d wrong", sweep, trials, failures);
+    if (failures > 0) begin
+      fail($sformatf("%0d of %0d trials of the %s went wrong", failures, trials, sweep));
+    end
+  endtask
+
   // ==========================================================================
   // TAP reset
   // ==========================================================================
@@ -2430,6 +2526,12 @@ module barrow_cp_tb;
         void'($sscanf(line, "%s %s %s %s %h %h %h %f %f %d %d", keyword, name, word, clock, first, data, cleared,
                       early, step, second, third));
         reset_sweep(word == "write", clock == "twice", 16'(first), data, cleared, early, step, second, third);
+        core_reset(RESET_CYCLES);
+      end
+
+      "held_access": begin
+        void'($sscanf(line, "%s %s %s %h %h %f %f %d", keyword, name, word, first, data, early, step, second));
+        held_sweep(word == "write", 16'(first), data, early, step, second);
         core_reset(RESET_CYCLES);
       end
 

@@ -165,10 +165,15 @@ release asks for; that item stays open on the tool.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2ec433d. The outline measured on that netlist is fixed: a die of 265.302 x 176.850 um
-(46,919 um2, 1.5:1), a core of 260.982 x 172.530 um, and 53.9% starting utilization (9,004.7 um2 of synthesized
-standard cells and 15,257.8 um2 of macros). Any later RTL change gives its reason (a report, a review or a failing
-test) in its commit. CI measures coverage on every run.
+The RTL was frozen at commit 2ec433d and changed once since, at commit 1934cec, for four faults that showed at the
+pins of release 1.0.1: a register access that met a core reset could be acknowledged without being performed,
+MBIST_STATUS could read done with its fail bits cleared across a core reset, a fetch request parked behind the
+presented one was still presented after its queue was disabled or a BIST run started, and the TAP updated its run bit
+and instruction on the rising edge of `tck` that leaves Update-DR and Update-IR. That commit's message gives the
+failing cases, and the bench tests `reg_core_reset`, `bist_status_reset`, `fetch_withdraw` and `bist_update_edge`
+fail on the RTL before it. The outline follows the netlist at 53.9% starting utilization and 1.5:1: a die of 266.112
+x 177.390 um on commit 1934cec (265.302 x 176.850 um before). Any later RTL change gives its reason (a report, a
+review or a failing test) in its commit. CI measures coverage on every run.
 
 ## Targets and results
 

@@ -152,9 +152,10 @@ proc balance_port_gates {offsets savings step_ps threshold_ps register_bound_ps}
                 }
             }
             if {$count == 0} continue
-            # An earlier move can hang a gate on this gate's chain, which
-            # then ends below that gate's new net. The move goes as far up
-            # as the chain still reaches (run 19 stopped here).
+            # The savings are measured before the round's slew splits, and a
+            # split buffer lifted beside a buffer of this chain ends the
+            # chain there. The move goes as far up as the chain still
+            # reaches (run 19 stopped here).
             set chain [clock_chain_above [$inst findITerm CLK]]
             if {$count > [llength $chain]} {
                 puts [format "clock balance: %s chain now %d buffers, %d asked" $gate [llength $chain] $count]

@@ -12,7 +12,16 @@ The picture shows the routed design of run 18, build A, of the Barrow-CP Run Rec
 ECO keeps), the run of release 1.0.1: eight staging rings in facing pairs on the north and south edges, the two argument banks on
 the north edge to the east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: release 1.0.1 is made from run 18, a clean rebuild of the frozen RTL.** Run 18 (Run Record, section
+**Status: the RTL of commit 1934cec, which mends four faults found at the pins of release 1.0.1, is not signed off
+yet.** Its bench passes with a test for each fault, each of which fails on the RTL of release 1.0.1, and the mutant
+and coverage checks pass on it. Its first layout, run 19 (Run Record, section 2.18), reached global route with
+setup -43.6 ps at SS and hold -36.2 ps at FF after the repair session, against -13.1 and -21.1 ps in run 18, and
+with one port register, `u_argstore.write_data_q[15]_reg`, at +85.2 ps off the core_clk mean (limit 58.8 ps). The
+tree builder placed the fetch gates' leaf buffer 40 um west of them, across ring q1, and the clock rounds that
+corrected the intake registers left them capturing before the fill inputs' budget allows once hold buffers were
+added. Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
+
+**Release 1.0.1 is made from run 18, a clean rebuild of the RTL frozen at commit 2ec433d.** Run 18 (Run Record, section
 2.17) built the frozen RTL of commit 2ec433d from an empty build folder in a clean clone of commit e97aff4 by one
 `make signoff FLOW_THREADS=12 SIGNOFF_RECORD=1` (build A), with a second clean build to the last global route
 beside it (build B). Build A reached the final stage at setup -7.1 ps at SS and hold +2.7 ps at FF with no router
@@ -178,9 +187,11 @@ review or a failing test) in its commit. CI measures coverage on every run.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured in the release run of 1.0.1, run 18
-build A (frozen RTL, flow of commit e97aff4 from an empty build folder, ECO included), from its sign-off run of the
-ECO stage, except where the Run column names run 13 (release 1.0, the same RTL and bench), whose figure was not read
-again. Figures that include an SRAM arc rest on a typical-only model and are estimates.
+build A (the RTL before commit 1934cec, flow of commit e97aff4 from an empty build folder, ECO included), from its
+sign-off run of the ECO stage, except where the Run column names run 13 (release 1.0, the same RTL and bench), whose
+figure was not read again, or the bench of commit 7556fee on the RTL of commit 1934cec. The mended RTL has no
+sign-off run yet, so the layout figures below are not yet measured on it; run 19's figures, up to where it got, are
+in the Run Record, section 2.18. Figures that include an SRAM arc rest on a typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -208,8 +219,8 @@ again. Figures that include an SRAM arc rest on a typical-only model and are est
 | DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 18, `drc` |
 | LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 18, `lvs` |
 | Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL (scan pins at 0); 22 of 22 crossing items | run 18, `equiv`, `rtl`, `crossings` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | run 13, `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | pass (96.7%, 100%); one survivor, a lane's busy term with `line_valid_q` stuck at 1, which the sign-off bench cannot see; `make idle_gates_cases` fails on it | run 13, `mutants` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | commit 7556fee, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | pass (93.3%, 100%); two survivors: a lane's busy term with `line_valid_q` stuck at 1, which the sign-off bench cannot see and `make idle_gates_cases` fails on, and `u_regs.performed_q` set while idle with no request, which a side-by-side simulation of the register paths under swept resets found equivalent | commit 7556fee, `mutants` |
 | Size | about 50,000 instances | 61,543 synthesized cells; 73,777 after routing | run 18 |
 
 ## Using the repository

@@ -94,7 +94,28 @@ registers (``u_fetch.intake_data_q[92]`` to ``[99]``) read +106.8 ps at SS and +
 for those. Neither miss can be mended after routing by the ECO's flavor swaps, since the clock buffers are already
 of the fastest flavor that the hand-off views allow.
 
-2.18.3 What is open
+2.18.3 A trial of the slew round
+--------------------------------
+
+A trial that is not in the flow ran the slew round from round 2's database with the far-net rule leaving out the
+clock pins of the port-register gates, so that the intake gate's feed is not split, and read each result on the
+next global route (four threads, in a folder of its own):
+
+.. code-block:: text
+
+   round                        port-register readings over   clock pins over 60 ps at SS   worst port register
+   round 2 (input)                2                             53                            85.2 ps
+   slew round, port gates out    40                             13                            66.5 ps
+   gate round after it           45                              1                            74.1 ps
+
+The intake registers stayed within 49.8 ps at SS after the slew round (62.9 ps at FF), where the flow's slew round had
+put six of them at +106.8 ps, and the far argument net was split, which took its registers to +31.1 to +66.5 ps at
+SS. After the gate round one clock pin was over 60 ps, but the argument group still sat late as a whole (+28.6 to
++63.9 ps at SS) and six intake registers read +74.1 ps at SS and +84.1 ps at FF. Leaving the port gates out of the
+far-net rule therefore cures the slow clock pins, and the port registers still need the argument group's common
+offset taken out and the intake spread explained.
+
+2.18.4 What is open
 -------------------
 
 The run cannot meet the clock-slew and port-register limits, so no

@@ -14,12 +14,12 @@ the north edge to the east, and the lanes, fences and dispatch logic in the midd
 
 **Status: the RTL of commit 1934cec, which mends four faults found at the pins of release 1.0.1, is not signed off
 yet.** Its bench passes with a test for each fault, each of which fails on the RTL of release 1.0.1, and the mutant
-and coverage checks pass on it. Its first layout, run 19 (Run Record, section 2.18), reached global route with
-setup -43.6 ps at SS and hold -36.2 ps at FF after the repair session, against -13.1 and -21.1 ps in run 18, and
-with one port register, `u_argstore.write_data_q[15]_reg`, at +85.2 ps off the core_clk mean (limit 58.8 ps). The
-tree builder placed the fetch gates' leaf buffer 40 um west of them, across ring q1, and the clock rounds that
-corrected the intake registers left them capturing before the fill inputs' budget allows once hold buffers were
-added. Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
+and coverage checks pass on it. Its first layout, run 19 (Run Record, section 2.18), reads setup -1.7 ps at SS and
+hold -30.6 ps at FF on its last global route, with one port register, `u_argstore.write_data_q[15]_reg`, at
++85.1 ps off the core_clk mean (limit 58.8 ps) and the clock pins of 33 argument write registers at up to 195.5 ps
+at SS on a net whose buffer stands 73 um from them (limit 60 ps at TT). The slew round that splits such nets was
+undone, because it also split the fetch intake gate's feed and made six intake registers late. No sign-off run was
+made on it. Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
 
 **Release 1.0.1 is made from run 18, a clean rebuild of the RTL frozen at commit 2ec433d.** Run 18 (Run Record, section
 2.17) built the frozen RTL of commit 2ec433d from an empty build folder in a clean clone of commit e97aff4 by one
@@ -67,6 +67,8 @@ The next table compares runs 11 to 13 by class, each from its sign-off run of th
 | Verdict | SIGNOFF OPEN (clocks) | SIGNOFF OPEN (slack, routing) | SIGNOFF PASS |
 
 ## Release
+
+No release is made of the mended RTL of commit 1934cec yet; the releases below carry the four faults that it mends.
 
 **Release 1.0.1** is tagged `v1.0.1`. Its run is run 18, build A (Run Record, section 2.17): the frozen RTL of
 commit 2ec433d built from an empty build folder in a clean clone of commit e97aff4 by one `make signoff

@@ -535,16 +535,15 @@ sit behind a clock gate.
 The die is a landscape rectangle, 1.5 times as wide as it is high, at 54% starting utilization, counted as the
 standard cells of the scan-inserted netlist plus the macros over the core. The plan's estimate, with about 7,500 um2
 of standard cells and 15,258 um2 of macros, is 22,758 um2 / 0.54 = 42,144 um2, or 251.4 by 167.6 um. The flow
-computes the outline from the synthesized netlist.
+computes the outline from the synthesized netlist, and the outline is fixed at RTL freeze.
 
-RTL freeze is declared at commit 2ec433d, whose last change gave each macro its own copy of the BIST select. Commit
-1934cec changes the RTL after freeze for four faults found at the pins (its message gives the failing cases). The
-outline that the flow measured on its netlist (run 19 of the Barrow-CP Run Record) is listed below.
+RTL freeze is declared at commit 2ec433d, whose last change gave each macro its own copy of the BIST select. The
+outline that the flow measured on that netlist (run 8 of the Barrow-CP Run Record) is fixed:
 
 ==============================  ======================================================================
-Die                             266.112 x 177.390 um (47,206 um2), aspect 1.50
-Core                            261.792 x 173.070 um (45,308 um2)
-Standard cells, synthesized     9,153.7 um2 (62,449 cells, 11,836 flops)
+Die                             265.302 x 176.850 um (46,919 um2), aspect 1.50
+Core                            260.982 x 172.530 um (45,027 um2)
+Standard cells, synthesized     9,004.7 um2 (61,310 cells, 11,826 flops)
 Macros                          15,257.8 um2 (ten)
 Starting utilization            53.9% (54% asked; the die snaps to the placement grid)
 ==============================  ======================================================================

@@ -34,8 +34,10 @@ The release of a parked request's slot adds a term to each of the 1,024 slot sta
    utilization at floorplan     53.9%                     53.9%
    placement setup WNS at SS    (met)                     +0.8 ps
 
-The outline follows the netlist (Barrow-CP Command-List Chaining Engine, section 12.1), so it grew by 0.8 um in
-width and 0.5 um in height at the same utilization and aspect ratio, and the bump feed points were written again.
+The floorplan computed the outline from the netlist, so it grew by 0.8 um in width and 0.5 um in height at the same
+utilization and aspect ratio, and the bump feed points were written again. The specification fixes the outline at
+RTL freeze (Barrow-CP Command-List Chaining Engine, section 12.1), and the die-area goal fails on the larger die
+(section 2.18.4).
 
 2.18.2 Tree and global route
 ----------------------------
@@ -115,11 +117,56 @@ SS. After the gate round one clock pin was over 60 ps, but the argument group st
 far-net rule therefore cures the slow clock pins, and the port registers still need the argument group's common
 offset taken out and the intake spread explained.
 
-2.18.4 What is open
+2.18.4 Detailed route, ECO and clock pins
+-----------------------------------------
+
+.. code-block:: text
+
+   detailed route      0 violations (first iteration 23,217, second 2,724), 64 min at twelve threads
+   final stage         75,307 cells, 10,895.1 um2, setup WNS -23.9 ps at SS (TNS -198.6 ps), hold WNS +29.8 ps
+                       at SS and +2.2 ps at FF
+   ECO, shift pass     nothing to repair
+   ECO, bist pass      nothing to repair
+   ECO, flow pass      29 cells one flavor faster in two rounds: setup WNS +6.4 ps at SS, hold +2.2 ps at FF;
+                       no new cell, no reroute, no marker in the input
+
+``make check_clock_slew`` on the final stage (TT):
+
+.. code-block:: text
+
+   class         pins    worst at TT   over 60 ps   worst pin
+   register      11836   171.8 ps      50           u_argstore.write_data_q[125]_reg/CLK
+   latch             2   20.7 ps       0            scan_chain0_lockup1/CLK
+   clock gate      135   47.1 ps       0            u_fetch.u_gate_intake.u_icg/CLK
+   macro            10   26.7 ps       0            u_ring_q6.u_sram/clk
+
+Timing closes at the ECO stage, but the far argument net leaves 50 register clock pins over the specification's
+60 ps at TT.
+
+``signoff run signoff/barrow_cp.toml -j 8`` on the ECO stage (from a checkout of commit 5ee3c32, the same stage
+inputs): SIGNOFF FAIL, 27 checks passed, and ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` had nothing to
+judge. Three failed:
+
+.. code-block:: text
+
+   clocks   port_skew/func/SS/core_clk: 86.4 ps (at most 58.8), u_argstore.write_data_q[15]_reg; 1 of 728 over
+            (80.1 ps at TT, 76.4 ps at FF)
+            slew/func/TT: 171.76 ps (at most 60), u_argstore.write_data_q[125]_reg/CLK; 50 of 11838 pins over
+   goals    die_area_um2/max: 47206 (at most 46920)
+   record   excepted_endpoints 648 (recorded 654), wire_length_um 985,100 (recorded 946,410)
+
+``slack`` (99 of 99, worst setup +5.7 ps, worst hold +2.2 ps), ``electrical``, ``crossings`` (23 of 23), ``equiv``,
+``gatesim`` (24 of 24 gate-level runs, the BIST runs among them), ``drc``, ``lvs``, ``power`` (54.6 mW) and ``ir``
+passed. The die-area goal fails because the floorplan computes the outline from the netlist, which the mends made
+1.7% larger; the outline must stay at the frozen 265.302 x 176.850 um. The ``record`` misses only say that run 19's
+figures are not yet in ``runs/signoff.csv``, which holds run 18's. The own scripts of ``make signoff`` and the
+hand-off set were not run.
+
+2.18.5 What is open
 -------------------
 
-The run cannot meet the clock-slew and port-register limits, so no
-sign-off run was made on it, and the mended RTL has no sign-off yet. The next layout needs the slew round to split
-a far net that feeds port registers without moving its registers' arrivals, or the tree builder to keep the fetch
-gates' leaf buffer beside them, and the clock rounds to aim the intake registers at or after the core_clk mean,
-which the fill inputs' budget needs once hold buffers are in the paths.
+The mended RTL has no sign-off yet. The next layout needs the outline held at 265.302 x 176.850 um, and it needs the slew round to split a far net that feeds port
+registers without moving its registers' arrivals (section 2.18.3 shows that leaving the port gates out of the
+far-net rule keeps the intake registers in place), the argument group's common offset taken out, or the tree
+builder to keep the fetch gates' leaf buffer beside them, and the clock rounds to aim the intake registers at or
+after the core_clk mean, which the fill inputs' budget needs once hold buffers are in the paths.

@@ -34,7 +34,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 16    clock sinks, 2 builds       final        -27.9       -134.4        -8.6        0         0      10,722
 17    pinned placement, 2 builds  global rt.   -3.9        -10.1         +5.8        -         -      -
 18    content repeat, release     ECO          +5.3        0             +2.7        0         0      10,725
-19    mended RTL                  global rt.   -1.7        -1.7          -30.6       0         -      10,898
+19    mended RTL                  ECO          +6.4        0             +2.2        0         0      10,895
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -69,8 +69,8 @@ to global route with placement at one thread and a second slew round; its row gi
 the same RTL built twice from empty build folders with the repair sessions at global route on one thread, build A
 through sign-off; its row is the sign-off run of build A's ECO stage, which gives SIGNOFF PASS, and it is the run of
 release 1.0.1. Run 19 is the RTL of commit 1934cec, which mends four faults found at the pins of release 1.0.1, built from an
-empty build folder with the global-route rounds judged on port registers first; its row gives the last global
-route.
+empty build folder with the global-route rounds judged on port registers first; its row gives the ECO stage from
+the flow's own summary.
 
 2. Records
 ==========

@@ -18,8 +18,11 @@ and coverage checks pass on it. Its first layout, run 19 (Run Record, section 2.
 hold -30.6 ps at FF on its last global route, with one port register, `u_argstore.write_data_q[15]_reg`, at
 +85.1 ps off the core_clk mean (limit 58.8 ps) and the clock pins of 33 argument write registers at up to 195.5 ps
 at SS on a net whose buffer stands 73 um from them (limit 60 ps at TT). The slew round that splits such nets was
-undone, because it also split the fetch intake gate's feed and made six intake registers late. No sign-off run was
-made on it. Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
+undone, because it also split the fetch intake gate's feed and made six intake registers late. Routed and finished
+by an ECO of 29 flavor swaps, it meets setup (+5.7 ps) and hold (+2.2 ps), but the sign-off command gives SIGNOFF
+FAIL on its ECO stage (27 passed): `clocks` (that port register at +86.4 ps at SS, and 50 register clock pins over
+60 ps at TT, worst 171.8 ps), `goals` (a die of 47,206 um2, over the 46,920 um2 goal, because the floorplan was
+computed anew from the larger netlist) and `record` (its figures are not those of `runs/signoff.csv`). Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
 
 **Release 1.0.1 is made from run 18, a clean rebuild of the RTL frozen at commit 2ec433d.** Run 18 (Run Record, section
 2.17) built the frozen RTL of commit 2ec433d from an empty build folder in a clean clone of commit e97aff4 by one
@@ -182,8 +185,10 @@ MBIST_STATUS could read done with its fail bits cleared across a core reset, a f
 presented one was still presented after its queue was disabled or a BIST run started, and the TAP updated its run bit
 and instruction on the rising edge of `tck` that leaves Update-DR and Update-IR. That commit's message gives the
 failing cases, and the bench tests `reg_core_reset`, `bist_status_reset`, `fetch_withdraw` and `bist_update_edge`
-fail on the RTL before it. The outline follows the netlist at 53.9% starting utilization and 1.5:1: a die of 266.112
-x 177.390 um on commit 1934cec (265.302 x 176.850 um before). Any later RTL change gives its reason (a report, a
+fail on the RTL before it. The outline is fixed at the frozen netlist's die of 265.302 x 176.850 um (46,919 um2;
+the die-area goal is at most 46,920 um2). Run 19's floorplan computed it anew from the mended netlist at 53.9%
+starting utilization, 266.112 x 177.390 um (47,206 um2), which misses that goal, so the next layout must keep the
+fixed outline. Any later RTL change gives its reason (a report, a
 review or a failing test) in its commit. CI measures coverage on every run.
 
 ## Targets and results
@@ -191,9 +196,9 @@ review or a failing test) in its commit. CI measures coverage on every run.
 The table gives each target of the specification against the figure measured in the release run of 1.0.1, run 18
 build A (the RTL before commit 1934cec, flow of commit e97aff4 from an empty build folder, ECO included), from its
 sign-off run of the ECO stage, except where the Run column names run 13 (release 1.0, the same RTL and bench), whose
-figure was not read again, or the bench of commit 7556fee on the RTL of commit 1934cec. The mended RTL has no
-sign-off run yet, so the layout figures below are not yet measured on it; run 19's figures, up to where it got, are
-in the Run Record, section 2.18. Figures that include an SRAM arc rest on a typical-only model and are estimates.
+figure was not read again, or the bench of commit 7556fee on the RTL of commit 1934cec. The mended RTL's
+only sign-off run, on run 19, fails, so the layout figures below are not those of the mended RTL; run 19's are in
+the Run Record, section 2.18. Figures that include an SRAM arc rest on a typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -262,11 +262,18 @@ proc slow_clock_nets {slew_ps} {
 # reached 88 and 75 ps at TT (limit 60 ps), while the slew round before
 # the repairs had measured both under its threshold.
 # A clock gate's clock pin has a reach of its own (settings, gate_um).
-proc far_clock_nets {distance_um {gate_um ""}} {
+# The clock pins of the gates named in skip_gates count for no reach: a
+# split of the net that feeds a port-register gate puts a buffer ahead of
+# that gate and moves all of its port registers. In run 19 such a split
+# put six fetch intake registers at +107 ps (limit 58.8 ps); a trial that
+# left the port gates out kept them within 50 ps. Their nets are still
+# split when their slew reads over the limit (slow_clock_nets).
+proc far_clock_nets {distance_um {gate_um ""} {skip_gates {}}} {
     set register_reach [ord::microns_to_dbu $distance_um]
     set gate_reach [ord::microns_to_dbu [expr {$gate_um eq "" ? $distance_um : $gate_um}]]
     set nets [dict create]
     foreach pin [clock_sink_pins] {
+        if {[is_gate_pin $pin] && [dict exists $skip_gates [[[sta::sta_to_db_pin $pin] getInst] getName]]} continue
         set reach [expr {[is_gate_pin $pin] ? $gate_reach : $register_reach}]
         set net [get_nets -of_objects $pin]
         if {$net eq ""} continue

@@ -46,15 +46,27 @@ set core_target [expr {($cell_area + $macro_area) / $fp_utilization}]
 # The die is the 1.5:1 rectangle. With a margin m on every side,
 # (a h - 2m)(h - 2m) = core area gives its height h.
 set m $fp_core_margin
-set a $fp_aspect
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+if {[llength $fp_die_size] == 2} {
+    # The fixed outline, which must lie on the row and site grid.
+    lassign $fp_die_size die_width die_height
+    set core_height [expr {$die_height - 2.0 * $m}]
+    set core_width  [expr {$die_width - 2.0 * $m}]
+    foreach {length grid} [list $core_height $row_height $core_width $site_width] {
+        if {abs($length / $grid - round($length / $grid)) > 1e-6} {
+            error "floorplan: fixed die $fp_die_size is off the $grid um grid"
+        }
+    }
+} else {
+    set a $fp_aspect
+    set b [expr {-2.0 * $m * ($a + 1.0)}]
+    set c [expr {4.0 * $m * $m - $core_target}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-set core_height [snap_up [expr {$die_height - 2.0 * $m}] $row_height]
-set die_height  [expr {$core_height + 2.0 * $m}]
-set core_width  [snap_up [expr {$a * $die_height - 2.0 * $m}] $site_width]
-set die_width   [expr {$core_width + 2.0 * $m}]
+    set core_height [snap_up [expr {$die_height - 2.0 * $m}] $row_height]
+    set die_height  [expr {$core_height + 2.0 * $m}]
+    set core_width  [snap_up [expr {$a * $die_height - 2.0 * $m}] $site_width]
+    set die_width   [expr {$core_width + 2.0 * $m}]
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -149,7 +149,9 @@ if {$step eq "clock"} {
 # slew reads here (clock_balance.tcl, far_clock_nets).
 if {$step eq "slew"} {
     set slow_nets [slow_clock_nets $grt_clock_slew]
-    set far_nets [far_clock_nets $grt_clock_far_distance $grt_clock_gate_far_distance]
+    set port_gates [dict create]
+    dict for {pin entry} [port_register_offsets] { dict set port_gates [lindex $entry 1] 1 }
+    set far_nets [far_clock_nets $grt_clock_far_distance $grt_clock_gate_far_distance $port_gates]
     puts "clock slew: [dict size $slow_nets] nets over $grt_clock_slew ps, [dict size $far_nets] with a register sink over $grt_clock_far_distance um or a gate over $grt_clock_gate_far_distance um from the driver"
     set split_nets [dict merge $slow_nets $far_nets]
     estimate_parasitics -placement

@@ -46,6 +46,11 @@ lappend synth_dont_use {*}$pin_access_cells
 # Floorplan
 # ----------------------------------------------------------------------------
 set fp_utilization      0.54
+# The outline fixed at RTL freeze (SPEC 12.1): the die that the rule above
+# gave on the frozen netlist. A netlist changed after the freeze keeps it,
+# so that the die stays within its goal; the rule then only reports.
+# Empty computes the outline from the netlist's area instead.
+set fp_die_size         {265.302 176.850}
 set fp_aspect           1.5
 set fp_core_margin      2.16
 set fp_ring_channel     14.0

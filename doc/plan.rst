@@ -534,8 +534,9 @@ sit behind a clock gate.
 
 The die is a landscape rectangle, 1.5 times as wide as it is high, at 54% starting utilization, counted as the
 standard cells of the scan-inserted netlist plus the macros over the core. The plan's estimate, with about 7,500 um2
-of standard cells and 15,258 um2 of macros, is 22,758 um2 / 0.54 = 42,144 um2, or 251.4 by 167.6 um. The flow
-computes the outline from the synthesized netlist, and the outline is fixed at RTL freeze.
+of standard cells and 15,258 um2 of macros, is 22,758 um2 / 0.54 = 42,144 um2, or 251.4 by 167.6 um. Up to RTL
+freeze the flow computed the outline from the synthesized netlist; the outline is then fixed, and the floorplan takes
+it from the flow's settings, so that a netlist changed after freeze keeps it.
 
 RTL freeze is declared at commit 2ec433d, whose last change gave each macro its own copy of the BIST select. The
 outline that the flow measured on that netlist (run 8 of the Barrow-CP Run Record) is fixed:
@@ -549,7 +550,8 @@ Starting utilization            53.9% (54% asked; the die snaps to the placement
 ==============================  ======================================================================
 
 After freeze an RTL change needs a reason from a report, a review or a failing test, and its commit gives that
-reason.
+reason. The mended RTL of commit 1934cec synthesizes to 9,153.7 um2 of standard cells (62,449 cells), which fill the
+fixed core to 54.2% at floorplan (run 20 of the Barrow-CP Run Record).
 
 12.2 Macro placement
 --------------------
@@ -733,12 +735,21 @@ short wires the placement estimate of its registers holds, so the gates are bala
 the rule above. Single port registers still wait for global route, since their leaf nets can be long.
 
 The rounds at global route are now judged. Each session writes, for the database it starts from, the number of port
-registers over the limit, the number of register clock pins over 60 ps at SS and the worst port register. A round
-that leaves more registers or pins over than it found is undone: the next session stops, says so in its log, and
-make runs it again from the round's own input. With both counts equal, a round that moves the worst register further
-out beyond 45 ps is undone too. In the first try of run 15 the rule also undid every round that moved the worst
-register beyond 45 ps, and so undid the slew round, which had taken the clock pins over 60 ps at SS from 208 to 39
-and the worst register from 48.7 to 57.8 ps.
+registers over the limit, the number of clock sink pins over 60 ps at SS and the worst port register. A round
+that leaves more port registers over than it found is undone: the next session stops, says so in its log, and
+make runs it again from the round's own input. With that count equal, a round that leaves more clock pins over is
+undone, and with both equal, one that moves the worst register further out beyond 45 ps. Port registers come first
+because their offsets at global route hold once routed, while most clock pins over 60 ps at SS there meet the limit at
+TT: in run 19 a rule that weighed both counts alike undid a clock round that took the intake registers from 542
+readings over to 2, because it left 53 clock pins over instead of 32. In the first try of run 15 the rule also undid
+every round that moved the worst register beyond 45 ps, and so undid the slew round, which had taken the clock pins
+over 60 ps at SS from 208 to 39 and the worst register from 48.7 to 57.8 ps.
+
+Two changes come from run 19, whose tree again fed the fetch gates from a leaf buffer 40 um away. First, the
+slew round's far-net rule leaves out the clock pins of the port-register gates: a split of the net that feeds such a
+gate puts a buffer ahead of it and moves all its registers, and in run 19 it put six intake registers at +107 ps. A
+gate's feed is still split when its slew reads over 60 ps. Second, the outline is held at the one fixed at RTL
+freeze (section 12.1), which run 19 had left.
 
 12.5 Power grid
 ---------------

@@ -90,9 +90,11 @@ $(BACKEND_CTS): $(FLOW_BUILD)/stamps/cts
 # Where this step is the undone round's own step from that same input (6),
 # the session would only repeat the undone round (run 15 spent a session
 # on it): the input is taken as this round's result, with its figures.
+# Extra environment (7): FLOW_GRT_CARRY=1 judges the round before together
+# with this one, in the next session (grt.tcl).
 define grt_round
 	@rm -f $(FLOW_BUILD)/reports/grt_round_$(3).note
-	$(call flow_openroad,grt,$(3),$(BACKEND_ENV) FLOW_GRT_STEP=$(1) FLOW_GRT_INPUT=$(2) FLOW_GRT_OUTPUT=$(3) FLOW_GRT_SKEW_REPORT=$(4) FLOW_GRT_PREVIOUS=$(5))
+	$(call flow_openroad,grt,$(3),$(BACKEND_ENV) FLOW_GRT_STEP=$(1) FLOW_GRT_INPUT=$(2) FLOW_GRT_OUTPUT=$(3) FLOW_GRT_SKEW_REPORT=$(4) FLOW_GRT_PREVIOUS=$(5) $(7))
 	@if [ -f $(FLOW_BUILD)/reports/$(3).undo ] && [ -n "$(6)" ] \
 	    && [ "$$(cat $(FLOW_BUILD)/reports/$(3).undo)" = "$(6)" ]; then \
 	    echo "flow: $(3) is $(6), since the $(1) round from it is the one just undone"; \
@@ -121,8 +123,8 @@ $(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
 	$(call grt_round,clock,6_cts,7_grt_clock1,grt_port_skew_tree.txt,)
 	$(call grt_round,clock,7_grt_clock1,7_grt_clock,grt_port_skew_round1.txt,7_grt_clock1,6_cts)
 	$(call grt_round,slew,7_grt_clock,7_grt_slew,grt_port_skew_round2.txt,7_grt_clock)
-	$(call grt_round,balance,7_grt_slew,7_grt_balance,grt_port_skew_slew.txt,7_grt_slew)
-	$(call grt_round,slew,7_grt_balance,7_grt_slew2,grt_port_skew_balanced.txt,7_grt_balance)
+	$(call grt_round,balance,7_grt_slew,7_grt_balance,grt_port_skew_slew.txt,7_grt_slew,,FLOW_GRT_CARRY=1)
+	$(call grt_round,slew,7_grt_balance,7_grt_slew2,grt_port_skew_balanced.txt,7_grt_balance,7_grt_clock)
 	$(call grt_round,repair,7_grt_slew2,7_grt_func,grt_port_skew_slew2.txt,7_grt_slew2)
 	$(call flow_openroad,grt_modes,7_grt_shift,$(BACKEND_ENV) FLOW_GRT_MODE=shift FLOW_GRT_INPUT=7_grt_func FLOW_GRT_OUTPUT=7_grt_shift)
 	$(call flow_openroad,grt_modes,7_grt_capture,$(BACKEND_ENV) FLOW_GRT_MODE=capture FLOW_GRT_INPUT=7_grt_shift FLOW_GRT_OUTPUT=7_grt_capture)

@@ -751,6 +751,17 @@ gate puts a buffer ahead of it and moves all its registers, and in run 19 it put
 gate's feed is still split when its slew reads over 60 ps. Second, the outline is held at the one fixed at RTL
 freeze (section 12.1), which run 19 had left.
 
+Run 20 showed that the slew round cannot be judged alone. A split buffer hung beside its driver loads the net above
+it, so the splits move whole subtrees and the core_clk mean: its slew round took the clock pins over 60 ps at SS from
+211 to 18, but left the 266 intake registers 30 ps later against a mean 20 ps earlier, and was undone before the gate
+round that follows it could put the gates back. The slew round and the gate round are therefore judged as a pair,
+against the slew round's input. The gate round no longer takes a move up a gate's chain that would leave the gate
+more than 15 ps off: run 20's fill gate, fed straight from a leaf buffer 74 um away, skipped it for 105 ps and ended
+64 ps early. Such a gate skips buffers of the delay line below it instead, if it has one, which are short wires of
+about 18 ps each and move only the registers below that line. And a single port register beyond the 58.8 ps limit
+is clocked from above its leaf buffer in the gate round too. From run 20's slew-round database the pair read no port
+register over its limit (worst 49.8 ps) and 12 clock pins over 60 ps at SS.
+
 12.5 Power grid
 ---------------
 

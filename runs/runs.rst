@@ -35,6 +35,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 17    pinned placement, 2 builds  global rt.   -3.9        -10.1         +5.8        -         -      -
 18    content repeat, release     ECO          +5.3        0             +2.7        0         0      10,725
 19    mended RTL                  ECO          +6.4        0             +2.2        0         0      10,895
+20    fixed outline               global rt.   +3.6        0             +1.3        0         -      10,887
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -70,7 +71,8 @@ the same RTL built twice from empty build folders with the repair sessions at gl
 through sign-off; its row is the sign-off run of build A's ECO stage, which gives SIGNOFF PASS, and it is the run of
 release 1.0.1. Run 19 is the RTL of commit 1934cec, which mends four faults found at the pins of release 1.0.1, built from an
 empty build folder with the global-route rounds judged on port registers first; its row gives the ECO stage from
-the flow's own summary.
+the flow's own summary. Run 20 is the same RTL on the outline fixed at RTL freeze, from an empty build folder; its
+row gives the last global route, after which it was stopped in detailed routing.
 
 2. Records
 ==========
@@ -93,3 +95,4 @@ the flow's own summary.
 .. include:: run17_pinned_placement.rst
 .. include:: run18_content_repeat.rst
 .. include:: run19_rtl_mends.rst
+.. include:: run20_fixed_outline.rst

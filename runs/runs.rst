@@ -36,6 +36,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 18    content repeat, release     ECO          +5.3        0             +2.7        0         0      10,725
 19    mended RTL                  ECO          +6.4        0             +2.2        0         0      10,895
 20    fixed outline               global rt.   +3.6        0             +1.3        0         -      10,887
+21    paired rounds               global rt.   -1.8        -1.8          -34.6       0         -      10,925
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -72,7 +73,9 @@ through sign-off; its row is the sign-off run of build A's ECO stage, which give
 release 1.0.1. Run 19 is the RTL of commit 1934cec, which mends four faults found at the pins of release 1.0.1, built from an
 empty build folder with the global-route rounds judged on port registers first; its row gives the ECO stage from
 the flow's own summary. Run 20 is the same RTL on the outline fixed at RTL freeze, from an empty build folder; its
-row gives the last global route, after which it was stopped in detailed routing.
+row gives the last global route, after which it was stopped in detailed routing. Run 21 is the same RTL with the
+slew and gate rounds at global route judged as a pair; its row gives the last global route, after which a shutdown
+of the machine stopped its detailed routing.
 
 2. Records
 ==========
@@ -96,3 +99,4 @@ row gives the last global route, after which it was stopped in detailed routing.
 .. include:: run18_content_repeat.rst
 .. include:: run19_rtl_mends.rst
 .. include:: run20_fixed_outline.rst
+.. include:: run21_paired_rounds.rst

@@ -186,9 +186,10 @@ presented one was still presented after its queue was disabled or a BIST run sta
 and instruction on the rising edge of `tck` that leaves Update-DR and Update-IR. That commit's message gives the
 failing cases, and the bench tests `reg_core_reset`, `bist_status_reset`, `fetch_withdraw` and `bist_update_edge`
 fail on the RTL before it. The outline is fixed at the frozen netlist's die of 265.302 x 176.850 um (46,919 um2;
-the die-area goal is at most 46,920 um2). Run 19's floorplan computed it anew from the mended netlist at 53.9%
-starting utilization, 266.112 x 177.390 um (47,206 um2), which misses that goal, so the next layout must keep the
-fixed outline. Any later RTL change gives its reason (a report, a
+the die-area goal is at most 46,920 um2), and the floorplan takes it from the flow's settings since commit efa277a,
+so that the mended netlist, 1.7% larger, fills the fixed core to 54.2% at floorplan. Run 19's floorplan had
+computed the outline anew from the mended netlist, 266.112 x 177.390 um (47,206 um2), which misses that goal. Any
+later RTL change gives its reason (a report, a
 review or a failing test) in its commit. CI measures coverage on every run.
 
 ## Targets and results

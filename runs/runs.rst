@@ -37,6 +37,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 19    mended RTL                  ECO          +6.4        0             +2.2        0         0      10,895
 20    fixed outline               global rt.   +3.6        0             +1.3        0         -      10,887
 21    paired rounds               global rt.   -1.8        -1.8          -34.6       0         -      10,925
+22    mended RTL, new machine     ECO          +5.5        0             -19.7       0         0      10,924
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -75,7 +76,9 @@ empty build folder with the global-route rounds judged on port registers first; 
 the flow's own summary. Run 20 is the same RTL on the outline fixed at RTL freeze, from an empty build folder; its
 row gives the last global route, after which it was stopped in detailed routing. Run 21 is the same RTL with the
 slew and gate rounds at global route judged as a pair; its row gives the last global route, after which a shutdown
-of the machine stopped its detailed routing.
+of the machine stopped its detailed routing. Run 22 is the same RTL and flow from an empty build folder on a new
+machine; its row is the sign-off run of an ECO stage of flavor swaps without a reroute, which gives SIGNOFF FAIL on
+two hold misses at FF, since the ECO's reroute of the hold buffers that they need stopped on DRT-1231.
 
 2. Records
 ==========
@@ -100,3 +103,4 @@ of the machine stopped its detailed routing.
 .. include:: run19_rtl_mends.rst
 .. include:: run20_fixed_outline.rst
 .. include:: run21_paired_rounds.rst
+.. include:: run22_mended_rebuild.rst

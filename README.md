@@ -14,15 +14,18 @@ the north edge to the east, and the lanes, fences and dispatch logic in the midd
 
 **Status: the RTL of commit 1934cec, which mends four faults found at the pins of release 1.0.1, is not signed off
 yet.** Its bench passes with a test for each fault, each of which fails on the RTL of release 1.0.1, and the mutant
-and coverage checks pass on it. Its first layout, run 19 (Run Record, section 2.18), reads setup -1.7 ps at SS and
-hold -30.6 ps at FF on its last global route, with one port register, `u_argstore.write_data_q[15]_reg`, at
-+85.1 ps off the core_clk mean (limit 58.8 ps) and the clock pins of 33 argument write registers at up to 195.5 ps
-at SS on a net whose buffer stands 73 um from them (limit 60 ps at TT). The slew round that splits such nets was
-undone, because it also split the fetch intake gate's feed and made six intake registers late. Routed and finished
-by an ECO of 29 flavor swaps, it meets setup (+5.7 ps) and hold (+2.2 ps), but the sign-off command gives SIGNOFF
-FAIL on its ECO stage (27 passed): `clocks` (that port register at +86.4 ps at SS, and 50 register clock pins over
-60 ps at TT, worst 171.8 ps), `goals` (a die of 47,206 um2, over the 46,920 um2 goal, because the floorplan was
-computed anew from the larger netlist) and `record` (its figures are not those of `runs/signoff.csv`). Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
+and coverage checks pass on it. Its latest layout, run 22 (Run Record, section 2.21; picture of its final stage in
+`runs/run22_final.png`), is the flow of commit f160af2 from an empty build folder on the fixed outline. It routes
+with no violation, and its figures up to the last global route are those of run 21 on another machine. Its final
+stage misses hold at FF by 19.7 ps on two macro write-data endpoints (`u_fetch.wr_data_q[23]_reg` into rings q1 and
+q0), which need new cells: the ECO's hold repair inserted five buffers, and its reroute stopped on DRT-1231 ("Pin
+u_regs.base_q[233]_reg/SE does not have access point", a cell that it had not been handed). Finished instead by an
+ECO of 26 flavor swaps without a reroute (`ECO_REROUTE=0`), the ECO stage meets setup (+5.5 ps at SS), and the
+sign-off command gives SIGNOFF FAIL on it with 27 checks passed: `slack` (those two hold misses, -19.7 ps and
+-9.2 ps at FF) and `record` (its figures are not written to `runs/signoff.csv`, which holds those of release 1.0.1).
+`clocks` passes: every port register within its limit (worst 54.0 ps, limit 58.8 ps) and every register clock pin
+at most 49.0 ps at TT. All eight own scripts of `make signoff` pass on that stage, the hand-off set included.
+Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
 
 **Release 1.0.1 is made from run 18, a clean rebuild of the RTL frozen at commit 2ec433d.** Run 18 (Run Record, section
 2.17) built the frozen RTL of commit 2ec433d from an empty build folder in a clean clone of commit e97aff4 by one
@@ -71,7 +74,8 @@ The next table compares runs 11 to 13 by class, each from its sign-off run of th
 
 ## Release
 
-No release is made of the mended RTL of commit 1934cec yet; the releases below carry the four faults that it mends.
+No release is made of the mended RTL of commit 1934cec yet, since its sign-off run (run 22) fails on two hold
+misses at FF that the ECO cannot mend without a reroute; the releases below carry the four faults that it mends.
 
 **Release 1.0.1** is tagged `v1.0.1`. Its run is run 18, build A (Run Record, section 2.17): the frozen RTL of
 commit 2ec433d built from an empty build folder in a clean clone of commit e97aff4 by one `make signoff
@@ -96,7 +100,8 @@ release commit adds to e97aff4 the run's records and documents and the fix of `c
 - Left open, none of them a sign-off item:
   - The ECO's reroute of new cells still stops on DRT-1231 (run 16: twice, 38.5 and 42.3 minutes into whole-die
     routes, each time on a cell that it had not been handed). Run 18's ECO needed no new cell, so this was not
-    exercised; an ECO that needs new cells does not finish.
+    exercised; an ECO that needs new cells does not finish. Run 22's ECO, on the mended RTL, needed five hold
+    buffers and stopped on it 33.1 minutes into its first reroute (Run Record, section 2.21.3).
   - The worst register clock pin meets 60 ps at TT by 1.0 ps (`u_dispatch.g_buffer[0].beat1_q[122]_reg/CLK`,
     59.0 ps); it read 79.6 ps at SS on the last global route, where 26 register clock pins were over 60 ps. The
     second slew round is undone in runs 17 and 18 and does not converge.
@@ -197,9 +202,9 @@ review or a failing test) in its commit. CI measures coverage on every run.
 The table gives each target of the specification against the figure measured in the release run of 1.0.1, run 18
 build A (the RTL before commit 1934cec, flow of commit e97aff4 from an empty build folder, ECO included), from its
 sign-off run of the ECO stage, except where the Run column names run 13 (release 1.0, the same RTL and bench), whose
-figure was not read again, or the bench of commit 7556fee on the RTL of commit 1934cec. The mended RTL's
-only sign-off run, on run 19, fails, so the layout figures below are not those of the mended RTL; run 19's are in
-the Run Record, section 2.18. Figures that include an SRAM arc rest on a typical-only model and are estimates.
+figure was not read again, or the bench of commit 7556fee on the RTL of commit 1934cec. The mended RTL's sign-off
+runs, on runs 19 and 22, fail, so the layout figures below are not those of the mended RTL; run 22's are in the Run
+Record, section 2.21. Figures that include an SRAM arc rest on a typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

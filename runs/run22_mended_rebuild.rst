@@ -152,7 +152,9 @@ Every own script of ``make signoff`` passed on the ECO stage:
    handoff                pass (source commit 6a3e226, work tree clean; GDS 150,808,052 bytes, netlist
                           9,829,335, SPEF 162,047,881)
 
-``make bump_feeds`` left the sign-off feeds file unchanged. ``make test_power`` is not one of them and was run after it (below).
+``make bump_feeds`` left the sign-off feeds file unchanged. ``make test_power``, which is not one of them, was run on the same ECO stage
+after the sign-off run and passed: static drop in shift, capture and a BIST run at most 1.70% (VSS, BIST with its
+six active macros at 3 mW each; limit 3%).
 
 2.21.5 What is open
 ~~~~~~~~~~~~~~~~~~~

@@ -24,7 +24,8 @@ ECO of 26 flavor swaps without a reroute (`ECO_REROUTE=0`), the ECO stage meets 
 sign-off command gives SIGNOFF FAIL on it with 27 checks passed: `slack` (those two hold misses, -19.7 ps and
 -9.2 ps at FF) and `record` (its figures are not written to `runs/signoff.csv`, which holds those of release 1.0.1).
 `clocks` passes: every port register within its limit (worst 54.0 ps, limit 58.8 ps) and every register clock pin
-at most 49.0 ps at TT. All eight own scripts of `make signoff` pass on that stage, the hand-off set included.
+at most 49.0 ps at TT. All eight own scripts of `make signoff` pass on that stage, the hand-off set included, and
+`make test_power` passes on it too (static drop at most 1.70%, limit 3%).
 Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
 
 **Release 1.0.1 is made from run 18, a clean rebuild of the RTL frozen at commit 2ec433d.** Run 18 (Run Record, section

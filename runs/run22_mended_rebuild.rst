@@ -3,14 +3,14 @@
 
 Run 22 is the mended RTL of commit 1934cec with the flow of commit f160af2, built from an empty build folder on a
 new machine of the same kind, in a clean clone of commit 6a3e226 (whose commits after f160af2 change only records and
-documents, so that every stage has the same inputs), by ``make eco FLOW_THREADS=12`` and then ``make signoff
-FLOW_THREADS=12 SIGNOFF_RECORD=1 SIGNOFF_CORES=10``. The build folders of runs 20 and 21 were gone with their
+documents, so that every stage has the same inputs), by ``make eco FLOW_THREADS=12``; the ``make signoff FLOW_THREADS=12
+SIGNOFF_RECORD=1 SIGNOFF_CORES=10`` that was to follow in the same clone did not run (section 2.21.3). The build folders of runs 20 and 21 were gone with their
 machine, so nothing was copied in.
 
 2.21.1 Up to the last global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure that the flow prints up to the last global route is that of runs 20 and 21: 62,449 synthesized cells,
+Every figure that the flow prints up to the last global route is that of run 21 (and up to the tree stage, of run 20): 62,449 synthesized cells,
 54.2% at floorplan, 71,461 cells and 10,426.2 um2 at the tree stage (setup +4.3 ps at SS, hold -91.1 ps at FF), the
 same readings in every round at global route (section 2.20.1: clock round 1 undone at 626 port-register readings
 over, the slew round judged with the gate round, the gate round at 0 over and 12 slow clock pins, the second slew
@@ -77,9 +77,9 @@ sum of an empty file, a database without global-route guides):
 2.21.3 ECO
 ~~~~~~~~~~
 
-The ECO's shift pass found no flavor swap and no launch clock buffer to slow for the six hold endpoints that miss at
-FF under the shift constraints (worst ``u_ring_q1.u_sram/wd_in[23]``, -19.7 ps), so the tool's hold repair inserted
-five hold buffers, after which it read +10.1 ps, and the pass handed 238 nets to the router. The router redid the
+The ECO's shift pass found no flavor swap and no launch clock buffer to slow for the hold misses at FF under the shift
+constraints (worst ``u_ring_q1.u_sram/wd_in[23]``, -19.7 ps), so the tool's hold repair, which counted six endpoints
+within its margin, inserted five hold buffers, after which it read +10.1 ps, and the pass handed 238 nets to the router. The router redid the
 whole die, as in every ECO route so far:
 
 .. code-block:: text
@@ -160,9 +160,9 @@ six active macros at 3 mW each; limit 3%).
 ~~~~~~~~~~~~~~~~~~~
 
 The mended RTL has no sign-off yet. Its layout on the fixed outline meets every clock limit, setup and every check
-but hold at FF on two macro write-data endpoints, which need new cells, and the ECO's reroute of new cells stops on
+but ``record`` and hold at FF on two macro write-data endpoints, which need new cells, and the ECO's reroute of new cells stops on
 DRT-1231 on a cell that it had not been handed. Either the repair sessions at global route must leave hold met at
-FF (the last global route read -34.6 ps at FF, which the detailed route took to -19.7 ps on these paths), or the
+FF (the last global route read -34.6 ps there), or the
 ECO's route must finish with new cells; the cause of DRT-1231 is not found. The layout picture of the final stage
 is ``runs/run22_final.png``.
 

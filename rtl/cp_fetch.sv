@@ -157,10 +157,12 @@ module cp_fetch (
   assign intake_hit = {8{intake_valid_q}} & (8'd1 << intake_tag_q[8:6]);
 
   // Skid withdrawal
-  // A request parked behind the presented one is dropped once its queue is
-  // disabled or a BIST run holds fetch, and its slot is freed, since no fill
-  // will come for it.
-  assign skid_drop = skid_valid_q & (~queue_enable[skid_tag_q[8:6]] | bist_hold);
+  // A request parked behind the presented one is dropped once its queue
+  // stops, at END or in error (lane_stop), or is disabled, or a BIST run
+  // holds fetch, and its slot is freed, since no fill will come for it.
+  assign skid_drop = skid_valid_q & (~queue_enable[skid_tag_q[8:6]]
+                                     | lane_stop[skid_tag_q[8:6]]
+                                     | bist_hold);
   assign drop_hit  = {8{skid_drop}} & (8'd1 << skid_tag_q[8:6]);
 
   for (genvar q = 0; q < 8; q++) begin : g_queue
@@ -257,9 +259,11 @@ module cp_fetch (
 
     // Request readiness, registered for the next cycle. A queue that issues,
     // is redirected or is enabled in this cycle waits one cycle, because its
-    // pointer moves. lane_stop acts through this register only, to keep the
-    // lanes' decode out of the arbiter path, so a stopping queue may send one
-    // more request, which is no different from prefetch.
+    // pointer moves. lane_stop reaches the arbiter through this register
+    // only, to keep the lanes' decode out of the arbiter path, so a queue may
+    // still be granted in the cycle in which its lane stops. That request is
+    // presented on the next edge, or, if it has to wait behind the presented
+    // one, is withdrawn by skid_drop.
     assign ring_full     = 7'(alloc_q - lane_free_ptr[q]) >= 7'd64;
     assign ready_next[q] = queue_enable[q]
                          & ~lane_stop[q]

@@ -466,12 +466,14 @@ module barrow_cp_tb;
   // ==========================================================================
   // Fetch requests after a queue stops
   // ==========================================================================
-  // Once a queue is disabled, or a BIST run starts, only the request that was
-  // presented at that moment may still be presented. After a re-enable the
-  // queue's first request must be for its Q_BASE line.
+  // Once a queue is disabled or stops at END or in error, or a BIST run
+  // starts, only the request that was presented at that moment may still be
+  // presented. After a re-enable the queue's first request must be for its
+  // Q_BASE line.
   typedef enum int {
     WATCH_OFF,
     WATCH_DISABLED,
+    WATCH_STOPPED,
     WATCH_REBASED,
     WATCH_BIST
   } watch_t;
@@ -519,6 +521,12 @@ module barrow_cp_tb;
           WATCH_DISABLED: begin
             if (int'(fetch_tag[8:6]) == watch_queue) begin
               fail($sformatf("queue %0d request tag %03h line %011h presented %0d cycles after its disable",
+                             watch_queue, fetch_tag, fetch_addr, cycles));
+            end
+          end
+          WATCH_STOPPED: begin
+            if (int'(fetch_tag[8:6]) == watch_queue) begin
+              fail($sformatf("queue %0d request tag %03h line %011h presented %0d cycles after Q_STATUS showed it stopped",
                              watch_queue, fetch_tag, fetch_addr, cycles));
             end
           end
@@ -1489,6 +1497,47 @@ module barrow_cp_tb;
         end
         watch = WATCH_OFF;
         leftover[first].delete();
+      end
+
+      // L2 holds a request of this queue late in its program, so that the
+      // next one waits behind it, until Q_STATUS shows the queue stopped at
+      // END or in error, and takes requests again 100 cycles later.
+      "park_stop": begin
+        void'($sscanf(line, "%s %s %d %d", keyword, name, first, second));
+        push_writes(episode_writes);
+        enable_queues();
+        wait_descriptors(1'b1, first, second);
+        park_fetch(first);
+        $display("  L2 holds queue %0d request tag %03h line %011h after %0d descriptors",
+                 first, parked_tag, parked_address, received[first]);
+        watch_queue = first;
+        watch_edge = edge_now();
+        watch = WATCH_STOPPED;
+        start = core_cycles;
+        do begin
+          reg_read(queue_register(first, 12), status);
+          if (core_cycles - start > 20000) begin
+            fail($sformatf("queue %0d shows state %0d 20000 cycles after L2 held its request, not stopped",
+                           first, status[2:0]));
+          end
+        end while (status[2:0] != 3'd3 && status[2:0] != 3'd4);
+        watch_edge = edge_now();
+        core_wait(100);
+        park = PARK_OFF;
+        wait_descriptors(1'b0, 0, 0);
+        start = core_cycles;
+        while (!l2_quiet()) begin
+          @(posedge core_clk);
+          if (core_cycles - start > 20000) begin
+            fail("fills still outstanding");
+          end
+        end
+        core_wait(8);
+        reg_expect(REG_ENGINE_STATUS, 32'h0000_0200, 32'h0);
+        if (!parked_taken) begin
+          fail($sformatf("L2 never took the held request tag %03h", parked_tag));
+        end
+        watch = WATCH_OFF;
       end
 
       "reset_reg": begin

@@ -28,6 +28,7 @@ KNOBS_QUIET = [100, 4, 12, 100, 2]
 KNOBS_SLOW_L2 = [100, 60, 160, 100, 4]
 KNOBS_RANDOM = [70, 1, 60, 60, 10]
 KNOBS_BACK_TO_BACK = [100, 4, 12, 100, 0]
+KNOBS_PARK_STOP = [100, 2, 12, 100, 2]
 
 
 def bits(rng, width):
@@ -816,6 +817,27 @@ def case_fetch_withdraw(rng):
             script.read_status(1)
             script.read(m.REG_ENGINE_STATUS)
             script.disable([0, 1])
+
+    # A queue that stops by itself, at END or at a packet error, some 40 lines
+    # behind the fetch, while L2 holds one of its requests and the next waits
+    preload_static(script, rng, range(0, 64))
+    for stop in ("end", "error"):
+        script.comment(f"queue 0 stops at {'END' if stop == 'end' else 'a packet error'} "
+                       "with a request waiting behind one that L2 holds")
+        base = layout.region(171)
+        if stop == "end":
+            stop_packet = m.pkt_end()
+        else:
+            stop_packet = m.pkt_raw(rng.randrange(0x08, 0x100), bits(rng, 256))
+        script.program(base, [dispatch(rng, rng.randrange(64)) for _ in range(100)] + [stop_packet]
+                       + [dispatch(rng, rng.randrange(64)) for _ in range(70)])
+        script.begin(KNOBS_PARK_STOP)
+        script.base(0, base)
+        script.enable(0)
+        script.go("park_stop 0 76")
+        script.read_status(0)
+        script.read(m.REG_ENGINE_STATUS)
+        script.disable([0])
     return script
 
 

@@ -60,6 +60,22 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 
+# The slew repair after the hold repair, and the new routes of the nets that
+# both changed, take some hold paths under the margin again: run 22's last
+# global route missed hold at FF by 13.7 ps from u_fetch.wr_data_q[23]_reg
+# into u_ring_q1.u_sram, whose launching register has 613 ps of setup slack
+# at SS on the routed database, and a second hold repair on that global
+# route met it. So the last session repairs hold once more on its own
+# routes.
+if {$mode eq "flow"} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_hold $grt_hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    check_placement -verbose
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -338,7 +338,9 @@ robin. After the last line of the address space it fetches line 0. It keeps at m
 Fills may return in any order, and each is written to its slot. A slot is never given a new request while its fill is
 outstanding, whether the queue chains, is disabled or is re-enabled. A fill for a slot that a CHAIN or a re-enable has
 made stale is accepted and dropped. A fill whose tag names no outstanding request is dropped and sets the sticky
-fill-tag error flag in ENGINE_STATUS.
+fill-tag error flag in ENGINE_STATUS. A request that the fetch unit has chosen while L2 holds the presented one
+waits behind it, and is withdrawn, with its slot freed, once its queue stops at END or in error or is disabled, or a
+BIST run starts; so after a queue stops, L2 sees no request of it other than one already presented.
 
 The fill port writes a ring with priority over the lane's read of it. The fill data reach the south row of rings
 through a pipeline register, so a fill accepted in cycle 0 is written in cycle 2.
@@ -607,7 +609,10 @@ Capacitance at global route   20%         As the placement stage
 Hold is repaired at global route under the flow's constraints and then under those of ``shift``, ``capture`` and
 ``bist``. The one tester source of the first two times the reset pins, the chains and the ports in a way that the
 flow's constraints do not, and the port budgets of ``bist`` count from a mean arrival of its own. The flow's
-constraints are read again last, and their repair runs once more. Run 9 repaired all hold there, where every buffer
+constraints are read again last, and their repair runs once more, followed by one more hold repair on that
+session's own routes, since its slew repair and the new routes of the changed nets take some hold paths under the
+margin again (run 22's last global route missed hold at FF by 13.7 ps on a ring macro's write data, and a second
+hold repair on that global route met it). Run 9 repaired all hold there, where every buffer
 passes through an incremental route, and its 6,597 hold buffers took about 85 minutes. Hold between registers under
 the flow's constraints is now repaired after the tree, on the placement estimate. Port paths and the test modes wait
 for global route, since the clock corrections there move the port registers' gates. A first try that repaired every

@@ -185,13 +185,14 @@ release asks for; that item stays open on the tool.
 
 ## RTL freeze
 
-The RTL was frozen at commit 2ec433d and changed once since, at commit 1934cec, for four faults that showed at the
+The RTL was frozen at commit 2ec433d and changed twice since. Commit 1934cec mends four faults that showed at the
 pins of release 1.0.1: a register access that met a core reset could be acknowledged without being performed,
 MBIST_STATUS could read done with its fail bits cleared across a core reset, a fetch request parked behind the
 presented one was still presented after its queue was disabled or a BIST run started, and the TAP updated its run bit
-and instruction on the rising edge of `tck` that leaves Update-DR and Update-IR. That commit's message gives the
-failing cases, and the bench tests `reg_core_reset`, `bist_status_reset`, `fetch_withdraw` and `bist_update_edge`
-fail on the RTL before it. The outline is fixed at the frozen netlist's die of 265.302 x 176.850 um (46,919 um2;
+and instruction on the rising edge of `tck` that leaves Update-DR and Update-IR. Commit 1d0c15f withdraws that
+parked request also when its queue stops at END or in error. The two commits' messages give the failing cases, and
+the bench tests `reg_core_reset`, `bist_status_reset`, `fetch_withdraw` and `bist_update_edge` fail on the RTL
+before them (`fetch_withdraw`'s END and packet-error trials on the RTL before commit 1d0c15f). The outline is fixed at the frozen netlist's die of 265.302 x 176.850 um (46,919 um2;
 the die-area goal is at most 46,920 um2), and the floorplan takes it from the flow's settings since commit efa277a,
 so that the mended netlist, 1.7% larger, fills the fixed core to 54.2% at floorplan. Run 19's floorplan had
 computed the outline anew from the mended netlist, 266.112 x 177.390 um (47,206 um2), which misses that goal. Any

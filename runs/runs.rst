@@ -38,6 +38,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 20    fixed outline               global rt.   +3.6        0             +1.3        0         -      10,887
 21    paired rounds               global rt.   -1.8        -1.8          -34.6       0         -      10,925
 22    mended RTL, new machine     ECO          +5.5        0             -19.7       0         0      10,924
+23    parked fetch at a stop      ECO          +5.0        0             +8.5        0         0      10,848
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -78,7 +79,11 @@ row gives the last global route, after which it was stopped in detailed routing.
 slew and gate rounds at global route judged as a pair; its row gives the last global route, after which a shutdown
 of the machine stopped its detailed routing. Run 22 is the same RTL and flow from an empty build folder on a new
 machine; its row is the sign-off run of an ECO stage of flavor swaps without a reroute, which gives SIGNOFF FAIL on
-two hold misses at FF, since the ECO's reroute of the hold buffers that they need stopped on DRT-1231.
+two hold misses at FF, since the ECO's reroute of the hold buffers that they need stopped on DRT-1231. Run 23 is the RTL of commit 1d0c15f, which also
+withdraws a parked fetch request when its queue stops at END or in error, with a second hold repair in the last
+global-route session, from an empty build folder; its row is the sign-off run of an ECO stage of flavor swaps,
+which gives SIGNOFF FAIL on the clock-pin slew of two registers (68.1 ps at TT, limit 60 ps), with setup and hold
+met.
 
 2. Records
 ==========
@@ -104,3 +109,4 @@ two hold misses at FF, since the ECO's reroute of the hold buffers that they nee
 .. include:: run20_fixed_outline.rst
 .. include:: run21_paired_rounds.rst
 .. include:: run22_mended_rebuild.rst
+.. include:: run23_lane_stop.rst

@@ -12,21 +12,23 @@ The picture shows the routed design of run 18, build A, of the Barrow-CP Run Rec
 ECO keeps), the run of release 1.0.1: eight staging rings in facing pairs on the north and south edges, the two argument banks on
 the north edge to the east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: the RTL of commit 1934cec, which mends four faults found at the pins of release 1.0.1, is not signed off
-yet.** Its bench passes with a test for each fault, each of which fails on the RTL of release 1.0.1, and the mutant
-and coverage checks pass on it. Its latest layout, run 22 (Run Record, section 2.21; picture of its final stage in
-`runs/run22_final.png`), is the flow of commit f160af2 from an empty build folder on the fixed outline. It routes
-with no violation, and its figures up to the last global route are those of run 21 on another machine. Its final
-stage misses hold at FF by 19.7 ps on two macro write-data endpoints (`u_fetch.wr_data_q[23]_reg` into rings q1 and
-q0), which need new cells: the ECO's hold repair inserted five buffers, and its reroute stopped on DRT-1231 ("Pin
-u_regs.base_q[233]_reg/SE does not have access point", a cell that it had not been handed). Finished instead by an
-ECO of 26 flavor swaps without a reroute (`ECO_REROUTE=0`), the ECO stage meets setup (+5.5 ps at SS), and the
-sign-off command gives SIGNOFF FAIL on it with 27 checks passed: `slack` (those two hold misses, -19.7 ps and
--9.2 ps at FF) and `record` (its figures are not written to `runs/signoff.csv`, which holds those of release 1.0.1).
-`clocks` passes: every port register within its limit (worst 54.0 ps, limit 58.8 ps) and every register clock pin
-at most 49.0 ps at TT. All eight own scripts of `make signoff` pass on that stage, the hand-off set included, and
-`make test_power` passes on it too (static drop at most 1.70%, limit 3%).
-Release 1.0.1 below is made from the RTL before the mend, so it carries the four faults.
+**Status: the mended RTL of commits 1934cec and 1d0c15f is not signed off yet.** Commit 1934cec mends four faults
+found at the pins of release 1.0.1, and commit 1d0c15f withdraws a parked fetch request also when its queue stops at
+END or in error. The bench passes with a test for each fault, each of which fails on the RTL before its mend, and the
+mutant and coverage checks pass on it. Its latest layout, run 23 (Run Record, section 2.22; picture of its final stage
+in `runs/run23_final.png`), is the flow of commit e7174dc, whose last global-route session repairs hold a second time,
+from an empty build folder on the fixed outline. It routes with no violation, and the ECO stage, 23 flavor swaps
+without a reroute, meets setup (+5.0 ps at SS) and hold (+8.5 ps at FF) in every mode. The sign-off command gives
+SIGNOFF FAIL on it with 26 checks passed: `clocks` fails on the clock-pin slew of two registers at TT
+(`g_lane[0].u_lane.u_queue0.record_q[119]_reg/CLK` 68.1 ps and `record_q[115]_reg/CLK` 67.9 ps, limit 60 ps), whose
+leaf buffer drives two groups of registers about 45 um away on either side, and `slack` and `record` fail only on
+pending rows that had nothing under them (run 22's hold misses, and the record, which run 23 wrote anew with
+`--record` in its own clone; `runs/signoff.csv` keeps release 1.0.1's figures). Every port register is within its
+limit (worst 58.3 ps, limit 58.8 ps). Of the eight own scripts of `make signoff`, `check_clock_slew` fails on the same
+two pins and the other seven pass, the hand-off set included. The two pins need a buffer of their own and a reroute,
+which the ECO has not finished in any run (DRT-1231), so the next layout has to leave that leaf net within the limit
+at global route; `signoff/pending` holds the miss with its figures. Release 1.0.1 below is made from the RTL before
+those commits, so it carries the faults that they mend.
 
 **Release 1.0.1 is made from run 18, a clean rebuild of the RTL frozen at commit 2ec433d.** Run 18 (Run Record, section
 2.17) built the frozen RTL of commit 2ec433d from an empty build folder in a clean clone of commit e97aff4 by one
@@ -75,8 +77,9 @@ The next table compares runs 11 to 13 by class, each from its sign-off run of th
 
 ## Release
 
-No release is made of the mended RTL of commit 1934cec yet, since its sign-off run (run 22) fails on two hold
-misses at FF that the ECO cannot mend without a reroute; the releases below carry the four faults that it mends.
+No release is made of the mended RTL of commits 1934cec and 1d0c15f yet, since its sign-off run (run 23) fails on
+the clock-pin slew of two registers, which the ECO cannot mend without a reroute; the releases below carry the
+faults that those commits mend.
 
 **Release 1.0.1** is tagged `v1.0.1`. Its run is run 18, build A (Run Record, section 2.17): the frozen RTL of
 commit 2ec433d built from an empty build folder in a clean clone of commit e97aff4 by one `make signoff
@@ -205,8 +208,8 @@ The table gives each target of the specification against the figure measured in 
 build A (the RTL before commit 1934cec, flow of commit e97aff4 from an empty build folder, ECO included), from its
 sign-off run of the ECO stage, except where the Run column names run 13 (release 1.0, the same RTL and bench), whose
 figure was not read again, or the bench of commit 7556fee on the RTL of commit 1934cec. The mended RTL's sign-off
-runs, on runs 19 and 22, fail, so the layout figures below are not those of the mended RTL; run 22's are in the Run
-Record, section 2.21. Figures that include an SRAM arc rest on a typical-only model and are estimates.
+runs, on runs 19, 22 and 23, fail, so the layout figures below are not those of the mended RTL; run 23's are in the
+Run Record, section 2.22. Figures that include an SRAM arc rest on a typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -139,6 +139,14 @@ Own scripts of ``make signoff`` on the ECO stage:
    handoff                pass (source commit 83005e0, work tree clean; GDS 149,709,620 bytes, netlist
                           9,764,858, SPEF 160,190,047)
 
+After the sign-off, a global route of the second slew round's own database (``7_grt_slew2``, routed as a repair
+session routes its input, at eight threads) listed what that round left over 60 ps at SS: 18 register clock pins
+on three other leaf nets, ``g_lane[0].u_lane.desc_clk`` (leaf 13, up to 65.7 ps), ``g_lane[2].u_lane.lane_clk_regs``
+(leaf 5, up to 63.0 ps) and ``g_lane[3].u_lane.u_queue0.record_clk`` (up to 61.0 ps), each under 60 ps before the
+round; the two nets that it split were no longer among them. So the round took the worst register clock pin at SS
+from 72.2 to 65.7 ps and was undone on the count alone, while on this run's routed database the pins at 61.6 to
+63.8 ps at SS on the last global route read at most 55.5 ps at TT and only the net at 71.9 to 72.2 ps missed.
+
 2.22.6 What is open
 ~~~~~~~~~~~~~~~~~~~
 
@@ -147,7 +155,7 @@ physical check and every own script but the clock-pin slew on the two registers 
 ECO's reroute of new cells has stopped on DRT-1231 in every run that tried it, so the next layout has to leave that
 net within the limit before detailed routing: the slew rounds at global route let a net stand whose sinks lie in two
 groups on opposite sides of its driver, each just inside the far-sink distance, and the judging of the second slew
-round undid the split that would have served it. ``signoff/pending`` holds the ``clocks`` miss with these figures,
-and the ``record`` row stays, since ``runs/signoff.csv`` keeps release 1.0.1's figures until a sign-off run passes;
-run 22's ``slack`` row is gone, since its hold misses do not occur in this layout. The layout picture of the final
-stage is ``runs/run23_final.png``.
+round, which counts pins over 60 ps at SS and weighs not how far over they are, undid the split that would have served
+it. ``signoff/pending`` holds the ``clocks`` miss with these figures, and the ``record`` row stays, since
+``runs/signoff.csv`` keeps release 1.0.1's figures until a sign-off run passes; run 22's ``slack`` row is gone, since
+its hold misses do not occur in this layout. The layout picture of the final stage is ``runs/run23_final.png``.

@@ -116,7 +116,10 @@ endef
 # slew splits, one of clock-gate moves and a second slew round for the nets
 # that the rounds before left slow (run 16: 27 clock pins over 60 ps at SS
 # after the gate round, 17 after a second slew round, which also moved the
-# worst port register from 54.9 to 50.9 ps), the repair under the flow's SDC,
+# worst port register from 54.9 to 50.9 ps), a third slew round for the
+# nets that the second one left slow (run 23: its second round took the
+# slowest clock pin from 72.2 to 65.7 ps at SS and left three other nets
+# over 60 ps), the repair under the flow's SDC,
 # then hold repair under the shift, capture and bist constraints, then the
 # flow's SDC again.
 $(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
@@ -125,7 +128,8 @@ $(BACKEND_GRT): $(FLOW_BUILD)/stamps/grt
 	$(call grt_round,slew,7_grt_clock,7_grt_slew,grt_port_skew_round2.txt,7_grt_clock)
 	$(call grt_round,balance,7_grt_slew,7_grt_balance,grt_port_skew_slew.txt,7_grt_slew,,FLOW_GRT_CARRY=1)
 	$(call grt_round,slew,7_grt_balance,7_grt_slew2,grt_port_skew_balanced.txt,7_grt_balance,7_grt_clock)
-	$(call grt_round,repair,7_grt_slew2,7_grt_func,grt_port_skew_slew2.txt,7_grt_slew2)
+	$(call grt_round,slew,7_grt_slew2,7_grt_slew3,grt_port_skew_slew2.txt,7_grt_slew2,7_grt_balance)
+	$(call grt_round,repair,7_grt_slew3,7_grt_func,grt_port_skew_slew3.txt,7_grt_slew3)
 	$(call flow_openroad,grt_modes,7_grt_shift,$(BACKEND_ENV) FLOW_GRT_MODE=shift FLOW_GRT_INPUT=7_grt_func FLOW_GRT_OUTPUT=7_grt_shift)
 	$(call flow_openroad,grt_modes,7_grt_capture,$(BACKEND_ENV) FLOW_GRT_MODE=capture FLOW_GRT_INPUT=7_grt_shift FLOW_GRT_OUTPUT=7_grt_capture)
 	$(call flow_openroad,grt_modes,7_grt_bist,$(BACKEND_ENV) FLOW_GRT_MODE=bist FLOW_GRT_INPUT=7_grt_capture FLOW_GRT_OUTPUT=7_grt_bist)
@@ -209,8 +213,8 @@ $(BACKEND_VIEWS): $(FLOW_BUILD)/stamps/views $(FLOW_BUILD)/$(BACKEND_HANDOFF).gd
 # SHA-256 of every stage's database in build order, for comparing two builds
 # of the same commit. A stage not built is listed as such.
 BACKEND_SUMMED := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 4_place.def scan_chains.txt 5_scan.odb \
-                  6_cts.odb 7_grt_clock1.odb 7_grt_clock.odb 7_grt_slew.odb 7_grt_balance.odb 7_grt_slew2.odb 7_grt_func.odb \
-                  7_grt_shift.odb 7_grt_capture.odb 7_grt_bist.odb 7_grt.odb 8_route.odb 9_final.odb \
+                  6_cts.odb 7_grt_clock1.odb 7_grt_clock.odb 7_grt_slew.odb 7_grt_balance.odb 7_grt_slew2.odb 7_grt_slew3.odb \
+                  7_grt_func.odb 7_grt_shift.odb 7_grt_capture.odb 7_grt_bist.odb 7_grt.odb 8_route.odb 9_final.odb \
                   10_eco_shift.odb 10_eco_bist.odb 10_eco.odb
 
 checksums:

@@ -58,15 +58,27 @@ set over [report_port_skew $::env(FLOW_GRT_SKEW_REPORT)]
 # slew round (208 to 39 clock pins over 60 ps, worst register 48.7 to
 # 57.8 ps), leaving every slow clock net unsplit. The clock pins counted
 # are every sink's, the clock gates' included (clock_balance.tcl).
+#
+# A round that leaves more clock pins over the limit is still kept when it
+# takes the slowest clock pin down by more than 1 ps: the routed slew at TT
+# follows the slowest pins, not the count. In run 23 the last global route
+# read 13 pins over 60 ps at SS; the eleven of them at 60.6 to 63.8 ps all
+# met 60 ps at TT once routed, and the two at 71.9 and 72.2 ps read 67.9 and
+# 68.1 ps and failed sign-off. Its second slew round, which split their net
+# and left the slowest pin at 65.7 ps, had been undone because it left 18
+# pins over instead of 13.
 set slew_pins 0
+set slowest 0.0
 foreach pin [clock_sink_pins] {
-    if {[get_property $pin slew_max] > $grt_clock_slew} { incr slew_pins }
+    set slew [get_property $pin slew_max]
+    if {$slew > $grt_clock_slew} { incr slew_pins }
+    set slowest [expr {max($slowest, $slew)}]
 }
 set worst 0.0
 dict for {pin entry} [port_register_offsets] {
     set worst [expr {max($worst, abs([lindex $entry 0]))}]
 }
-set figures [dict create base $input over $over slew $slew_pins worst [format %.1f $worst]]
+set figures [dict create base $input over $over slew $slew_pins slowest [format %.1f $slowest] worst [format %.1f $worst]]
 proc read_round {file} {
     set handle [open $file]
     set figures [dict create]
@@ -78,7 +90,7 @@ set round_file $build_dir/reports/grt_round_$output.txt
 set handle [open $round_file w]
 dict for {key value} $figures { puts $handle [format "%-8s %s" $key $value] }
 close $handle
-puts "grt: $input reads $over port registers over the limit, $slew_pins clock pins over $grt_clock_slew ps, worst port register [format %.1f $worst] ps"
+puts "grt: $input reads $over port registers over the limit, $slew_pins clock pins over $grt_clock_slew ps (slowest [format %.1f $slowest] ps), worst port register [format %.1f $worst] ps"
 
 file delete $build_dir/reports/$output.undo
 set previous [expr {[info exists ::env(FLOW_GRT_PREVIOUS)] ? $::env(FLOW_GRT_PREVIOUS) : ""}]
@@ -101,17 +113,18 @@ if {$previous ne ""} {
         dict set before {*}$line
     }
     close $handle
-    foreach key {base over slew worst} {
+    foreach key {base over slew slowest worst} {
         if {![dict exists $before $key]} { error "grt: grt_round_$previous.txt has no $key" }
     }
     set worse [expr {$over > [dict get $before over]
-                     || ($over == [dict get $before over] && $slew_pins > [dict get $before slew])
+                     || ($over == [dict get $before over] && $slew_pins > [dict get $before slew]
+                         && $slowest > [dict get $before slowest] - 1.0)
                      || ($over == [dict get $before over] && $slew_pins == [dict get $before slew]
                          && $worst > [dict get $before worst] + 1.0 && $worst > $grt_spread_margin)}]
     if {$worse} {
-        puts [format "grt: the round of %s is undone: %d port registers over, %d clock pins over, worst %.1f ps, against %d, %d and %.1f ps on %s" \
-            $previous $over $slew_pins $worst [dict get $before over] [dict get $before slew] [dict get $before worst] \
-            [dict get $before base]]
+        puts [format "grt: the round of %s is undone: %d port registers over, %d clock pins over (slowest %.1f ps), worst %.1f ps, against %d, %d (%.1f ps) and %.1f ps on %s" \
+            $previous $over $slew_pins $slowest $worst [dict get $before over] [dict get $before slew] \
+            [dict get $before slowest] [dict get $before worst] [dict get $before base]]
         set handle [open $build_dir/reports/$output.undo w]
         puts $handle [dict get $before base]
         close $handle
@@ -159,11 +172,11 @@ if {$step eq "clock"} {
     exit
 }
 
-# The slew round runs twice: after the clock rounds, and after the gate
-# round for what the rounds before it left slow. A third round only splits
-# the clock nets that are still slow, since
-# the moves of a balance round can hang a register on a long net that no
-# later round measured (run 10 ended with 47 clock pins over 60 ps at TT).
+# The slew round runs three times: after the clock rounds, after the gate
+# round for what the rounds before it left slow, since the moves of a
+# balance round can hang a register on a long net that no later round
+# measured (run 10 ended with 47 clock pins over 60 ps at TT), and once more
+# for what the second round's splits and moves left slow (run 23).
 # Nets that reach far from their driver are split too, whatever their
 # slew reads here (clock_balance.tcl, far_clock_nets).
 if {$step eq "slew"} {

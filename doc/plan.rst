@@ -767,6 +767,16 @@ about 18 ps each and move only the registers below that line. And a single port 
 is clocked from above its leaf buffer in the gate round too. From run 20's slew-round database the pair read no port
 register over its limit (worst 49.8 ps) and 12 clock pins over 60 ps at SS.
 
+Run 23 showed that the count of clock pins over 60 ps does not rank the rounds by what fails once routed. Its last
+global route read 13 register clock pins over 60 ps at SS: the eleven at 60.6 to 63.8 ps met 60 ps at TT once
+routed, and the two at 71.9 and 72.2 ps, the far pair of a lane record leaf net, read 67.9 and 68.1 ps and failed.
+Its second slew round had split that net and taken the slowest clock pin to 65.7 ps, but it left 18 pins over
+instead of 13 and was undone. With the count of port registers over equal, a round that leaves more clock pins over
+is therefore kept when it takes the slowest clock pin down by more than 1 ps, and a third slew round splits the nets
+that the second round's splits and moves left slow, judged by the repair session in the same way. In run 24 the
+second round was kept on that rule (18 pins over, slowest 65.7 ps against 72.2 ps), and the third split the three
+nets it left and read no clock pin over 60 ps at SS (slowest 59.3 ps) and the worst port register at 44.7 ps.
+
 12.5 Power grid
 ---------------
 

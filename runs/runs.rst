@@ -39,6 +39,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 21    paired rounds               global rt.   -1.8        -1.8          -34.6       0         -      10,925
 22    mended RTL, new machine     ECO          +5.5        0             -19.7       0         0      10,924
 23    parked fetch at a stop      ECO          +5.0        0             +8.5        0         0      10,848
+24    third slew round            global rt.   +5.1        0             +1.5        0         -      10,849
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -83,7 +84,8 @@ two hold misses at FF, since the ECO's reroute of the hold buffers that they nee
 withdraws a parked fetch request when its queue stops at END or in error, with a second hold repair in the last
 global-route session, from an empty build folder; its row is the sign-off run of an ECO stage of flavor swaps,
 which gives SIGNOFF FAIL on the clock-pin slew of two registers (68.1 ps at TT, limit 60 ps), with setup and hold
-met.
+met. Run 24 is the same RTL with the slew rounds at global route judged by the slowest clock pin and a third slew
+round; its row gives the last global route.
 
 2. Records
 ==========
@@ -110,3 +112,4 @@ met.
 .. include:: run21_paired_rounds.rst
 .. include:: run22_mended_rebuild.rst
 .. include:: run23_lane_stop.rst
+.. include:: run24_third_slew.rst

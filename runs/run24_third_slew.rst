@@ -1,0 +1,59 @@
+2.23 Slew rounds judged by the slowest pin, and a third slew round
+------------------------------------------------------------------
+
+Run 24 is the RTL of commit 1d0c15f, as run 23, with the flow of commit d4318f7: a global-route round that leaves
+more clock pins over 60 ps at SS is kept when it takes the slowest clock pin down by more than 1 ps, and a third
+slew round follows the second. It was built in a clean clone of commit d4318f7 by ``make signoff FLOW_THREADS=12
+SIGNOFF_CORES=10 SIGNOFF_RECORD=1 ECO_REROUTE=0``, with the build folder of run 23 copied in first: the stages up to
+the tree have inputs of the same content in both commits, so make kept them (their figures are run 23's, section
+2.22.2), and it redid every stage from the first global-route session on, whose inputs changed. The locked limits
+lay beside the clone, so ``lock`` was judged.
+
+2.23.1 Why the flow changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 23 missed the clock-pin slew limit at TT on two registers of one lane record leaf net (68.1 and 67.9 ps). Its
+last global route read 13 register clock pins over 60 ps at SS: the eleven at 60.6 to 63.8 ps met 60 ps at TT once
+routed, and only the two at 71.9 and 72.2 ps missed. Its second slew round had split that net and left the slowest
+clock pin at 65.7 ps, on three other leaf nets with 18 pins over 60 ps (section 2.22.5), and was undone on that
+count against 13. So the count of pins over 60 ps at SS ranks the rounds by a figure that does not decide the
+routed check, while the slowest pin does. The judging now keeps such a round, and a third slew round splits the
+nets that the second one's splits and moves leave slow; the repair session judges it by the same rule.
+
+2.23.2 Global route
+~~~~~~~~~~~~~~~~~~~
+
+The rounds at global route, each read by the next session on its result (port registers over their limit, register
+clock pins over 60 ps at SS with the slowest of them, worst port register at SS):
+
+.. code-block:: text
+
+   the tree (6_cts)    214 over, 113 slow pins (160.9 ps), 76.9 ps
+   clock round 1       53, 49 (106.5 ps), 62.5 ps
+   clock round 2       0, 25 (191.6 ps), 48.6 ps
+   slew round          0, 11 (66.5 ps), 49.2 ps; judged with the gate round
+   gate round          0, 13 (72.2 ps), 49.5 ps; the pair kept against clock round 2
+   second slew round   0, 18 (65.7 ps), 49.4 ps; kept on the slowest pin (run 23 undid it on the count)
+   third slew round    0, 0 (59.3 ps), 44.7 ps; kept. It split leaf 13 of g_lane[0].u_lane.desc_clk (two
+                       groups) and leaf 5 of g_lane[2].u_lane.lane_clk_regs (one), and moved the record_clk leaf
+                       buffer of g_lane[3].u_lane.u_queue0 from (210.2, 96.7) to its sinks at (243.1, 82.8) um
+
+Up to the pair the figures are run 23's, as the rounds are the same; the judging rule first acts on the second slew
+round. After the repair sessions:
+
+.. code-block:: text
+
+   repair session      74,644 cells, setup WNS -43.6 ps at SS (fill_tag[1] into u_fetch.intake_tag_q[1]_reg, an
+                       input path through two hold buffers), hold WNS -23.9 ps at FF (u_fetch.wr_data_q[76]_reg into
+                       u_ring_q0.u_sram/wd_in[76]), 8,121 hold buffers (7.57% of area)
+   shift, capture,     96, 3 and 1 hold buffers
+   bist sessions
+   last global route   74,772 cells, 10,849.2 um2, setup WNS +5.1 ps at SS (TNS 0), hold WNS +44.5 ps at SS and
+                       +1.5 ps at FF (TNS 0), 8,245 hold buffers (7.68% of area), LVT 3.0%; core_clk mean 553.6 ps
+                       at SS and 325.7 ps at FF; every port register within its limit (worst 45.0 ps at SS and
+                       55.2 ps at FF, u_mbist's port register under u_gate_bist); no register clock pin over 60 ps
+                       at SS
+
+Against run 23's last global route (setup -5.0 ps, hold +3.1 ps at FF, 13 clock pins over 60 ps at SS, worst port
+register 49.5 ps at SS and 42.0 ps at FF), the port register under the BIST clock gate moved from 39.7 to 55.2 ps
+at FF, 3.6 ps inside the limit.

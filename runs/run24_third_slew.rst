@@ -57,3 +57,29 @@ round. After the repair sessions:
 Against run 23's last global route (setup -5.0 ps, hold +3.1 ps at FF, 13 clock pins over 60 ps at SS, worst port
 register 49.5 ps at SS and 42.0 ps at FF), the port register under the BIST clock gate moved from 39.7 to 55.2 ps
 at FF, 3.6 ps inside the limit.
+
+2.23.3 Detailed route and final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   detailed route      0 violations (iterations 23,305, 2,215, 1,175, 22, 6, 6, seven of 1, 0), 978.0 mm of
+                       wire, 65 min at twelve threads
+   final stage         74,760 cells, 10,847.0 um2, setup WNS -4.2 ps at SS (TNS -4.2 ps,
+                       u_fetch.intake_tag_q[7]_reg to u_ring_q4.wr_en_reg), hold WNS +38.3 ps at SS and +7.3 ps at FF
+                       (TNS 0), 8,245 hold buffers (7.68% of area), LVT 2.9%; core_clk mean 515.6 ps at SS and
+                       302.4 ps at FF
+
+2.23.4 ECO
+~~~~~~~~~~
+
+.. code-block:: text
+
+   ECO, shift pass     nothing to repair (hold +7.3 ps at FF under the shift constraints); no swap
+   ECO, bist pass      nothing to repair (hold +10.4 ps at FF under the bist constraints); no swap
+   ECO, flow pass      8 cells one flavor faster (R to L) in one round: setup WNS +10.0 ps at SS (TNS 0,
+                       u_mbist.pass_q_reg to u_mbist.ring_miss_q[0]_reg); hold +38.3 ps at SS and +7.3 ps at FF;
+                       no new cell, no reroute, 0 router violations
+
+The ECO stage has 74,760 cells (2,213 LVT, 3.0%) and 10,847.0 um2. No pass needed a new cell, so
+``ECO_REROUTE=0`` changed nothing here.

@@ -83,3 +83,60 @@ at FF, 3.6 ps inside the limit.
 
 The ECO stage has 74,760 cells (2,213 LVT, 3.0%) and 10,847.0 um2. No pass needed a new cell, so
 ``ECO_REROUTE=0`` changed nothing here.
+
+2.23.5 Sign-off
+~~~~~~~~~~~~~~~
+
+The run's ``make signoff`` judged the ECO stage with ``--record``, with the locked limits beside the clone. It gives
+SIGNOFF FAIL with 28 checks passed, and ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` had nothing to judge.
+The two checks that failed, ``clocks`` and ``record``, failed only on their pending rows, run 23's, which had
+nothing failing under them:
+
+.. code-block:: text
+
+   clocks   55 of 56 items met; the one left is the pending row barrow_cp:clocks ("remove the row").
+            Clock-pin slew at TT at most 47.0 ps in all five modes (u_argstore.write_data_q[77]_reg/CLK, limit
+            60 ps), 0 of 11,838 pins over; every port register within its limit in every mode and corner, the
+            worst u_mbist.bist_active_q_reg at 54.3 ps after the core_clk mean at FF and
+            u_argstore.write_data_q[82]_reg at 53.6 ps at SS (limit 58.8 ps)
+   record   only its pending row; with --record the run's 18 figures were written to runs/signoff.csv
+
+Everything else passed: ``slack`` (99 of 99, worst setup +10.0 ps at SS from u_mbist.pass_q_reg to
+u_mbist.ring_miss_q[0]_reg, worst hold +7.3 ps at FF from u_fetch.wr_data_q[194]_reg into
+u_ring_q3.u_sram/wd_in[194]), ``electrical`` (31 of 31), ``crossings`` (23 of 23), ``equiv``, ``rtl`` (11,922 of
+11,922 register next states and 348 of 348 outputs proved equal to the RTL), ``gatesim`` (24 of 24), ``drc``,
+``lvs``, ``routing`` (0 violations, 0 opens of 77,552 nets), ``grid``, ``macros``, ``power`` (54.22 mW at TT on the
+workload), ``ir`` (1.53% on VDD, 1.58% on VSS, limit 2.4%), ``goals`` (a die of 46,919 um2), ``mutants`` (28 of 30,
+20 of 20 in control logic, the two survivors listed in the README), ``sdc``, ``constrained``, ``bench`` (17 of 17),
+``lock`` (2 of 2) and the rest. The pending rows were then removed and the run's figures committed to
+``runs/signoff.csv`` (commit e57cc35).
+
+Own scripts of ``make signoff`` on the ECO stage, all eight passed:
+
+.. code-block:: text
+
+   check_chains_routed    pass (16 chains of 739 to 740 flops)
+   check_cells            pass (LVT 3.0%, SLVT 0%, hold buffers 7.68%)
+   check_outline          pass     shift_sim_final  pass (16 chains, 804 cycles)     fourstate_final  pass
+   check_clock_slew       pass     11,983 clock pins at most 60 ps at TT: registers 47.0 ps, clock gates 36.0 ps,
+                                   macros 26.1 ps, lockup latches 22.4 ps
+   idle_power             pass (7.0% idle share, 1.266 mW of standard-cell power in the idle window; 98.3% of
+                          flops behind a clock gate)
+   handoff                pass (source commit d4318f7 with runs/signoff.csv changed by --record; GDS
+                          148,753,916 bytes, netlist 9,768,373, SPEF 158,274,258)
+
+2.23.6 Release 1.1
+~~~~~~~~~~~~~~~~~~
+
+With the pending rows removed and the run's figures committed to ``runs/signoff.csv`` (commit e57cc35, whose stage
+inputs have the content of d4318f7), ``signoff run signoff/barrow_cp.toml --release -j 10 -D stage=10_eco`` on the
+same build, with its own output folder, gave SIGNOFF PASS in 32 min: 30 checks passed, ``clocks`` 55 of 55 items
+and ``record`` 20 of 20 (the run's figures against that file), and ``frozen``, ``antenna``, ``rebuilt`` and
+``levels`` had nothing to judge.
+
+``make handoff`` on the same build at commit e57cc35 then wrote the hand-off set anew, source commit e57cc35, work
+tree clean: GDS 148,753,916 bytes, netlist 9,768,373, SPEF 158,274,258 (one extraction for every corner), with the
+chain order, the LEF, Liberty at SS, TT and FF and the SDC of the five modes; handoff PASS.
+
+Release 1.1 is this run's ECO stage. Its layout picture is ``runs/routed.png``, the final stage, whose wires the ECO
+keeps.

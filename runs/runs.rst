@@ -39,7 +39,7 @@ Run   Name                        Stage        WNS (ps)    TNS (ps)      Hold (p
 21    paired rounds               global rt.   -1.8        -1.8          -34.6       0         -      10,925
 22    mended RTL, new machine     ECO          +5.5        0             -19.7       0         0      10,924
 23    parked fetch at a stop      ECO          +5.0        0             +8.5        0         0      10,848
-24    third slew round            global rt.   +5.1        0             +1.5        0         -      10,849
+24    third slew round, release   ECO          +10.0       0             +7.3        0         0      10,847
 ====  ==========================  ===========  ==========  ============  ==========  ========  =====  ==========
 
 Runs 1 and 2 were made on the first integrated RTL, runs 3 and 4 on the RTL of commit 6638446 with the flow of
@@ -85,7 +85,8 @@ withdraws a parked fetch request when its queue stops at END or in error, with a
 global-route session, from an empty build folder; its row is the sign-off run of an ECO stage of flavor swaps,
 which gives SIGNOFF FAIL on the clock-pin slew of two registers (68.1 ps at TT, limit 60 ps), with setup and hold
 met. Run 24 is the same RTL with the slew rounds at global route judged by the slowest clock pin and a third slew
-round; its row gives the last global route.
+round, its stages up to the tree kept from run 23's build folder; its row is the sign-off run of an ECO stage of
+flavor swaps, the run of release 1.1.
 
 2. Records
 ==========

@@ -8,27 +8,23 @@ scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 18, build A, of the Barrow-CP Run Record (final stage, whose wires the
-ECO keeps), the run of release 1.0.1: eight staging rings in facing pairs on the north and south edges, the two argument banks on
+The picture shows the routed design of run 24 of the Barrow-CP Run Record (final stage, whose wires the ECO keeps),
+the run of release 1.1: eight staging rings in facing pairs on the north and south edges, the two argument banks on
 the north edge to the east, and the lanes, fences and dispatch logic in the middle band.
 
-**Status: the mended RTL of commits 1934cec and 1d0c15f is not signed off yet.** Commit 1934cec mends four faults
-found at the pins of release 1.0.1, and commit 1d0c15f withdraws a parked fetch request also when its queue stops at
-END or in error. The bench passes with a test for each fault, each of which fails on the RTL before its mend, and the
-mutant and coverage checks pass on it. Its latest layout, run 23 (Run Record, section 2.22; picture of its final stage
-in `runs/run23_final.png`), is the flow of commit e7174dc, whose last global-route session repairs hold a second time,
-from an empty build folder on the fixed outline. It routes with no violation, and the ECO stage, 23 flavor swaps
-without a reroute, meets setup (+5.0 ps at SS) and hold (+8.5 ps at FF) in every mode. The sign-off command gives
-SIGNOFF FAIL on it with 26 checks passed: `clocks` fails on the clock-pin slew of two registers at TT
-(`g_lane[0].u_lane.u_queue0.record_q[119]_reg/CLK` 68.1 ps and `record_q[115]_reg/CLK` 67.9 ps, limit 60 ps), whose
-leaf buffer drives two groups of registers about 45 um away on either side, and `slack` and `record` fail only on
-pending rows that had nothing under them (run 22's hold misses, and the record, which run 23 wrote anew with
-`--record` in its own clone; `runs/signoff.csv` keeps release 1.0.1's figures). Every port register is within its
-limit (worst 58.3 ps, limit 58.8 ps). Of the eight own scripts of `make signoff`, `check_clock_slew` fails on the same
-two pins and the other seven pass, the hand-off set included. The two pins need a buffer of their own and a reroute,
-which the ECO has not finished in any run (DRT-1231), so the next layout has to leave that leaf net within the limit
-at global route; `signoff/pending` holds the miss with its figures. Release 1.0.1 below is made from the RTL before
-those commits, so it carries the faults that they mend.
+**Status: signed off (release 1.1), the mended RTL of commits 1934cec and 1d0c15f in run 24.** Commit 1934cec
+mends four faults found at the pins of release 1.0.1, and commit 1d0c15f withdraws a parked fetch request also when
+its queue stops at END or in error. The bench passes with a test for each fault, each of which fails on the RTL
+before its mend. Run 24 (Run Record, section 2.23) is the flow of commit d4318f7, whose slew rounds at global route
+are judged by the slowest clock pin and run a third time, in a clean clone of that commit; the stages up to the tree
+were kept from run 23's build folder, whose inputs have the same content, and make redid every stage from global
+route on. It routes with no violation, and the ECO stage, eight flavor swaps without a reroute, meets setup
+(+10.0 ps at SS) and hold (+7.3 ps at FF) in every mode. Its sign-off run failed only on the two pending rows of run
+23, which had nothing failing under them (every register clock pin at most 47.0 ps at TT, every port register within
+54.3 ps of its mean, limit 58.8 ps); with the rows removed, `signoff run --release` on the same ECO stage gives
+SIGNOFF PASS (see Release). All eight own scripts of `make signoff` pass on it, the hand-off set included. Run 23
+(section 2.22), the same RTL with the flow before, missed the clock-pin slew on two registers (68.1 ps at TT),
+because its second slew round, which split their net, was undone on the count of slow pins.
 
 **Release 1.0.1 is made from run 18, a clean rebuild of the RTL frozen at commit 2ec433d.** Run 18 (Run Record, section
 2.17) built the frozen RTL of commit 2ec433d from an empty build folder in a clean clone of commit e97aff4 by one
@@ -77,9 +73,34 @@ The next table compares runs 11 to 13 by class, each from its sign-off run of th
 
 ## Release
 
-No release is made of the mended RTL of commits 1934cec and 1d0c15f yet, since its sign-off run (run 23) fails on
-the clock-pin slew of two registers, which the ECO cannot mend without a reroute; the releases below carry the
-faults that those commits mend.
+**Release 1.1** is tagged `v1.1`: the mended RTL of commits 1934cec and 1d0c15f. Its run is run 24 (Run Record,
+section 2.23): the flow of commit d4318f7 in a clean clone of that commit by one `make signoff FLOW_THREADS=12
+SIGNOFF_CORES=10 SIGNOFF_RECORD=1 ECO_REROUTE=0`, with run 23's build folder copied in first, so that make kept the
+stages up to the tree, whose inputs have the same content in both commits, and redid every stage from global route
+on (3 h 30 min to the end of the sign-off run). The release commit adds to d4318f7 the run's records and documents,
+`runs/signoff.csv` as the run wrote it and the empty pending list, which change no stage's input. Releases 1.0 and
+1.0.1 below carry the faults that those commits mend.
+
+- Signed off: `signoff run signoff/barrow_cp.toml --release -j 10 -D stage=10_eco` on the ECO stage, with the pending
+  list empty and the run's figures in `runs/signoff.csv`, gives SIGNOFF PASS: 30 checks passed (`clocks` 55 of 55,
+  `record` 20 of 20), and `frozen`, `antenna`, `rebuilt` and `levels` had nothing to judge (Run Record, section
+  2.23.6). The run's own `make signoff` (with `--record`) failed only on run 23's two pending rows, `clocks` and
+  `record`, which had nothing failing under them; every other check passed (28).
+- Own scripts: all eight of `make signoff`'s own items pass on the ECO stage (every clock sink pin at most 47.0 ps
+  at TT: registers 47.0, clock gates 36.0, macros 26.1, lockup latches 22.4 ps).
+- Handed off: `make handoff` wrote the GDS, the scan-inserted netlist, the chain order, the SDC of all five modes,
+  the LEF, Liberty at SS, TT and FF and the SPEF into `build/flow/handoff/` with its manifest, from stage 10_eco
+  at commit e57cc35, work tree clean (GDS 148,753,916 bytes, netlist 9,768,373, SPEF 158,274,258). None of these
+  is committed.
+- Left open, none of them a sign-off item:
+  - The ECO's reroute of new cells still stops on DRT-1231 (runs 16 and 22); run 24's ECO needed no new cell, so
+    this was not exercised.
+  - The two builds of one commit still do not give the same database bytes (Repeatability); run 24 was not built
+    twice.
+  - Run 24's build kept the stages up to the tree from run 23's build folder; a build of the release commit from an
+    empty build folder was not run. Run 23 was one, and its stages up to the tree are the ones kept.
+  - The sign-off's mutants check still lists two survivors (Targets and results), one of which
+    `make idle_gates_cases` catches.
 
 **Release 1.0.1** is tagged `v1.0.1`. Its run is run 18, build A (Run Record, section 2.17): the frozen RTL of
 commit 2ec433d built from an empty build folder in a clean clone of commit e97aff4 by one `make signoff
@@ -204,42 +225,40 @@ review or a failing test) in its commit. CI measures coverage on every run.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured in the release run of 1.0.1, run 18
-build A (the RTL before commit 1934cec, flow of commit e97aff4 from an empty build folder, ECO included), from its
-sign-off run of the ECO stage, except where the Run column names run 13 (release 1.0, the same RTL and bench), whose
-figure was not read again, or the bench of commit 7556fee on the RTL of commit 1934cec. The mended RTL's sign-off
-runs, on runs 19, 22 and 23, fail, so the layout figures below are not those of the mended RTL; run 23's are in the
-Run Record, section 2.22. Figures that include an SRAM arc rest on a typical-only model and are estimates.
+The table gives each target of the specification against the figure measured in the release run of 1.1, run 24
+(the mended RTL of commit 1d0c15f, flow of commit d4318f7, ECO included), from its sign-off run of the ECO stage
+and its own scripts, except where the Run column names the bench or a model. Release 1.0.1's figures (run 18) are in
+the Run Record, section 2.17. Figures that include an SRAM arc rest on a typical-only model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +5.3 ps, the sign-off's worst setup slack (`slack` 99 of 99 items met) | run 18, `slack` |
-| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +3,694 ps at SS | run 13, `slack` |
-| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | +2.7 ps, the sign-off's worst hold slack (at FF); +31.1 ps at SS on the final stage | run 18, `slack` |
-| Hold, `shift`, `capture` | >= 0 at SS and FF | met; the sign-off's worst hold slack over all modes is +2.7 ps | run 18, `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (31 of 31 items) | run 18, `electrical` |
-| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 59.0 ps at TT on `u_dispatch.g_buffer[0].beat1_q[122]_reg/CLK`, 0 of 11,826 register clock pins over; clock gates 28.7 ps, macros 26.5 ps, lockup latches 11.8 ps (`check_clock_slew`); every port register within 58.8 ps of its mean (`clocks` 55 of 55 items) | run 18, `clocks`, `check_clock_slew` |
-| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets; `scan_out` is held at 0 by `scan_mode` outside shift and capture | run 18, `sdc`, `constrained` |
-| Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload` |
+| Setup, `func`, `bist`, `tap` | WNS >= 0 at SS, routed | +10.0 ps, the sign-off's worst setup slack (`slack` 99 of 99 items met) | run 24, `slack` |
+| Setup, `shift`, `capture` (10 ns) | WNS >= 0 at SS | +3,594.8 ps (`shift`) and +4,475.8 ps (`capture`) at SS | run 24, `slack` |
+| Hold, `func`, `bist`, `tap` | >= 0 at SS and FF, 8 ps uncertainty | +7.3 ps, the sign-off's worst hold slack (at FF); +38.3 ps at SS on the ECO stage | run 24, `slack` |
+| Hold, `shift`, `capture` | >= 0 at SS and FF | met; the sign-off's worst hold slack over all modes is +7.3 ps | run 24, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (31 of 31 items) | run 24, `electrical` |
+| Clock slew and port-register skew | 60 ps at TT; within 5% of the period of the mean | 47.0 ps at TT on `u_argstore.write_data_q[77]_reg/CLK`, 0 of 11,838 register and latch clock pins over; clock gates 36.0 ps, macros 26.1 ps, lockup latches 22.4 ps (`check_clock_slew`); every port register within 58.8 ps of its mean, the worst 54.3 ps (`u_mbist.bist_active_q_reg`, FF) | run 24, `clocks`, `check_clock_slew` |
+| Port budgets (fill 640, argw 590, disp 470 ps, reg 4 ns, TAP 18 ns, scan 4.5 ns) | as stated | met for every pin the specification budgets (`constrained` 40 of 40, `sdc` 54 of 54); `scan_out` is held at 0 by `scan_mode` outside shift and capture | run 24, `sdc`, `constrained` |
+| Sustained dispatch rate | >= 500 per 1,000 cycles | 500 | bench `test=workload`, run 24 `goals` |
 | Fence loop | argument read <= 5 cycles after the last write | read in cycle 3; cycle-5 probe passes | bench `test=fence`, `make model` |
-| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 53.9% at floorplan | run 18, `check_outline` |
-| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 18, `check_outline` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (946.4 mm of wire), no router violation | run 18, `routing` |
-| Scan chains | 16, lengths within one flop, lockups at clock changes | 738 to 739 flops, 2 lockup latches, traced on the routed database | run 18, `check_chains_routed` |
-| Shift on the final netlist | every chain | 16 chains pass, 803 cycles at 10 ns | run 18, `shift_sim_final` |
-| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 18, `gatesim` |
+| Outline | 1.5:1 at 54% starting utilization | 265.302 x 176.850 um die (46,919 um2), 54.2% at floorplan | run 24, `check_outline`, `goals` |
+| Pin sides | fill, fetch, argw north; disp east; rest south | all on their sides (466 north, 259 east, 127 south) | run 24, `check_outline` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (978.0 mm of wire), no router violation | run 24, `routing` |
+| Scan chains | 16, lengths within one flop, lockups at clock changes | 739 to 740 flops, 2 lockup latches, traced on the routed database | run 24, `check_chains_routed` |
+| Shift on the final netlist | every chain | 16 chains pass, 804 cycles at 10 ns | run 24, `shift_sim_final` |
+| BIST on the final netlist | pass | bench passes on the final netlist, BIST run included (24 of 24 gate-level runs) | run 24, `gatesim` |
 | Memory BIST | March C- on all ten macros through the TAP | every macro passes on RTL and on the final netlist; a single faulty macro shows its own fail bit only | bench `test=bist`, `test=bist_fault`, `gatesim` |
-| Idle power | <= 15% of the workload's standard-cell power | 6.8% (1.204 mW against 17.756 mW, TT, extracted parasitics) | run 18, `idle_power` |
-| Gated flops | >= 90% | 98.3% (11,623 of 11,826) | run 18, `idle_power` |
-| SLVT share | <= 35% of cells | 0% (3,322 LVT of 73,777 cells) | run 18, `check_cells` |
-| Hold buffers | < 8% of cell area | 7.62% (8,098 cells) | run 18, `check_cells` |
-| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.63% (11.4 mV) on VDD at 54.0 mW (macros at 3 mW each) | run 18, `power`, `ir` |
-| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 18, `drc` |
-| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 18, `lvs` |
-| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL (scan pins at 0); 22 of 22 crossing items | run 18, `equiv`, `rtl`, `crossings` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | commit 7556fee, `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | pass (93.3%, 100%); two survivors: a lane's busy term with `line_valid_q` stuck at 1, which the sign-off bench cannot see and `make idle_gates_cases` fails on, and `u_regs.performed_q` set while idle with no request, which a side-by-side simulation of the register paths under swept resets found equivalent | commit 7556fee, `mutants` |
-| Size | about 50,000 instances | 61,543 synthesized cells; 73,777 after routing | run 18 |
+| Idle power | <= 15% of the workload's standard-cell power | 7.0% (1.266 mW against 18.004 mW, TT, extracted parasitics) | run 24, `idle_power` |
+| Gated flops | >= 90% | 98.3% (11,633 of 11,836) | run 24, `idle_power` |
+| SLVT share | <= 35% of cells | 0% (2,213 LVT of 74,760 cells) | run 24, `check_cells` |
+| Hold buffers | < 8% of cell area | 7.68% (8,245 cells) | run 24, `check_cells` |
+| Static IR drop | <= 2.4% at the workload's power (3% at 1.25 times) | 1.58% (11.1 mV) on VSS and 1.53% (10.7 mV) on VDD at 54.22 mW (macros at 3 mW each) | run 24, `power`, `ir` |
+| DRC | kit deck, no class beyond a stock block's | none beyond a stock block's | run 24, `drc` |
+| LVS | every pin on its net | passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | run 24, `lvs` |
+| Equivalence and crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL (scan pins at 0; 11,922 of 11,922 register next states, 348 of 348 outputs); 23 of 23 crossing items | run 24, `equiv`, `rtl`, `crossings` |
+| Coverage | 90% of lines and branches | 99.9% of lines (812 of 813), 99.8% of branches (428 of 429) | run 24, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | pass (93.3%, 100%); two survivors: a lane's busy term with `line_valid_q` stuck at 1, which the sign-off bench cannot see and `make idle_gates_cases` fails on, and `u_regs.performed_q` set while idle with no request, which a side-by-side simulation of the register paths under swept resets found equivalent | commit 7556fee, `mutants`; run 24 `mutants` passes (28 of 30, 20 of 20) |
+| Size | about 50,000 instances | 62,223 synthesized cells (56,129 without buffers and ties); 74,760 after routing | run 24, `size` |
 
 ## Using the repository
 

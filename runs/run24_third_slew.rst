@@ -38,8 +38,8 @@ clock pins over 60 ps at SS with the slowest of them, worst port register at SS)
                        groups) and leaf 5 of g_lane[2].u_lane.lane_clk_regs (one), and moved the record_clk leaf
                        buffer of g_lane[3].u_lane.u_queue0 from (210.2, 96.7) to its sinks at (243.1, 82.8) um
 
-Up to the pair the figures are run 23's, as the rounds are the same; the judging rule first acts on the second slew
-round. After the repair sessions:
+Up to the pair the counts and port-register figures are run 23's, as the rounds are the same; the judging rule
+first acts on the second slew round. After the repair sessions:
 
 .. code-block:: text
 
